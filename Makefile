@@ -169,7 +169,7 @@ ci-slice: place-slice equivalence-slice early-slice check-floorplan check-floorp
 # both levels, once each has a sign-off configuration
 LEVELS = $(basename $(notdir $(filter-out %.limits.toml,$(wildcard signoff/*.toml))))
 design-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/ci_$*
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out build/ci_$*
 
 # The benches build for minutes on one core each, so they run beside the layout steps.
 CI_BENCHES ?= $(addprefix design-,$(LEVELS))

@@ -10,7 +10,8 @@ module fakeram7_64x256 (
   reg [255:0] memory [0:63];
   string own_path;
 
-  // a flattened netlist names the macro as an escaped identifier, so the escape and its closing space are dropped
+  // A flattened netlist names the macro as one escaped identifier, which the netlist simulation may also prefix, so
+  // the escapes are dropped and the fault path is matched by its slice scope in front and its local name behind.
   function automatic string plain(input string name);
     string result;
     result = "";
@@ -20,6 +21,27 @@ module fakeram7_64x256 (
     return result;
   endfunction
 
+  function automatic bit selected(input string path);
+    int dots;
+    int cut;
+    string scope;
+    string local_name;
+    dots = 0;
+    cut = -1;
+    for (int i = path.len() - 1; i >= 0 && cut < 0; i--)
+      if (path[i] == ".") begin
+        dots++;
+        if (dots == 2)
+          cut = i;
+      end
+    if (cut < 0 || own_path.len() < path.len())
+      return 1'b0;
+    scope = path.substr(0, cut);
+    local_name = path.substr(cut + 1, path.len() - 1);
+    return own_path.substr(0, cut) == scope &&
+           own_path.substr(own_path.len() - local_name.len(), own_path.len() - 1) == local_name;
+  endfunction
+
   initial begin
     own_path = plain($sformatf("%m"));
   end
@@ -27,7 +49,7 @@ module fakeram7_64x256 (
   function automatic logic [255:0] faulty(input logic [5:0] row, input logic [255:0] data);
     logic [255:0] result;
     result = data;
-    if (dtu_sram_fault_pkg::fault_enable && dtu_sram_fault_pkg::fault_path == own_path &&
+    if (dtu_sram_fault_pkg::fault_enable && selected(dtu_sram_fault_pkg::fault_path) &&
         dtu_sram_fault_pkg::fault_row == int'(row))
       result[dtu_sram_fault_pkg::fault_bit] = dtu_sram_fault_pkg::fault_value;
     return result;
