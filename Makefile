@@ -33,7 +33,7 @@ endef
 FLOORPLAN_INPUTS = flow/$(LEVEL)/config.mk flow/$(LEVEL)/load.tcl flow/$(LEVEL)/floorplan.tcl \
 	$(MACRO_PLACEMENT_TCL) $(IO_CONSTRAINTS) $(TAPCELL_TCL) $(PDN_TCL) $(POST_FLOORPLAN_TCL)
 PLACE_INPUTS = flow/$(LEVEL)/config.mk flow/$(LEVEL)/load.tcl flow/$(LEVEL)/place.tcl \
-	flow/$(LEVEL)/checks.tcl flow/$(LEVEL)/report.tcl $(POST_GLOBAL_PLACE_TCL) $(wildcard constraints/$(LEVEL)/*.sdc)
+	flow/$(LEVEL)/checks.tcl flow/$(LEVEL)/report.tcl flow/scan_defined.tcl $(POST_GLOBAL_PLACE_TCL) $(wildcard constraints/$(LEVEL)/*.sdc)
 
 .PHONY: synth floorplan place equivalence floorplan-check floorplan-check-bad clock-report-bad
 synth:

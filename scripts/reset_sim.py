@@ -15,7 +15,8 @@ DESIGNS = {"slice": "dtu_slice", "top": "sirente_dtu"}
 OUTPUTS = {
     "slice": ["rec_credit", "ev_valid", "ev_last", "ctl_init_done", "bist_fail[0]", "bist_fail[1]", "bist_fail[2]",
               "scan_out"],
-    "top": ["wr_ready", "axi_awvalid", "axi_wvalid", "axi_wlast", "axi_bready", "scan_out", "reg_ack"],
+    "top": ["wr_ready", "axi_awvalid", "axi_wvalid", "axi_wlast", "axi_bready", "scan_out[43:0]", "reg_ack",
+            "scan_out[44]"],
 }
 PHASES = ["reset", "clear", "traffic"]
 

@@ -114,9 +114,13 @@ module reset_top_tb;
     .bist_mode  (1'b0)
   );
 
-  // control outputs
-  localparam string CORE_NAMES [6] = '{"wr_ready", "axi_awvalid", "axi_wvalid", "axi_wlast", "axi_bready", "scan_out"};
-  localparam string PORT_NAMES [1] = '{"reg_ack"};
+  // control outputs by clock
+  // The reg_clk chain ends on a flop that only the register port reset defines, so its scan output is sampled with
+  // reg_ack.
+  localparam int CLK_CHAINS = SCAN_CHAINS - REG_SCAN_CHAINS;
+  localparam string CORE_NAMES [6] = '{"wr_ready", "axi_awvalid", "axi_wvalid", "axi_wlast", "axi_bready",
+                                       "scan_out[43:0]"};
+  localparam string PORT_NAMES [2] = '{"reg_ack", "scan_out[44]"};
   int core_phase = 0;
   int port_phase = 0;
   logic core_checking = 1'b0;
@@ -125,14 +129,14 @@ module reset_top_tb;
   unknown_monitor #(.OUTPUTS(6), .NAMES(CORE_NAMES)) core_monitor (
     .clk   (clk),
     .enable(core_checking),
-    .values({^scan_out, axi_bready, axi_wlast, axi_wvalid, axi_awvalid, wr_ready}),
+    .values({^scan_out[CLK_CHAINS-1:0], axi_bready, axi_wlast, axi_wvalid, axi_awvalid, wr_ready}),
     .phase (core_phase)
   );
 
-  unknown_monitor #(.OUTPUTS(1), .NAMES(PORT_NAMES)) port_monitor (
+  unknown_monitor #(.OUTPUTS(2), .NAMES(PORT_NAMES)) port_monitor (
     .clk   (reg_clk),
     .enable(port_checking),
-    .values(reg_ack),
+    .values({^scan_out[SCAN_CHAINS-1:CLK_CHAINS], reg_ack}),
     .phase (port_phase)
   );
 
