@@ -54,7 +54,7 @@ reset_run = python3 scripts/reset_sim.py prepare --level $(1) $(4) --out $(2) &&
 	python3 scripts/reset_sim.py check --out $(2) | tee $(2)/report.txt
 
 # both levels run, and the target fails after them if either failed
-.PHONY: reset-sim reset-sim-netlist reset-sim-bad
+.PHONY: reset-sim reset-sim-netlist reset-sim-bad reset-sim-scan-bad
 reset-sim:
 	@mkdir -p $(SIMULATION_DIR)/reset_slice $(SIMULATION_DIR)/reset_top
 	status=0; \
@@ -79,5 +79,16 @@ reset-sim-bad:
 	cat $(RESET_BAD)/report.txt
 	grep -q '^FAIL wr_ready reset: unknown' $(RESET_BAD)/report.txt
 	grep -q '^FAIL axi_bready reset: unknown' $(RESET_BAD)/report.txt
+
+# a copy of the placed slice whose scan_out[0] reads a flop without reset must show an unknown scan output
+RESET_SCAN_BAD = $(SIMULATION_DIR)/reset_scan_bad
+reset-sim-scan-bad: place-slice
+	@mkdir -p $(RESET_SCAN_BAD)
+	python3 tests/cases/scan_bad/end_unreset.py --netlist build/dtu_slice/place.v \
+		--chains build/dtu_slice/scan_chains.txt --out $(RESET_SCAN_BAD)/dtu_slice_bad.v
+	! { $(call reset_run,slice,$(RESET_SCAN_BAD),reset_slice_tb,--netlist $(RESET_SCAN_BAD)/dtu_slice_bad.v); } > /dev/null
+	cat $(RESET_SCAN_BAD)/report.txt
+	grep -q '^FAIL scan_out reset: unknown in 8 of 8 samples' $(RESET_SCAN_BAD)/report.txt
+	grep -q '^PASS rec_credit reset:' $(RESET_SCAN_BAD)/report.txt
 
 CI_EXTRA_STEPS += scan-shift-slice scan-shift-top scan-shift-bad reset-sim reset-sim-bad
