@@ -684,6 +684,11 @@ module dtu_tb;
     int bitmap_records = 0;
     int slice_bitmaps[NUM_SLICES];
 
+    // victims of the second workload window, counted as the ring receives them
+    bit victim_window[logic [HPN_BITS-1:0]];
+    int victim_ranges = 0;
+    int victim_bitmaps = 0;
+
     // records of watched huge pages, kept in ring order
     typedef struct {
       logic [HPN_BITS-1:0] hpn;
@@ -823,6 +828,8 @@ module dtu_tb;
             end
             catalogue(d.hpn, h, 1'b0, pages, records_logged);
             records_logged++;
+            if (victim_window.exists(d.hpn))
+              victim_ranges++;
           end
           WORD_BITMAP: begin
             in_bitmap = 1'b1;
@@ -832,6 +839,8 @@ module dtu_tb;
             bitmap_records++;
             slice_bitmaps[slice_of(decode_word(word).hpn)]++;
             words_logged += 4;
+            if (victim_window.exists(d.hpn))
+              victim_bitmaps++;
           end
           WORD_MARKER: begin
             int h;
@@ -1061,6 +1070,126 @@ module dtu_tb;
       end
     endfunction
 
+    // every write evicts, and a quarter of the victims are split entries
+    localparam int SET_KEYS = NUM_SLICES << SET_BITS;
+
+    int set_allocations[SET_KEYS];
+    logic [HPN_BITS-1:0] set_residents[SET_KEYS][$];
+    bit set_waiting[SET_KEYS];
+    int split_phase[SET_KEYS];
+    int waiting_sets[$];
+    bit split_entry[logic [HPN_BITS-1:0]];
+
+    function int set_key(logic [HPN_BITS-1:0] hpn);
+      return (int'(slice_of(hpn)) << SET_BITS) + int'(hpn[SET_BITS-1:0]);
+    endfunction
+
+    // the next huge page is kept back for the write that will split this one
+    function logic [HPN_BITS-1:0] splittable_hpn(int slice, int set);
+      logic [HPN_BITS-1:0] hpn;
+      do
+        hpn = random_hpn(slice, set);
+      while (handed_out.exists(hpn + 1));
+      handed_out[hpn + 1] = 1'b1;
+      return hpn;
+    endfunction
+
+    // in a full set the round-robin victim is the oldest of the four once the set has replaced all
+    // four ways, so entry 4m + phase is split while it is the oldest and the set holds one split at most
+    function bit will_split(int key);
+      return set_allocations[key] % WAYS == split_phase[key];
+    endfunction
+
+    function void allocate(logic [HPN_BITS-1:0] hpn);
+      int key = set_key(hpn);
+      if (set_allocations[key] >= WAYS)
+        void'(set_residents[key].pop_front());
+      set_residents[key].push_back(hpn);
+      victim_window[hpn] = 1'b1;
+      set_allocations[key]++;
+      if (set_allocations[key] >= WAYS && will_split(key)) begin
+        set_waiting[key] = 1'b1;
+        waiting_sets.push_back(key);
+      end
+    endfunction
+
+    // four ranges in every set of every slice, one of them split, so every sub-bitmap is taken
+    function void push_split_fill();
+      logic [HPN_BITS-1:0] chosen[SET_KEYS];
+      int chosen_way[SET_KEYS];
+      foreach (chosen_way[key]) begin
+        chosen_way[key] = random_below(WAYS);
+        split_phase[key] = random_below(WAYS);
+        set_allocations[key] = 0;
+        set_residents[key].delete();
+        set_waiting[key] = 1'b0;
+      end
+      waiting_sets.delete();
+      victim_window.delete();
+      split_entry.delete();
+      for (int way = 0; way < WAYS; way++)
+        for (int set = 0; set < 64; set++)
+          for (int slice = 0; slice < NUM_SLICES; slice++) begin
+            int key = (slice << SET_BITS) + set;
+            logic [HPN_BITS-1:0] hpn = random_hpn(slice, set);
+            victim_window[hpn] = 1'b1;
+            push_page(hpn, random_below(510), tracked_func());
+            if (way == chosen_way[key])
+              chosen[key] = hpn;
+          end
+      for (int set = 0; set < 64; set++)
+        for (int slice = 0; slice < NUM_SLICES; slice++) begin
+          int key = (slice << SET_BITS) + set;
+          push_page(chosen[key], 511, tracked_func());
+          split_entry[chosen[key]] = 1'b1;
+        end
+    endfunction
+
+    // a write from page 511 of a waiting set's oldest entry into page 0 of the next huge page splits
+    // the one and evicts a victim for the other; the rest are single pages of new huge pages
+    function void push_split_quarter(int count);
+      for (int n = 0; n < count; n++) begin
+        bit crossed = 1'b0;
+        for (int i = 0; i < waiting_sets.size(); i++) begin
+          int key = waiting_sets[i];
+          logic [HPN_BITS-1:0] oldest = set_residents[key][0];
+          int target = set_key(oldest + 1);
+          if (set_waiting[target])
+            continue;
+          if (will_split(target)) begin
+            if (handed_out.exists(oldest + 2))
+              continue;
+            handed_out[oldest + 2] = 1'b1;
+          end
+          push_two_pages(oldest, 511, tracked_func());
+          split_entry[oldest] = 1'b1;
+          set_waiting[key] = 1'b0;
+          waiting_sets.delete(i);
+          allocate(oldest + 1);
+          crossed = 1'b1;
+          break;
+        end
+        if (!crossed) begin
+          int slice;
+          int set;
+          int key;
+          logic [HPN_BITS-1:0] hpn;
+          if (waiting_sets.size() == SET_KEYS) begin
+            fail("every set waits for a split that no write can make");
+            return;
+          end
+          do begin
+            slice = random_below(NUM_SLICES);
+            set = random_below(64);
+            key = (slice << SET_BITS) + set;
+          end while (set_waiting[key]);
+          hpn = will_split(key) ? splittable_hpn(slice, set) : random_hpn(slice, set);
+          push_page(hpn, random_below(510), tracked_func());
+          allocate(hpn);
+        end
+      end
+    endfunction
+
     // runs
 
     task run_workload();
@@ -1090,6 +1219,7 @@ module dtu_tb;
       push_pool(pool, 3000);
       wait_writes_taken(8000);
       harvest();
+      split_quarter_window(16384);
       replacement_order(1'b0);
       check_counters("after the workload");
       reg_expect(REG_CNT_WORDS, '1, words_logged, "after the workload");
@@ -1101,6 +1231,50 @@ module dtu_tb;
           fail($sformatf("slice %0d logged %0d bitmap records, no more than its %0d sub-bitmaps",
                          k, slice_bitmaps[k], BITMAPS));
       end
+    endtask
+
+    // the cache is empty after a harvest; the fill takes every sub-bitmap before the window opens
+    task split_quarter_window(int window);
+      real rate;
+      real share;
+      int victims;
+      int expected_bitmaps;
+      push_split_fill();
+      push_split_quarter(window);
+      while (write_queue.size() > window)
+        @(posedge vif.clk);
+      window_cycles = 0;
+      window_writes = 0;
+      victim_ranges = 0;
+      victim_bitmaps = 0;
+      window_on = 1'b1;
+      wait_writes_taken(8 * window);
+      window_on = 1'b0;
+      rate = real'(window_writes) / real'(window_cycles);
+      $display("FIGURE writes_per_cycle_bitmap_quarter %0.4f", rate);
+
+      // the entries still held are logged by the sweep and are no victims
+      expected_bitmaps = 0;
+      foreach (set_residents[key]) begin
+        if (set_allocations[key] < WAYS)
+          fail($sformatf("slice %0d, set %0d took %0d writes in the window, fewer than its ways",
+                         key >> SET_BITS, key % 64, set_allocations[key]));
+        foreach (set_residents[key][i])
+          victim_window.delete(set_residents[key][i]);
+      end
+      foreach (victim_window[hpn])
+        if (split_entry.exists(hpn))
+          expected_bitmaps++;
+      harvest_collect();
+      victims = victim_ranges + victim_bitmaps;
+      share = real'(victim_bitmaps) / real'(victims);
+      note($sformatf("%0d writes in %0d cycles with wr_valid high, %0d victims, %0d of them bitmap records (share %0.4f)",
+                     window_writes, window_cycles, victims, victim_bitmaps, share));
+      if (victims != window || victim_bitmaps != expected_bitmaps)
+        fail($sformatf("the window's %0d writes logged %0d range and %0d bitmap victims, expected %0d and %0d",
+                       window, victim_ranges, victim_bitmaps, window - expected_bitmaps, expected_bitmaps));
+      victim_window.delete();
+      check_harvest();
     endtask
 
     task run_harvest_idle();
