@@ -1,6 +1,8 @@
 module dtu_packer
   import dtu_pkg::*;
-(
+#(
+  parameter int START_WORDS = 4
+) (
   input  logic                 clk,
   input  logic                 rst_n,
 
@@ -35,17 +37,21 @@ module dtu_packer
   logic prefer;
   logic [3:0] tokens;
 
-  // candidates at the two heads
-  logic [1:0] ready;
-  logic [1:0] single;
+  // record starts at the heads
   logic [1:0] token;
+  logic [1:0] deep;
+  logic [1:0] head_start;
+  logic [1:0] next_start;
 
+  // A bitmap record may start once its half holds START_WORDS words at the centre, counting a
+  // last word ahead of its header, because the rest normally arrive one a cycle in time.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      single[h] = half_last[h][0];
-      token[h] = half_data[h][0][127:125] == WORD_TOKEN;
-      // a bitmap record moves only once all five words are at the centre
-      ready[h] = half_present[h][0] && (half_last[h][0] || half_count[h] >= 4'd5);
+      token[h] = half_present[h][0] && half_data[h][0][127:125] == WORD_TOKEN;
+      deep[h] = half_count[h] >= 4'(START_WORDS);
+      head_start[h] = half_present[h][0] && !token[h] && (half_last[h][0] || deep[h]);
+      next_start[h] = half_present[h][1] && half_last[h][0]
+                      && half_data[h][1][127:125] != WORD_TOKEN && (half_last[h][1] || deep[h]);
     end
   end
 
@@ -58,74 +64,65 @@ module dtu_packer
   assign room_two = (fill != 2'd3) || spill_allowed;
   assign clear_partial = !locked && log_lost && (fill != 2'd0);
 
-  // choose up to two words
+  // first word, then a second from either half
   logic first;
-  logic other;
   logic take_one;
-  logic take_two_same;
-  logic take_two_pair;
+  logic take_two;
+  logic second_same;
+  logic second_half;
   logic take_token;
   logic final_token;
   logic discard;
+  logic next_record;
   logic ends_record;
 
   always_comb begin
     first = prefer;
-    other = !prefer;
-    take_one = 1'b0;
-    take_two_same = 1'b0;
-    take_two_pair = 1'b0;
-    take_token = 1'b0;
     discard = log_lost;
-    ends_record = 1'b0;
+    take_one = 1'b0;
+    take_token = 1'b0;
     if (locked) begin
       first = lock_half;
-      other = !lock_half;
       discard = lock_discard;
-      if (half_present[first][0] && (discard || room)) begin
-        if (!half_last[first][0] && half_present[first][1] && (discard || room_two))
-          take_two_same = 1'b1;
-        else if (half_last[first][0] && ready[other] && single[other] && !token[other]
-                 && lock_discard == log_lost && (discard || room_two))
-          take_two_pair = 1'b1;
-        else
-          take_one = 1'b1;
-        ends_record = take_two_same ? half_last[first][1] : half_last[first][0];
-      end
+      take_one = half_present[first][0] && (discard || room);
     end else begin
-      if (!ready[prefer]) begin
+      if (!head_start[prefer] && !token[prefer])
         first = !prefer;
-        other = prefer;
-      end
-      if (ready[first]) begin
-        if (token[first]) begin
-          if (discard || room || tokens != 4'(NUM_SLICES - 1))
-            take_token = 1'b1;
-        end else if (discard || room) begin
-          if (!single[first]) begin
-            if (discard || room_two)
-              take_two_same = 1'b1;
-            else
-              take_one = 1'b1;
-          end else if (ready[other] && single[other] && !token[other] && (discard || room_two)) begin
-            take_two_pair = 1'b1;
-          end else begin
-            take_one = 1'b1;
-          end
-          ends_record = single[first];
-        end
+      if (token[first])
+        take_token = discard || room || tokens != 4'(NUM_SLICES - 1);
+      else
+        take_one = head_start[first] && (discard || room);
+    end
+  end
+
+  // a record that starts beside the last word of another keeps the same discard choice
+  assign next_record = half_last[first][0] && discard == log_lost;
+
+  always_comb begin
+    take_two = 1'b0;
+    second_same = 1'b1;
+    if (take_one && (discard || room_two)) begin
+      if (!half_last[first][0]) begin
+        take_two = half_present[first][1];
+      end else if (next_record) begin
+        take_two = head_start[!first] || next_start[first];
+        second_same = !head_start[!first];
       end
     end
   end
 
+  assign second_half = second_same ? first : !first;
+  assign ends_record = take_two ? (second_same ? half_last[first][1] : half_last[!first][0])
+                                : half_last[first][0];
   assign final_token = take_token && (tokens == 4'(NUM_SLICES - 1));
 
   always_comb begin
     half_pop[0] = '0;
     half_pop[1] = '0;
-    half_pop[first][0] = take_one || take_two_same || take_two_pair || take_token;
-    half_pop[first][1] = take_two_same;
-    half_pop[other][0] = take_two_pair;
+    half_pop[first][0] = take_one || take_token;
+    half_pop[first][1] = take_two && second_same;
+    if (take_two && !second_same)
+      half_pop[!first][0] = 1'b1;
   end
 
   // placement into the beat being filled
@@ -138,9 +135,9 @@ module dtu_packer
 
   assign marker_word = {WORD_MARKER, marker_epoch, 91'd0, log_lost, harvest_count};
   assign word_a = half_data[first][0];
-  assign word_b = take_two_pair ? half_data[other][0] : half_data[first][1];
+  assign word_b = second_same ? half_data[first][1] : half_data[!first][0];
   assign place_marker = final_token && !discard;
-  assign taken = (take_two_same || take_two_pair) ? 2'd2 : {1'b0, take_one};
+  assign taken = take_two ? 2'd2 : {1'b0, take_one};
   assign placed = discard ? 2'd0 : taken;
 
   logic [2:0] filled;
@@ -164,7 +161,8 @@ module dtu_packer
   end
 
   // the beat buffer moves to its next entry at the edge that completes a beat
-  assign beat_done = place_marker || filled[2];
+  assign beat_done = place_marker
+                     || (!discard && take_one && (fill == 2'd3 || (fill == 2'd2 && take_two)));
   assign beat_words = place_marker ? {1'b0, fill} + 3'd1 : (filled[2] ? 3'd4 : filled);
   assign beat_marker = place_marker;
 
@@ -186,13 +184,13 @@ module dtu_packer
       else
         fill <= filled[1:0];
 
-      if (take_one || take_two_same || take_two_pair) begin
+      if (take_one) begin
         locked <= !ends_record;
-        lock_half <= first;
+        lock_half <= take_two ? second_half : first;
         lock_discard <= discard;
       end
-      if (!locked && (take_one || take_two_same || take_two_pair || take_token))
-        prefer <= !first;
+      if (take_token || (take_one && ends_record))
+        prefer <= take_two ? !second_half : !first;
 
       if (final_token)
         tokens <= '0;
