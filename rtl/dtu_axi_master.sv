@@ -48,6 +48,8 @@ module dtu_axi_master
   localparam int POINTER_BITS = ENTRY_BITS + 1;
   localparam int BEAT_COUNT_BITS = $clog2(W_BEATS + 1);
   localparam int WORD_COUNT_BITS = $clog2(4 * W_BEATS + 1);
+  localparam int SLOT_BITS = $clog2(MAX_OUTSTANDING);
+  localparam int OUTSTANDING_BITS = $clog2(MAX_OUTSTANDING + 1);
 
   // ring registers
   logic [47:12] base;
@@ -81,9 +83,9 @@ module dtu_axi_master
   logic [BEAT_COUNT_BITS-1:0] pending_lines [MAX_OUTSTANDING];
   logic [WORD_COUNT_BITS-1:0] pending_words [MAX_OUTSTANDING];
   logic [MAX_OUTSTANDING-1:0] pending_marker;
-  logic [1:0] pending_head;
-  logic [1:0] pending_tail;
-  logic [2:0] outstanding;
+  logic [SLOT_BITS-1:0] pending_head;
+  logic [SLOT_BITS-1:0] pending_tail;
+  logic [OUTSTANDING_BITS-1:0] outstanding;
 
   logic response_valid;
   logic response_error;
@@ -120,7 +122,7 @@ module dtu_axi_master
   assign close = (open != '0)
                  && (open == BEAT_COUNT_BITS'(W_BEATS) || fill_line[5:0] == 6'd0 || open_marker
                      || quiet_cycles == 4'd15);
-  assign issue = close && !lost_next && !axi_awvalid && outstanding != 3'(MAX_OUTSTANDING) && !reload;
+  assign issue = close && !lost_next && !axi_awvalid && outstanding != OUTSTANDING_BITS'(MAX_OUTSTANDING) && !reload;
   assign wraps = (fill_line & (ring_mask >> 1)) == '0;
 
   // state after this edge
@@ -348,11 +350,11 @@ module dtu_axi_master
     end else begin
       if (issue) begin
         pending_marker[pending_tail] <= open_marker;
-        pending_tail <= pending_tail + 2'd1;
+        pending_tail <= pending_tail + SLOT_BITS'(1);
       end
       if (response_valid)
-        pending_head <= pending_head + 2'd1;
-      outstanding <= outstanding + {2'd0, issue} - {2'd0, response_valid};
+        pending_head <= pending_head + SLOT_BITS'(1);
+      outstanding <= outstanding + OUTSTANDING_BITS'(issue) - OUTSTANDING_BITS'(response_valid);
       marker_done <= (response_valid && pending_marker[pending_head])
                      || (error_first && !issue && open_marker)
                      || (drop_beat && beat_marker);
@@ -374,7 +376,7 @@ module dtu_axi_master
     if (!rst_n)
       rearm_ready <= 1'b0;
     else
-      rearm_ready <= rearm_pending && outstanding == 3'd0 && !axi_awvalid && !axi_wvalid
+      rearm_ready <= rearm_pending && outstanding == '0 && !axi_awvalid && !axi_wvalid
                      && send_pointer == issue_pointer && packer_idle && !rearm_ready;
   end
 
@@ -466,7 +468,7 @@ module dtu_axi_master
     end else begin
       ring_full <= ring_room == '0;
       idle <= packer_idle && complete_pointer == send_pointer && !axi_wvalid && !axi_awvalid
-              && outstanding == 3'd0;
+              && outstanding == '0;
     end
   end
 
