@@ -429,7 +429,7 @@ Floorplan
 Slice
 ~~~~~
 
-The slice's core is derived from its synthesis for 52 % utilization (cells, taps and macros over the core). The floorplan of the slice counts 2,086 um2 of standard cells, 221 um2 more for the swap to scan flops, 83 um2 of taps (one every 25 um in each row) and 4,668 um2 for the three macros of 33.25 x 46.8 um. That is 7,058 um2, and 52 % needs 13,574 um2, a square of 116.5 um. The side is rounded up to an even number of 0.27 um rows, which gives a core of 116.64 um and, with a margin of 1.08 um, a die of 118.80 um square. The placement of the slice reports 7,109 um2 at 52 %. The average cell is about 0.15 um2, so the slice is smaller than the planned 120 um because it has fewer cells than the estimate. The outline is fixed at RTL freeze from the measured slice.
+The slice's outline is set from its synthesis for 52 % utilization (cells, taps and macros over the core). The floorplan of the slice counts 2,086 um2 of standard cells, 221 um2 more for the swap to scan flops, 83 um2 of taps (one every 25 um in each row) and 4,668 um2 for the three macros of 33.25 x 46.8 um. That is 7,058 um2, and 52 % needs 13,574 um2. The core is 117.504 x 115.020 um (52.2 %), with its height an even number of 0.27 um rows and its width a whole number of 0.216 um site pairs, and with a margin of 1.08 um the slice is 119.664 x 117.180 um. It is 2.5 um wider than tall so that the die stays 2:1 with margins of about 11 um (Top, below). The placement of the slice reports 7,113 um2 at 53 %.
 
 In the slice's R0 frame the port edge is south, and every pin is on it, on M5. The ``bist_`` pins take the west quarter of the edge, the ``rec_``, ``ev_``, ``clk`` and ``rst_n`` pins the middle half, and the ``scan_`` and ``ctl_`` pins the east quarter. ``bitmap_lo`` stands at the north-west corner with ``bitmap_hi`` 2 um below it, both placed MY so that their pin edges face east. ``summary`` stands at the north-east corner in R0, with its pin edge facing west. The macros are flush with the core edges, and a 2 um halo is kept by cutting the rows. Only the orientations R0, MX, MY and R180 are used.
 
@@ -437,15 +437,15 @@ In the slice's R0 frame the port edge is south, and every pin is on it, on M5. T
    :header-rows: 1
 
    * - item
-     - position in the 116.64 um core (um)
+     - position in the slice (um)
    * - ``bitmap_lo``
-     - x 0 to 33.25, y 69.84 to 116.64
+     - x 1.08 to 34.33, y 69.26 to 116.06
    * - ``bitmap_hi``
-     - x 0 to 33.25, y 21.04 to 67.84
+     - x 1.08 to 34.33, y 20.45 to 67.25
    * - ``summary``
-     - x 83.39 to 116.64, y 69.84 to 116.64
+     - x 85.33 to 118.58, y 69.26 to 116.06
    * - lookup logic
-     - between the macro pin edges, a band 50.14 um wide
+     - between the macro pin edges, a band 51.00 um wide
    * - record FIFO and eviction buffer
      - along the port edge, below the macros
 
@@ -454,12 +454,12 @@ The summary's ``rd_out`` pins face the compare logic, and each bitmap's ``rd_out
 Top
 ~~~
 
-The die is a 2:1 rectangle with its long edges north and south, derived from the slice's outline. Slices stand in two rows of ``NUM_COLUMNS``. North-row slices are placed R0 and south-row slices MX, so every slice's port edge faces the central channel. Channels, including the central one and the die margins, are at most 12 um wide. For 118.80 um slices, 12 um channels and 6 um margins the die is::
+The die is a 2:1 rectangle with its long edges north and south, derived from the slice's outline. Slices stand in two rows of ``NUM_COLUMNS``. North-row slices are placed R0 and south-row slices MX, so every slice's port edge faces the central channel. Channels, including the central one and the die margins, are at most 12 um wide. The margins are about 11 um rather than the 6 um of a square slice, because the top's cells do not fit the channels at 6 um (Central channel, below). For 119.664 x 117.180 um slices, 12 um channels and 10.5 um margins the die is::
 
-   width  = 4 x 118.80 + 3 x 12 + 2 x 6 = 523.2 um
-   height = 2 x 118.80 + 12 + 2 x 6 = 261.6 um
+   width  = 4 x 119.664 + 3 x 12 + 2 x 10.5 = 535.7 um
+   height = 2 x 117.180 + 12 + 2 x 10.5 = 267.4 um
 
-The width is rounded up to the 0.216 um site grid and the height is half of it, 523.368 x 261.684 um. The slices' x positions are snapped down to 0.432 um and their y positions to the 0.27 um rows, so no channel grows, and the outer margins take up the difference.
+The width is rounded up to the 0.216 um site grid and the height is half of it, 535.680 x 267.840 um. The slices' x positions are snapped down to 0.432 um and their y positions to the 0.27 um rows, so no channel grows, and the outer margins take up the difference.
 
 .. list-table::
    :header-rows: 1
@@ -471,16 +471,16 @@ The width is rounded up to the 0.216 um site grid and the height is half of it, 
      - orientation
    * - 0, 1, 2, 3
      - north
-     - 6.048, 136.512, 266.976, 397.440
-     - 136.620 to 255.420
+     - 10.368, 141.696, 273.024, 404.352
+     - 139.590 to 256.770
      - R0
    * - 4, 5, 6, 7
      - south
-     - 6.048, 136.512, 266.976, 397.440
-     - 5.940 to 124.740
+     - 10.368, 141.696, 273.024, 404.352
+     - 10.530 to 127.710
      - MX
 
-The vertical channels are 11.664 um wide and the central channel 11.880 um, between y = 124.74 and 136.62 um. The margins are 6.048 um west, 7.128 um east, 5.940 um south and 6.264 um north. Each slice has a 1 um placement halo and a hard blockage over its outline, so the top's cells stay in the channels. The ingest, the packer and the AXI master sit at the centre of the central channel, each column's dispatch queues, eviction buffers and arbiter beside that column, and the register port crossing and decode at the west end. The top routes M2 to M7, with M7 vertical over the slices.
+The vertical channels are 11.664 um wide and the central channel 11.880 um, between y = 127.71 and 139.59 um. The margins are 10.368 um west, 11.664 um east, 10.530 um south and 11.070 um north. Each slice has a 1 um placement halo and a hard blockage over its outline, so the top's cells stay in the channels. The placer holds the central channel to 25 % cell density, so that it keeps its tracks for the wires that run along it, and the rest of the top spreads into the margins and the vertical channels. The AXI master stands mostly in the north margin beside its pins, the ingest in the south margin, each column's dispatch queues, eviction buffers and arbiter beside that column, and the register port crossing and decode at the west end. The top routes M2 to M7, with M7 vertical over the slices.
 
 .. list-table::
    :header-rows: 1
@@ -490,7 +490,7 @@ The vertical channels are 11.664 um wide and the central channel 11.880 um, betw
      - place
    * - ``axi_`` (577 pins)
      - north
-     - a band 100 um wide centred on the edge
+     - a band 300 um wide centred on the edge
    * - ``wr_`` (71 pins) and ``rst_n``
      - south
      - a band 100 um wide centred on the edge
@@ -501,7 +501,7 @@ The vertical channels are 11.664 um wide and the central channel 11.880 um, betw
      - west
      - within one channel width of the central channel, on M4 and M6
 
-The ``axi_`` and ``wr_`` buses climb straight to the centre on M7 over the middle columns and do not spread along the channel. On 100 um of M7 at a 64 nm pitch there are about 1,560 tracks, so the AXI bus takes about 37 % of them.
+The ``wr_`` bus climbs straight to the centre on M7 over the middle columns and does not spread along the channel. The AXI master's beats are spread along the north margin, so each ``axi_`` bit leaves it straight up to a pin in a band of 300 um, and the packer's words climb to it on M7 over the slices.
 
 The first top did not fit its channels. Its placement filled them to 64 % density, and its worst paths ran from the ingest to the dispatch queues (-85 ps) and through the AXI master's ring-room compare (-91 ps). The size revision (Levels and sizes) removed both paths. The placement of the top after the size revision meets setup (WNS 0 ps) in ``func``, ``mbist`` and ``shift`` at the slow corner with 5 % OCV, 30 ps of uncertainty and ideal clocks. It is timed on the slice's views and the macros' typical view, so this is an estimate.
 

@@ -34,7 +34,10 @@ export SYNTH_CLOCK_GATE_EXCLUDE = ev_data
 
 # floorplan
 export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 1
+# The outline is fixed at 52 % utilization. It is 2.5 um wider than tall so that the die stays 2:1 with margins
+# of about 11 um, which hold the AXI master and the ingest beside their pins.
+export CORE_WIDTH = 117.504
+export CORE_HEIGHT = 115.02
 export CORE_MARGIN = 1.08
 export PLACE_SITE = asap7sc7p5t
 export MACRO_PLACE_HALO = 2 2

@@ -29,20 +29,19 @@ foreach inst [$block getInsts] {
         set scan_area [expr {$scan_area + [$twin getWidth] * [$twin getHeight] / double($dbu * $dbu) - $area}]
     }
 }
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+# The outline is fixed: core width and height from the configuration, utilization as measured.
+set width $::env(CORE_WIDTH)
+set height $::env(CORE_HEIGHT)
 set tap_distance 25.0
-set side [expr {sqrt(($cell_area + $scan_area + $macro_area) / $utilization)}]
-set taps [expr {$side / $row_height * (2 + $side / $tap_distance)}]
-set side [expr {sqrt(($cell_area + $scan_area + $taps * $tap_area + $macro_area) / $utilization)}]
-set side [expr {ceil($side / (2 * $row_height)) * 2 * $row_height}]
+set taps [expr {$height / $row_height * (2 + $width / $tap_distance)}]
+set utilization [expr {100 * ($cell_area + $scan_area + $taps * $tap_area + $macro_area) / ($width * $height)}]
 set margin $::env(CORE_MARGIN)
-set die [expr {$side + 2 * $margin}]
-puts [format "core %.2f um square: cells %.1f um2, scan %.1f um2, taps %.1f um2, macros %.1f um2" \
-    $side $cell_area $scan_area [expr {$taps * $tap_area}] $macro_area]
+puts [format "core %.3f x %.3f um at %.1f %%: cells %.1f um2, scan %.1f um2, taps %.1f um2, macros %.1f um2" \
+    $width $height $utilization $cell_area $scan_area [expr {$taps * $tap_area}] $macro_area]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
-    -die_area [list 0 0 $die $die] \
-    -core_area [list $margin $margin [expr {$margin + $side}] [expr {$margin + $side}]]
+    -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
+    -core_area [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 source $::env(MAKE_TRACKS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

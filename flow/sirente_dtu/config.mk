@@ -36,7 +36,7 @@ export SYNTH_CLOCK_GATE_MIN_BITS = 8
 
 # floorplan: two rows of slices, channels and die margins at most 12 um
 export SLICE_CHANNEL = 12
-export DIE_MARGIN = 6
+export DIE_MARGIN = 10.5
 export CORE_MARGIN = 1.08
 export SLICE_HALO = 1
 export PLACE_SITE = asap7sc7p5t
@@ -44,7 +44,9 @@ export MACRO_PLACEMENT_TCL = flow/sirente_dtu/slices.tcl
 export IO_CONSTRAINTS = flow/sirente_dtu/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M7
-export PIN_BAND = 100
+# The AXI master stands in the north margin, so its pins spread along it and each bit climbs straight up.
+export AXI_PIN_BAND = 300
+export WR_PIN_BAND = 100
 export TAPCELL_TCL = flow/sirente_dtu/taps.tcl
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 25
@@ -62,6 +64,7 @@ export SCAN_EXCLUDE = *.sync_meta$$* u_core_reset_sync.* u_port_reset_sync.*
 # The channels leave no room for this density, so the placer takes the least that fits and spreads
 # the cells as far as the channels let it.
 export PLACE_DENSITY = 0.55
+export CENTRAL_DENSITY = 25
 export POST_GLOBAL_PLACE_TCL = flow/sirente_dtu/scan_stitch.tcl
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100

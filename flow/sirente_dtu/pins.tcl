@@ -3,7 +3,6 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set width [expr {[$die dx] / double($dbu)}]
 set middle [expr {$width / 2}]
-set band [expr {$::env(PIN_BAND) / 2.0}]
 
 proc ports {args} {
     set names {}
@@ -18,8 +17,10 @@ proc ports {args} {
 # clock on the south edge at the centre line, on M7 so that it climbs straight into the central channel
 place_pin -pin_name clk -layer M7 -location [list $middle 0] -force_to_die_boundary
 
-# AXI on the north edge and write records on the south edge, each in a band over the middle columns
+# AXI on the north edge and write records on the south edge, each in a band centred on the die
+set band [expr {$::env(AXI_PIN_BAND) / 2.0}]
 set_io_pin_constraint -region top:[expr {$middle - $band}]-[expr {$middle + $band}] -pin_names [ports axi_*]
+set band [expr {$::env(WR_PIN_BAND) / 2.0}]
 set_io_pin_constraint -region bottom:[expr {$middle - $band}]-[expr {$middle + $band}] -pin_names [ports wr_* rst_n]
 
 # register port, scan and test pins on the west edge, around the central channel
