@@ -14,6 +14,7 @@ include $(wildcard tools/*.mk)
 OPENROAD ?= openroad
 .PHONY: model
 include model/model.mk
+include signoff.mk
 
 # A step runs only when the content of its inputs, or its own command, has changed since its last run.
 # $(1): step name, $(2): input files, $(3): output files, $(4): command

@@ -1,0 +1,124 @@
+# the project's own checks on both levels together
+.PHONY: flat-timing flat-timing-bad idle-power idle-power-bad slvt-share slvt-share-bad outline outline-bad
+OWN_THREADS ?= 4
+KIT_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+kit_corner_libs = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(KIT_LIBS)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[12]*.lib*))) \
+	$(KIT_LIBS)/fakeram7_64x256.lib
+
+# Each level's final netlist and layout. Until the top is routed its placed ones stand in, and the figures are estimates.
+SLICE_BUILD = build/dtu_slice
+TOP_BUILD = build/sirente_dtu
+TOP_ROUTED = $(wildcard $(TOP_BUILD)/final.v)
+TOP_NETLIST = $(if $(TOP_ROUTED),$(TOP_BUILD)/final.v,$(TOP_BUILD)/place.v)
+TOP_DEF = $(if $(TOP_ROUTED),$(TOP_BUILD)/final.def,$(TOP_BUILD)/place.def)
+
+# wire estimates of the placed top, with and without its clock nets
+ESTIMATE = build/top_estimate
+top_estimate = mkdir -p $(ESTIMATE) && TOP_DB=$(TOP_BUILD)/place.odb FLAT_LIBS="$(call kit_corner_libs,SS)" \
+	SLICE_VIEW=$(TOP_BUILD)/views/dtu_slice_SS.lib SET_RC_TCL=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	TOP_SDC=constraints/sirente_dtu/func.sdc TOP_SPEF=$(ESTIMATE)/sirente_dtu.spef \
+	TOP_SPEF_IDEAL_CLOCKS=$(ESTIMATE)/sirente_dtu_ideal_clocks.spef \
+	$(call own_session,scripts/flat_parasitics.tcl,$(ESTIMATE)/estimate)
+TIMING_SPEF = $(if $(TOP_ROUTED),$(TOP_BUILD)/final.spef,$(ESTIMATE)/sirente_dtu_ideal_clocks.spef)
+POWER_SPEF = $(if $(TOP_ROUTED),$(TOP_BUILD)/final.spef,$(ESTIMATE)/sirente_dtu.spef)
+
+# flat timing, a session for each corner and mode
+# $(1): folder, $(2): corner, $(3): kit corner, $(4): mode, $(5): constraints folder
+flat_session = rm -f $(1)/rows_$(2)_$(4).txt && NUM_CORES=$(OWN_THREADS) FLAT_CORNER=$(2) FLAT_MODE=$(4) FLAT_OUT=$(1) \
+	FLAT_LIBS="$(call kit_corner_libs,$(3))" FLAT_SDC_DIR=$(5) SLICE_NETLIST=$(SLICE_BUILD)/final.v \
+	TOP_NETLIST=$(TOP_NETLIST) TOP_NAME=sirente_dtu SLICE_NAME=dtu_slice TOP_SPEF=$(TIMING_SPEF) \
+	SLICE_SPEF=$(SLICE_BUILD)/final.spef TOP_TREE=$(if $(TOP_ROUTED),1,0) \
+	$(call own_session,scripts/flat_timing.tcl,$(1)/$(2)_$(4))
+# $(1): folder, $(2): constraints folder, $(3): modes
+flat_timing = mkdir -p $(1) && $(if $(TOP_ROUTED),,$(top_estimate) &&) \
+	for mode in $(3); do \
+		$(call flat_session,$(1),slow,SS,$$mode,$(2)) || true; \
+		$(call flat_session,$(1),fast,FF,$$mode,$(2)) || true; \
+	done; \
+	python3 scripts/flat_timing.py --out $(1) --modes $(3) --top-netlist $(TOP_NETLIST) --top-spef $(TIMING_SPEF) \
+		$(if $(TOP_ROUTED),,--estimate) --report $(1)/report.txt
+
+FLAT_DIR = build/flat_timing
+flat-timing: route-slice place-top
+	@$(call flat_timing,$(FLAT_DIR),constraints/sirente_dtu,func shift mbist)
+
+# a 900 ps clock and 150 ps of hold uncertainty, which the layout must fail at both corners
+flat-timing-bad: route-slice place-top
+	@! { $(call flat_timing,$(FLAT_DIR)/bad,tests/cases/flat_timing_bad,func); } > /dev/null
+	cat $(FLAT_DIR)/bad/report.txt
+	grep -q '^FAIL setup every path: -[0-9.]* ps at slow in func' $(FLAT_DIR)/bad/report.txt
+	grep -q '^FAIL hold every path: -[0-9.]* ps at fast in func' $(FLAT_DIR)/bad/report.txt
+
+# idle power: the workload run traced in RTL for its windows, then each window's activity from the netlists
+POWER_DIR = build/idle_power
+WORKLOAD = +test=workload
+power_prepare = mkdir -p $(POWER_DIR) && $(if $(TOP_ROUTED),,$(top_estimate) &&) \
+	python3 scripts/idle_power.py prepare --top-netlist $(TOP_NETLIST) --slice-netlist $(SLICE_BUILD)/final.v --out $(POWER_DIR)
+# $(1): folder, $(2): window, $(3): window plan
+window_run = mkdir -p $(1)/$(2) && cp $(POWER_DIR)/netlist/files.f $(1)/$(2)/ && \
+	$(call window_activity,$(1)/$(2),dtu_tb,$(WORKLOAD),dtu_tb.dut,\
+		$$(python3 scripts/idle_power.py bound --plan $(3) --window $(2) --bound from),\
+		$$(python3 scripts/idle_power.py bound --plan $(3) --window $(2) --bound to)) && \
+	python3 scripts/idle_power.py pins --saif $(1)/$(2)/activity.saif --plan $(3) --window $(2) \
+		--top-netlist $(TOP_NETLIST) --slice-netlist $(SLICE_BUILD)/final.v --out $(1)/$(2)/cells.saif
+# $(1): folder, $(2): kit corner, $(3): window
+power_session = NUM_CORES=$(OWN_THREADS) POWER_LIBS="$(call kit_corner_libs,$(2))" SLICE_NETLIST=$(SLICE_BUILD)/final.v \
+	TOP_NETLIST=$(TOP_NETLIST) TOP_NAME=sirente_dtu SLICE_NAME=dtu_slice TOP_SPEF=$(POWER_SPEF) \
+	SLICE_SPEF=$(SLICE_BUILD)/final.spef POWER_SCOPE=dtu_tb/dut POWER_SAIF=$(1)/$(3)/activity.saif \
+	POWER_CELL_SAIF=$(1)/$(3)/cells.saif POWER_REPORT=$(1)/$(3)/power_$(2) \
+	$(call own_session,scripts/idle_power.tcl,$(1)/$(3)/power_$(2))
+# $(1): folder, $(2): window plan, with the two windows simulated side by side
+idle_power = mkdir -p $(1) && \
+	{ $(call window_run,$(1),full,$(2)); } & full=$$!; { $(call window_run,$(1),idle,$(2)); } & idle=$$!; \
+	status=0; wait $$full || status=1; wait $$idle || status=1; [ $$status = 0 ] && \
+	$(call power_session,$(1),SS,full) && $(call power_session,$(1),SS,idle) && \
+	$(call power_session,$(1),TT,full) && $(call power_session,$(1),TT,idle) && \
+	python3 scripts/idle_power.py check --plan $(2) --corner SS $(1)/full/power_SS.json $(1)/idle/power_SS.json \
+		--corner TT $(1)/full/power_TT.json $(1)/idle/power_TT.json $(if $(TOP_ROUTED),,--estimate) \
+		--report $(1)/report.txt
+
+idle-power: route-slice place-top
+	@$(power_prepare)
+	@$(call trace_windows,$(POWER_DIR)/rtl,dtu_tb,$(WORKLOAD))
+	python3 scripts/idle_power.py windows --vcd $(POWER_DIR)/rtl/run.vcd --out $(POWER_DIR)/windows.json
+	@$(call idle_power,$(POWER_DIR),$(POWER_DIR)/windows.json)
+
+# the idle window laid inside the traffic, which must fail the limit
+idle-power-bad: route-slice place-top
+	@$(power_prepare)
+	@! { $(call idle_power,$(POWER_DIR)/bad,tests/cases/idle_power_bad/windows.json); } > /dev/null
+	cat $(POWER_DIR)/bad/report.txt
+	grep -q '^FAIL idle power at SS' $(POWER_DIR)/bad/report.txt
+
+SLVT_DIR = build/slvt_share
+slvt-share: route-slice place-top
+	@mkdir -p $(SLVT_DIR)
+	python3 scripts/slvt_share.py --slice $(SLICE_BUILD)/final.v --top $(TOP_NETLIST) \
+		$(if $(TOP_ROUTED),,--estimate) --report $(SLVT_DIR)/report.txt
+
+# slices with two cells in three on SLVT
+slvt-share-bad:
+	@mkdir -p $(SLVT_DIR)
+	! python3 scripts/slvt_share.py --slice tests/cases/slvt_bad/dtu_slice.v --top tests/cases/slvt_bad/sirente_dtu.v \
+		--report $(SLVT_DIR)/bad.txt > /dev/null
+	cat $(SLVT_DIR)/bad.txt
+	grep -q '^FAIL dtu_slice: 66.7 % SLVT' $(SLVT_DIR)/bad.txt
+	grep -q '^FAIL whole design (2 slices and the top): 57.1 % SLVT' $(SLVT_DIR)/bad.txt
+
+OUTLINE_DIR = build/outline
+outline: route-slice place-top
+	@mkdir -p $(OUTLINE_DIR)
+	python3 scripts/outline.py --slice-def $(SLICE_BUILD)/final.def --top-def $(TOP_DEF) \
+		--lef $(TOP_BUILD)/views/dtu_slice.lef --report $(OUTLINE_DIR)/report.txt
+
+# a die 18 um too tall and one channel 3 um too wide
+outline-bad:
+	@mkdir -p $(OUTLINE_DIR)
+	! python3 scripts/outline.py --slice-def tests/cases/outline_bad/dtu_slice.def \
+		--top-def tests/cases/outline_bad/sirente_dtu.def --report $(OUTLINE_DIR)/bad.txt > /dev/null
+	cat $(OUTLINE_DIR)/bad.txt
+	grep -q '^FAIL aspect: height 280.000 um' $(OUTLINE_DIR)/bad.txt
+	grep -q '^FAIL channel u_slice0 and u_slice1: 14.664 um' $(OUTLINE_DIR)/bad.txt
+	grep -q '^FAIL margin u_slice0 and the north edge: 24.580 um' $(OUTLINE_DIR)/bad.txt
+
+CI_EXTRA_STEPS += slvt-share-bad outline-bad
