@@ -76,3 +76,13 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 
      - 30,884 synthesized (top-15)
      - ``top_channel_room.rst``
+   * - slice-3
+     - ``dtu_slice``
+     - routed, GDS and whole sign-off
+     - +63.6 (extracted)
+     - 0
+     - +11.0 ps
+     - none at global route
+     - 0 router, 0 beyond stock blocks
+     - 15,271 placed, 53 % utilization, 119.664 x 117.180 um
+     - ``slice_outline.rst``
