@@ -74,7 +74,7 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - not timed
      - 72,914 falling to 9,985 to 12,937 gcell overflow; central channel still over
      - 
-     - 30,884 synthesized (top-15)
+     - 35,617 synthesized (top-15)
      - ``top_channel_room.rst``
    * - slice-3
      - ``dtu_slice``
