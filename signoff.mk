@@ -122,3 +122,29 @@ outline-bad:
 	grep -q '^FAIL margin u_slice0 and the north edge: 24.580 um' $(OUTLINE_DIR)/bad.txt
 
 CI_EXTRA_STEPS += slvt-share-bad outline-bad
+
+# The whole sign-off: every level rebuilt to GDS where its flow reaches it, the sign-off command on each level, and
+# the project's own checks. Every step runs, and the target fails at the end if any failed.
+SIGNOFF_DIR = build/signoff
+SIGNOFF_STEPS ?= views-slice-routed image-slice signoff-dtu_slice route-top channel-cuts image-top signoff-sirente_dtu \
+	flat-timing idle-power slvt-share outline check-floorplan scan-shift-slice scan-shift-top reset-sim \
+	reset-sim-netlist latency
+.PHONY: signoff latency signoff-dtu_slice signoff-sirente_dtu
+signoff-%:
+	signoff run signoff/$*.toml --out $(SIGNOFF_DIR)/$*
+
+latency:
+	python3 tests/latency/run_latency.py
+
+signoff:
+	@mkdir -p $(SIGNOFF_DIR)/steps; rm -f $(SIGNOFF_DIR)/steps/*; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		if $(MAKE) --no-print-directory $$step > $(SIGNOFF_DIR)/steps/$$step.log 2>&1; then \
+			echo "PASS $$step"; \
+		else \
+			failed=$$((failed + 1)); echo "FAIL $$step, see $(SIGNOFF_DIR)/steps/$$step.log"; \
+		fi; \
+	done; \
+	grep -h '^SIGNOFF' $(SIGNOFF_DIR)/steps/signoff-*.log || echo "no sign-off verdict"; \
+	echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
+	[ $$failed -eq 0 ]
