@@ -31,10 +31,15 @@ define step
 	fi
 endef
 
-FLOORPLAN_INPUTS = flow/$(LEVEL)/config.mk flow/$(LEVEL)/load.tcl flow/$(LEVEL)/floorplan.tcl \
+# scripts that both levels source
+LOAD_INPUTS = flow/common/load.tcl flow/$(LEVEL)/load.tcl
+COMMON_FLOW = $(filter-out flow/common/image.tcl,$(wildcard flow/common/*))
+
+FLOORPLAN_INPUTS = $(LOAD_INPUTS) flow/$(LEVEL)/config.mk flow/$(LEVEL)/floorplan.tcl \
 	$(MACRO_PLACEMENT_TCL) $(IO_CONSTRAINTS) $(TAPCELL_TCL) $(PDN_TCL) $(POST_FLOORPLAN_TCL)
-PLACE_INPUTS = flow/$(LEVEL)/config.mk flow/$(LEVEL)/load.tcl flow/$(LEVEL)/place.tcl \
-	flow/$(LEVEL)/checks.tcl flow/$(LEVEL)/report.tcl flow/scan_defined.tcl $(POST_GLOBAL_PLACE_TCL) $(wildcard constraints/$(LEVEL)/*.sdc)
+PLACE_INPUTS = $(LOAD_INPUTS) flow/$(LEVEL)/config.mk flow/$(LEVEL)/place.tcl \
+	flow/$(LEVEL)/checks.tcl flow/$(LEVEL)/report.tcl flow/common/scan_defined.tcl $(POST_GLOBAL_PLACE_TCL) \
+	$(wildcard constraints/$(LEVEL)/*.sdc)
 
 .PHONY: synth floorplan place equivalence floorplan-check floorplan-check-bad clock-report-bad
 synth:
@@ -54,9 +59,9 @@ equivalence: place
 	$(call step,equivalence,$(RESULTS_DIR)/place.v $(VERILOG_FILES) $(RESULTS_DIR)/synth.v tools/equivalence.sh,\
 		$(RESULTS_DIR)/equivalence/report.json,$(call prove,$(RESULTS_DIR),equivalence))
 
-CTS_INPUTS = flow/$(LEVEL)/config.mk flow/$(LEVEL)/load.tcl flow/$(LEVEL)/cts.tcl flow/$(LEVEL)/sram_clock.tcl \
+CTS_INPUTS = $(LOAD_INPUTS) flow/common/repair.tcl flow/$(LEVEL)/config.mk flow/$(LEVEL)/cts.tcl flow/$(LEVEL)/sram_clock.tcl \
 	$(CLOCK_TREE_TCL) scripts/clock_report.tcl $(wildcard constraints/$(LEVEL)/*.sdc)
-ROUTE_INPUTS = flow/$(LEVEL)/config.mk flow/$(LEVEL)/load.tcl flow/$(LEVEL)/route.tcl flow/$(LEVEL)/gds.py \
+ROUTE_INPUTS = $(COMMON_FLOW) flow/$(LEVEL)/config.mk flow/$(LEVEL)/load.tcl flow/$(LEVEL)/route.tcl \
 	$(wildcard constraints/$(LEVEL)/*.sdc)
 FINAL_FILES = $(RESULTS_DIR)/route.odb $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v \
 	$(RESULTS_DIR)/final.gds
@@ -70,7 +75,7 @@ cts: place
 route: cts
 	$(call step,route,$(RESULTS_DIR)/cts.odb $(ROUTE_INPUTS),$(FINAL_FILES),\
 		$(call layout,flow/$(LEVEL)/route.tcl,route) && \
-		python3 flow/$(LEVEL)/gds.py $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.gds > $(RESULTS_DIR)/gds.log 2>&1)
+		python3 flow/common/gds.py $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.gds > $(RESULTS_DIR)/gds.log 2>&1)
 
 # Each view is written in a session with its corner alone, from the constraints less their port drivers, which
 # would count in every arc.
@@ -78,15 +83,17 @@ VIEWS = $(RESULTS_DIR)/views
 VIEW_FILES = $(foreach corner,SS TT FF,$(VIEWS)/$(DESIGN_NAME)_$(corner).lib) $(VIEWS)/$(DESIGN_NAME).lef
 corner_view = VIEW_CORNER=$(1) CORNERS=$(2) $(call layout,flow/$(LEVEL)/views.tcl,views_$(1))
 views: route
-	$(call step,views,$(RESULTS_DIR)/final.odb $(SDC_FILE) flow/$(LEVEL)/config.mk flow/$(LEVEL)/load.tcl \
+	$(call step,views,$(RESULTS_DIR)/final.odb $(SDC_FILE) $(LOAD_INPUTS) flow/common/extract.tcl flow/$(LEVEL)/config.mk \
 		flow/$(LEVEL)/views.tcl scripts/clock_report.tcl,$(VIEW_FILES),\
 		mkdir -p $(VIEWS) && grep -v '^ *set_driving_cell' $(SDC_FILE) > $(VIEWS)/$(DESIGN_NAME)_view.sdc && \
 		$(call corner_view,SS,slow) && $(call corner_view,TT,typical) && $(call corner_view,FF,fast))
 
 # the picture comes from OpenROAD, which reads the routed DEF
+draw = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_FILE=$(2) IMAGE_RESOLUTION=$(3) \
+	$(OPENROAD) -no_init -no_splash -exit flow/common/image.tcl > $(RESULTS_DIR)/$(4).log 2>&1
 image: route
-	$(call step,image,$(RESULTS_DIR)/final.def flow/$(LEVEL)/image.tcl,$(RESULTS_DIR)/route.png,\
-		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/$(LEVEL)/image.tcl > $(RESULTS_DIR)/image.log 2>&1)
+	$(call step,image,$(RESULTS_DIR)/final.def flow/common/image.tcl,$(RESULTS_DIR)/route.png,\
+		$(call draw,$(RESULTS_DIR)/final.def,$(RESULTS_DIR)/route.png,0.25,image))
 
 floorplan-check: place
 	python3 scripts/check_floorplan.py --def $(RESULTS_DIR)/place.def --chains $(RESULTS_DIR)/scan_chains.txt \

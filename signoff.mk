@@ -126,7 +126,8 @@ CI_EXTRA_STEPS += slvt-share-bad outline-bad
 # The whole sign-off: every level rebuilt to GDS where its flow reaches it, the sign-off command on each level, and
 # the project's own checks. Every step runs, and the target fails at the end if any failed.
 SIGNOFF_DIR = build/signoff
-SIGNOFF_STEPS ?= views-slice-routed image-slice signoff-dtu_slice route-top channel-cuts image-top signoff-sirente_dtu \
+SIGNOFF_STEPS ?= views-slice-routed image-slice signoff-dtu_slice groute-top channel-cuts image-top-placed route-top image-top \
+	signoff-sirente_dtu \
 	flat-timing idle-power slvt-share outline check-floorplan scan-shift-slice scan-shift-top reset-sim \
 	reset-sim-netlist latency
 .PHONY: signoff latency signoff-dtu_slice signoff-sirente_dtu

@@ -1,6 +1,6 @@
-proc clock_pin_arrival {pin corner} {
+proc clock_pin_arrival {pin corner {clock clk}} {
     with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
         return {}
     }
     expr {($early + $late) / 2}
@@ -10,10 +10,12 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# Insertion delay and skew of clk at each loaded corner: at every register (SRAMs and clock gates aside), at the
-# registers on port paths, and at the SRAM clock pins. Port registers and clock pin slew are held to their limits.
-# The slew limit is judged only in a session whose one corner is the typical one.
-proc clock_report {file {free_inputs {scan_en scan_test_mode}}} {
+# Insertion delay and skew of a clock at each loaded corner: at every register (macros and clock gates aside), at the
+# registers on port paths, and at the macro clock pins. Port registers and clock pin slew are held to their limits.
+# The slew limit is judged only in a session whose one corner is the typical one. A hardened block's registers are
+# reached through its clock pin, so where block_latency gives the block's own mean insertion at each corner, the pin's
+# arrival plus that latency is held to the port limit against the mean of the registers here.
+proc clock_report {file {free_inputs {scan_en scan_test_mode}} {clock clk} {block_latency {}}} {
     set corners $::env(CORNERS)
     set port_limit $::env(CLOCK_PORT_SKEW_LIMIT)
     set slew_limit $::env(CLOCK_SLEW_LIMIT)
@@ -23,7 +25,7 @@ proc clock_report {file {free_inputs {scan_en scan_test_mode}}} {
     # registers, SRAM clock pins and port registers
     set registers {}
     set srams {}
-    foreach pin [all_registers -clock_pins] {
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
         set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
         if {[$master isBlock]} {
             lappend srams $pin
@@ -52,7 +54,7 @@ proc clock_report {file {free_inputs {scan_en scan_test_mode}}} {
         set latencies {}
         set port_latencies {}
         foreach pin $registers {
-            set latency [clock_pin_arrival $pin $corner]
+            set latency [clock_pin_arrival $pin $corner $clock]
             if {$latency eq ""} {
                 lappend failures "$corner: no clock reaches [get_full_name $pin]"
                 continue
@@ -68,8 +70,8 @@ proc clock_report {file {free_inputs {scan_en scan_test_mode}}} {
         set average [mean $latencies]
         set low [tcl::mathfunc::min {*}$latencies]
         set high [tcl::mathfunc::max {*}$latencies]
-        lappend lines [format "clk %s: %d registers, insertion %.1f ps mean, %.1f to %.1f ps, skew %.1f ps" \
-            $corner [llength $latencies] $average $low $high [expr {$high - $low}]]
+        lappend lines [format "%s %s: %d registers, insertion %.1f ps mean, %.1f to %.1f ps, skew %.1f ps" \
+            $clock $corner [llength $latencies] $average $low $high [expr {$high - $low}]]
 
         set furthest 0.0
         set furthest_pin ""
@@ -84,21 +86,30 @@ proc clock_report {file {free_inputs {scan_en scan_test_mode}}} {
         if {[llength $port_values]} {
             set port_low [tcl::mathfunc::min {*}$port_values]
             set port_high [tcl::mathfunc::max {*}$port_values]
-            lappend lines [format "clk %s: %d port registers, %.1f to %.1f ps, skew %.1f ps, at most %.1f ps from the mean (%s), limit %.1f ps" \
-                $corner [llength $port_values] $port_low $port_high [expr {$port_high - $port_low}] $furthest $furthest_pin $port_limit]
+            lappend lines [format "%s %s: %d port registers, %.1f to %.1f ps, skew %.1f ps, at most %.1f ps from the mean (%s), limit %.1f ps" \
+                $clock $corner [llength $port_values] $port_low $port_high [expr {$port_high - $port_low}] $furthest $furthest_pin $port_limit]
             if {$furthest > $port_limit} {
                 lappend failures [format "%s: port register %s is %.1f ps from the mean" $corner $furthest_pin $furthest]
             }
         }
 
         foreach pin $srams {
-            set latency [clock_pin_arrival $pin $corner]
+            set latency [clock_pin_arrival $pin $corner $clock]
             if {$latency eq ""} {
                 lappend failures "$corner: no clock reaches [get_full_name $pin]"
                 continue
             }
-            lappend lines [format "clk %s: %s at %.1f ps, %.1f ps ahead of the mean" \
-                $corner [get_full_name $pin] $latency [expr {$average - $latency}]]
+            lappend lines [format "%s %s: %s at %.1f ps, %.1f ps ahead of the mean" \
+                $clock $corner [get_full_name $pin] $latency [expr {$average - $latency}]]
+            if {[dict exists $block_latency $corner]} {
+                set inside [dict get $block_latency $corner]
+                set offset [expr {$latency + $inside - $average}]
+                lappend lines [format "%s %s: %s registers at %.1f ps (%.1f ps inside), %+.1f ps from the mean, limit %.1f ps" \
+                    $clock $corner [get_full_name [$pin instance]] [expr {$latency + $inside}] $inside $offset $port_limit]
+                if {abs($offset) > $port_limit} {
+                    lappend failures [format "%s: block %s is %+.1f ps from the mean" $corner [get_full_name [$pin instance]] $offset]
+                }
+            }
         }
     }
 
@@ -113,13 +124,13 @@ proc clock_report {file {free_inputs {scan_en scan_test_mode}}} {
         }
     }
     if {$corners eq $::env(CLOCK_SLEW_CORNER)} {
-        lappend lines [format "clk %s: clock pin slew at most %.1f ps (%s), limit %.1f ps" $corners $slew $slew_pin $slew_limit]
+        lappend lines [format "%s %s: clock pin slew at most %.1f ps (%s), limit %.1f ps" $clock $corners $slew $slew_pin $slew_limit]
         if {$slew > $slew_limit} {
             lappend failures [format "%s: clock pin slew %.1f ps at %s" $corners $slew $slew_pin]
         }
     } else {
-        lappend lines [format "clk %s: clock pin slew at most %.1f ps (%s), judged at the %s corner alone" \
-            [join $corners ", "] $slew $slew_pin $::env(CLOCK_SLEW_CORNER)]
+        lappend lines [format "%s %s: clock pin slew at most %.1f ps (%s), judged at the %s corner alone" \
+            $clock [join $corners ", "] $slew $slew_pin $::env(CLOCK_SLEW_CORNER)]
     }
 
     foreach failure $failures {

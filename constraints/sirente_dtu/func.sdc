@@ -34,10 +34,12 @@ set core [at_mean_arrival clk]
 set register_port [at_mean_arrival reg_clk]
 
 # Both resets are asynchronous at the pins and enter through reset synchronizers. Each pin is
-# bounded to one core cycle from its own clock and has no hold check.
+# bounded to one core cycle from its own clock and has no hold check. The bound counts the clock
+# latencies, because the input delay is taken at the mean arrival and would otherwise count that latency
+# against the bound alone.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$register_port 0 [get_ports reg_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay 1000 -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # write-record port, south edge

@@ -36,10 +36,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # repair at both corners
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-detailed_placement
+source flow/common/repair.tcl
 check_placement
 global_connect
 estimate_parasitics -placement

@@ -43,7 +43,7 @@ proc center {inst axis} {
 }
 
 # flops that the reset defines, by a three-state run of the netlist
-source flow/scan_defined.tcl
+source flow/common/scan_defined.tcl
 
 # Chains take vertical strips of equal flop count. Each runs up the west half of its strip and down the east half,
 # row band by row band, so that both ends lie near the port edge.

@@ -1,4 +1,5 @@
 source flow/dtu_slice/load.tcl
+source flow/common/extract.tcl
 set results $::env(RESULTS_DIR)
 set views $results/views
 set corner $::env(VIEW_CORNER)
@@ -8,9 +9,7 @@ set ::clock_tree_built 1
 read_constraints $views/$::env(DESIGN_NAME)_view.sdc
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $views/$::env(DESIGN_NAME)_$corner.spef
-read_spef $views/$::env(DESIGN_NAME)_$corner.spef
+extract_spef $views/$::env(DESIGN_NAME)_$corner.spef
 
 # the clock pin slew is judged in the typical session
 source scripts/clock_report.tcl

@@ -13,18 +13,30 @@ export SC_LEF = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_
 export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# The slice is a hardened block. Its abstract and its timing view at each corner are written from the
-# placed slice when there is one, else from its floorplan.
+# The slice is a hardened block, seen through the abstract and the timing views that the routed slice writes of
+# itself. Where the slice is not routed, the top writes them from the placed slice, or else from its floorplan.
 export SLICE_NAME = dtu_slice
+ifeq ($(SLICE_VIEWS_FROM),placed)
 export SLICE_DB = $(firstword $(wildcard build/dtu_slice/place.odb) build/dtu_slice/floorplan.odb)
 export SLICE_SDC = constraints/dtu_slice/flow.sdc
 export SLICE_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 export SLICE_VIEWS = build/sirente_dtu/views
+export SLICE_CLOCK_REPORTS =
+else
+export SLICE_VIEWS = build/dtu_slice/views
+export SLICE_CLOCK_REPORTS = $(foreach corner,SS FF,$(SLICE_VIEWS)/clock_$(corner).txt)
+endif
 export SLICE_LEF = $(SLICE_VIEWS)/dtu_slice.lef
+export SLICE_GDS = build/dtu_slice/final.gds
 export ADDITIONAL_LEFS = $(SLICE_LEF)
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/dtu_slice_SS.lib
 export CORNER = WC
 export LIB_FILES = $(SS_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# From the clock tree on, the slow and fast corners are timed together, each with the slice's own view.
+export LAYOUT_CORNERS = slow fast
+export SLOW_LIB_FILES = $(SS_LIB_FILES) $(SLICE_VIEWS)/dtu_slice_SS.lib
+export FAST_LIB_FILES = $(FF_LIB_FILES) $(SLICE_VIEWS)/dtu_slice_FF.lib
 
 # synthesis of the top's own RTL; the slices are black boxes read from their timing view
 export VERILOG_FILES = $(filter-out rtl/dtu_slice% rtl/dtu_sram_% rtl/dtu_bist_collar%,\
@@ -69,5 +81,20 @@ export POST_GLOBAL_PLACE_TCL = flow/sirente_dtu/scan_stitch.tcl
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
-# global route, for the channel count
+# clock tree
+export CTS_BUF_CELL = BUFx12_ASAP7_75t_L
+export CTS_WIRE_LAYER = M5
+export CTS_MAX_SKEW = 25
+export HOLD_SLACK_MARGIN = 10
+export CLOCK_PORT_SKEW_LIMIT = 50
+export CLOCK_SLEW_LIMIT = 60
+export CLOCK_SLEW_CORNER = typical
+
+# routing, with the global route's layer adjustment set for the channel count
 export ROUTING_LAYER_ADJUSTMENT = 0.3
+export MIN_CLOCK_ROUTING_LAYER = M4
+export ALLOW_ROUTE_CONGESTION ?= 0
+export FILL_CELLS = $(foreach vt,R L SL,$(foreach size,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(size)_ASAP7_75t_$(vt)))
+export GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SLICE_GDS)
+export GDS_ALLOW_EMPTY =
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt

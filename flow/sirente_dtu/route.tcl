@@ -1,20 +1,25 @@
-source flow/sirente_dtu/load.tcl
 set results $::env(RESULTS_DIR)
 
-read_db $results/place.odb
+# Detailed routing starts only on a global route without overflow, unless congestion is allowed for a trial.
+set in [open $results/groute_overflow.txt]
+set text [read $in]
+close $in
+if {![regexp {^overflow ([0-9]+) in ([0-9]+) gcells} $text -> overflow gcells]} {
+    error "$results/groute_overflow.txt: no overflow figure"
+}
+if {$overflow > 0} {
+    if {$::env(ALLOW_ROUTE_CONGESTION) ne "1"} {
+        error "global route overflows by $overflow in $gcells gcells, see $results/groute_congestion.rpt"
+    }
+    puts "global route overflows by $overflow in $gcells gcells, routed on as allowed"
+}
+
+source flow/sirente_dtu/load.tcl
+read_db $results/groute.odb
+set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
-# overflow is judged by the channel count and the congestion report, so a crowded route still writes its guides
-global_route -guide_file $results/route.guide -congestion_report_file $results/route_congestion.rpt -allow_congestion
-
-# timing on the global route
-estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 10 -digits 1 > $results/route_setup.txt
-report_wns > $results/route_wns.txt
-report_tns >> $results/route_wns.txt
-
-write_db $results/route.odb
-write_def $results/route.def
+source flow/common/droute.tcl

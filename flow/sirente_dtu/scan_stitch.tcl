@@ -71,7 +71,7 @@ proc centre {inst} {
 }
 
 # flops that the reset defines, by a three-state run of the netlist
-source flow/scan_defined.tcl
+source flow/common/scan_defined.tcl
 
 proc walk {strip band} {
     set keyed {}

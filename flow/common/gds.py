@@ -11,16 +11,20 @@ technology = db.Technology()
 technology.load(environment["KLAYOUT_TECH_FILE"])
 options = technology.load_layout_options
 config = options.lefdef_config
-config.lef_files = [environment["TECH_LEF"], *environment["SC_LEF"].split(), *environment["ADDITIONAL_LEFS"].split()]
+# The reader looks for a relative LEF path from the DEF's folder.
+lef_files = [environment["TECH_LEF"], *environment["SC_LEF"].split(), *environment["ADDITIONAL_LEFS"].split()]
+config.lef_files = [os.path.abspath(path) for path in lef_files]
 config.read_lef_with_def = False
 
-# Cells come from the kit's GDS. A macro with no layout stays an empty cell, and only the names allowed may.
-libraries = []
+# Cells come from the kit's GDS and the blocks' layouts, read into one library. A block's copy of a kit cell is
+# skipped, so that every cell is defined once. A macro with no layout stays an empty cell, and only the names
+# allowed may.
+library = db.Layout()
+merge = db.LoadLayoutOptions()
+merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
 for path in environment["GDS_FILES"].split():
-    library = db.Layout()
-    library.read(path)
-    libraries.append(library)
-config.macro_layouts = libraries
+    library.read(path, merge)
+config.macro_layouts = [library]
 config.macro_resolution_mode = 2
 
 layout = db.Layout()

@@ -1,10 +1,8 @@
-set results $::env(RESULTS_DIR)
-
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
 }
-read_def $results/final.def
+read_def $::env(IMAGE_DEF)
 
 # display settings need the viewer, which runs here without a window
 gui::show [format {
@@ -12,5 +10,6 @@ gui::show [format {
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
-    save_image -resolution 0.25 %s/route.png
-} $results] false
+    gui::set_display_controls "Misc/Detailed view" visible true
+    save_image -resolution %s %s
+} $::env(IMAGE_RESOLUTION) $::env(IMAGE_FILE)] false

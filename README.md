@@ -4,7 +4,7 @@ Sirente-DTU is the DMA dirty-page tracker of a DPU's host interface. It takes on
 
 ![placed top level](doc/images/sirente_dtu_placed.png)
 
-The picture is the placed top with its eight slices (run top-15), drawn by `make image-top`. The routed slice (run slice-3, `make image-slice`) is in `doc/images/dtu_slice_routed.png`.
+The picture is the placed top with its eight slices (run top-15), drawn by `make image-top-placed`. The routed slice (run slice-3, `make image-slice`) is in `doc/images/dtu_slice_routed.png`.
 
 **Status: not signed off.** The slice is routed to GDS and passes every check of a whole sign-off run except the record of its figures, which waits for RTL freeze (run slice-3). The top places at 1.0 GHz, but its global route still overflows the 12 um central channel (review finding R3-2, open), so it has no clock tree, detailed routing or GDS yet. The log path also falls short of one write per cycle when a quarter of the victims are bitmap records (finding R3-6, open), and idle power is over its limit. Every open item stands in `signoff/pending` with its figure.
 
@@ -34,7 +34,7 @@ Figures are from the runs named, at the slow corner with 5 % OCV. Top figures re
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the sign-off command's lock, design, bench, mutant and coverage checks on both levels, the slice flow through placement with its equivalence proof and early sign-off, the top flow through placement with its early sign-off, the floorplan check, and the failure cases of the project's own checks. Other targets: `make place-slice`, `make views-slice-routed` (the slice to GDS and its views), `make place-top`, `make route-top`, `make channel-cuts`, the project's own checks `make flat-timing`, `make idle-power`, `make slvt-share`, `make outline`, `make scan-shift-slice scan-shift-top` and `make reset-sim-netlist`, `make model` (the protocol models, outside CI), and `python3 tests/latency/run_latency.py`.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the sign-off command's lock, design, bench, mutant and coverage checks on both levels, the slice flow through placement with its equivalence proof and early sign-off, the top flow through placement with its early sign-off, the floorplan check, and the failure cases of the project's own checks. Other targets: `make place-slice`, `make views-slice-routed` (the slice to GDS and its views), `make place-top`, `make cts-top`, `make groute-top`, `make route-top` (which stops before detailed routing while the global route overflows), `make channel-cuts`, the project's own checks `make flat-timing`, `make idle-power`, `make slvt-share`, `make outline`, `make scan-shift-slice scan-shift-top` and `make reset-sim-netlist`, `make model` (the protocol models, outside CI), and `python3 tests/latency/run_latency.py`.
 
 The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Python 3 and the synthesis, layout, simulation and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst). Only a `signoff run` that ends in SIGNOFF PASS signs a level off.
 
