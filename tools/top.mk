@@ -2,21 +2,34 @@ TOP = $(MAKE) --no-print-directory LEVEL=sirente_dtu
 TOP_DIR = build/sirente_dtu
 OPENROAD ?= openroad
 
-.PHONY: views-slice synth-top floorplan-top place-top route-top channel-cuts channel-cuts-bad image-top early-top ci-top
+# The top reads the routed slice's own views. CI, which does not route the slice, has the top write them from the
+# placed slice.
+export SLICE_VIEWS_FROM ?= routed
+ci: export SLICE_VIEWS_FROM = placed
+
+.PHONY: views-slice synth-top floorplan-top place-top cts-top groute-top route-top channel-cuts channel-cuts-bad route-overflow-bad clock-boundary-bad image-top image-top-placed early-top ci-top
+ifeq ($(SLICE_VIEWS_FROM),placed)
 views-slice: place-slice
 	@$(TOP) top-views
+else
+views-slice: views-slice-routed
+endif
 synth-top: views-slice
 	@$(TOP) top-synth
 floorplan-top: synth-top
 	@$(TOP) top-floorplan
 place-top: floorplan-top
 	@$(TOP) top-place
-route-top: place-top
+cts-top: place-top
+	@$(TOP) top-cts
+groute-top: cts-top
+	@$(TOP) top-groute
+route-top: groute-top
 	@$(TOP) top-route
 
-channel-cuts: route-top
-	python3 scripts/channel_cuts.py --def $(TOP_DIR)/route.def --guides $(TOP_DIR)/route.guide \
-		--lef $(TOP_DIR)/views/dtu_slice.lef --report $(TOP_DIR)/channel_cuts.txt
+# the cut count runs on the guides of the global route, which keeps its overflow
+channel-cuts: groute-top
+	@$(TOP) top-channel-cuts
 
 # a guide file that puts 300 nets across the central channel
 BAD_CUTS = tests/cases/channel_cuts_bad
@@ -26,20 +39,30 @@ channel-cuts-bad:
 		--lef $(BAD_CUTS)/dtu_slice.lef --report $(TOP_DIR)/channel_cuts_bad.txt
 	grep -q '^FAIL cut at x [0-9.]* um: 300 nets' $(TOP_DIR)/channel_cuts_bad.txt
 
-image-top: place-top
+# a global route that overflows, which must stop the route step ahead of the router
+route-overflow-bad:
+	@$(TOP) top-route-overflow-bad
+
+# slices whose registers the top's tree reaches 100 ps after its own
+clock-boundary-bad: cts-top
+	@$(TOP) top-clock-boundary-bad
+
+image-top: route-top
 	@$(TOP) top-image
+image-top-placed: place-top
+	@$(TOP) top-image-placed
 
 early-top: place-top
 	signoff run signoff/sirente_dtu.toml --early $(TOP_DIR)/place.def --out build/signoff_top_early
 
-ci-top: place-top channel-cuts channel-cuts-bad early-top
+ci-top: place-top channel-cuts channel-cuts-bad route-overflow-bad early-top
 
 ifeq ($(LEVEL),sirente_dtu)
 VIEW_FILES = $(SLICE_LEF) $(foreach corner,SS TT FF,$(SLICE_VIEWS)/$(SLICE_NAME)_$(corner).lib)
 view = VIEW_CORNER=$(1) $(call layout,flow/sirente_dtu/slice_view.tcl,views_$(1))
 report = REPORT_MODE=$(1) $(call layout,flow/sirente_dtu/report.tcl,place_report_$(1))
 
-.PHONY: top-views top-synth top-floorplan top-place top-route top-image
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-groute top-route top-channel-cuts top-route-overflow-bad top-clock-boundary-bad top-image top-image-placed
 
 # The views are timed from the slice's constraints less its port drivers, which would count in every arc.
 top-views:
@@ -60,15 +83,61 @@ top-place:
 		$(RESULTS_DIR)/place.odb $(RESULTS_DIR)/place.def $(RESULTS_DIR)/place.v,\
 		$(call layout,flow/$(LEVEL)/place.tcl,place) && $(call report,func) && $(call report,mbist) && $(call report,shift))
 
-top-route:
-	$(call step,route,$(RESULTS_DIR)/place.odb flow/$(LEVEL)/config.mk flow/$(LEVEL)/load.tcl flow/$(LEVEL)/route.tcl,\
-		$(RESULTS_DIR)/route.def $(RESULTS_DIR)/route.guide,$(call layout,flow/$(LEVEL)/route.tcl,route))
+# From the tree on, both corners are timed in one session, and each corner's extraction has a session of its own.
+layout_corners = CORNERS="$(LAYOUT_CORNERS)" $(call layout,$(1),$(2))
+layout_corner = CORNERS=$(1) $(call layout,$(2),$(3))
+TOP_FLOW = $(LOAD_INPUTS) flow/common/repair.tcl flow/$(LEVEL)/config.mk flow/$(LEVEL)/slice_latency.tcl \
+	scripts/clock_report.tcl $(wildcard constraints/$(LEVEL)/*.sdc) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(SLICE_CLOCK_REPORTS)
 
-# the picture comes from OpenROAD, which reads the placed DEF
+top-cts:
+	$(call step,cts,$(RESULTS_DIR)/place.odb $(TOP_FLOW) flow/$(LEVEL)/cts.tcl $(CLOCK_TREE_TCL),\
+		$(RESULTS_DIR)/cts.odb $(RESULTS_DIR)/cts.def,$(call layout_corners,flow/$(LEVEL)/cts.tcl,cts))
+
+# The global route keeps its overflow and its guides, for the channel count. The route step stops ahead of the
+# router on overflow, unless ALLOW_ROUTE_CONGESTION is 1; DETAIL_ROUTE_TIME_LIMIT bounds the router in seconds.
+top-groute:
+	$(call step,groute,$(RESULTS_DIR)/cts.odb $(TOP_FLOW) flow/common/groute_repair.tcl flow/$(LEVEL)/groute.tcl,\
+		$(RESULTS_DIR)/groute.odb $(RESULTS_DIR)/groute.def $(RESULTS_DIR)/route.guide $(RESULTS_DIR)/groute_overflow.txt,\
+		$(call layout_corners,flow/$(LEVEL)/groute.tcl,groute))
+
+# A trial route that is let through with congestion keeps its shorts, and extraction then takes them as warnings.
+ifeq ($(ALLOW_ROUTE_CONGESTION),1)
+export EXTRACT_ARGS = -allow_connection_faults
+endif
+
+top-route:
+	$(call step,route,$(RESULTS_DIR)/groute.odb $(RESULTS_DIR)/groute_overflow.txt $(TOP_FLOW) $(COMMON_FLOW) flow/$(LEVEL)/route.tcl \
+		flow/$(LEVEL)/spef.tcl $(SLICE_GDS),$(FINAL_FILES) $(foreach corner,$(LAYOUT_CORNERS),$(RESULTS_DIR)/final_$(corner).spef),\
+		ALLOW_ROUTE_CONGESTION=$(ALLOW_ROUTE_CONGESTION) DETAIL_ROUTE_TIME_LIMIT=$(DETAIL_ROUTE_TIME_LIMIT) \
+		$(call layout_corners,flow/$(LEVEL)/route.tcl,route) && \
+		python3 flow/common/gds.py $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.gds > $(RESULTS_DIR)/gds.log 2>&1 \
+		$(foreach corner,$(LAYOUT_CORNERS),&& $(call layout_corner,$(corner),flow/$(LEVEL)/spef.tcl,spef_$(corner))))
+
+top-channel-cuts:
+	python3 scripts/channel_cuts.py --def $(RESULTS_DIR)/groute.def --guides $(RESULTS_DIR)/route.guide \
+		--lef $(SLICE_LEF) --report $(RESULTS_DIR)/channel_cuts.txt
+
+FAULTS = $(RESULTS_DIR)/faults
+top-route-overflow-bad:
+	@mkdir -p $(FAULTS)/overflow
+	cp tests/cases/groute_overflow_bad.txt $(FAULTS)/overflow/groute_overflow.txt
+	! RESULTS_DIR=$(FAULTS)/overflow ALLOW_ROUTE_CONGESTION=0 $(call layout,flow/$(LEVEL)/route.tcl,faults/overflow/route)
+	grep -q 'global route overflows by 12 in 3 gcells' $(FAULTS)/overflow/route.log
+
+top-clock-boundary-bad:
+	@mkdir -p $(FAULTS)
+	! RESULTS_DIR=$(FAULTS) CORNERS="$(LAYOUT_CORNERS)" $(call layout,tests/cases/clock_boundary_bad.tcl,faults/clock_boundary_bad)
+	grep -q '^FAIL slow: block u_slice0 is +[0-9.]* ps from the mean' $(FAULTS)/clock_boundary_bad.txt
+
+# the pictures come from OpenROAD, which reads the DEF
 top-image:
-	$(call step,image,$(RESULTS_DIR)/place.def flow/$(LEVEL)/image.tcl,$(RESULTS_DIR)/place.png,\
-		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/$(LEVEL)/image.tcl > $(RESULTS_DIR)/image.log 2>&1)
+	$(call step,image,$(RESULTS_DIR)/final.def flow/common/image.tcl,$(RESULTS_DIR)/route.png,\
+		$(call draw,$(RESULTS_DIR)/final.def,$(RESULTS_DIR)/route.png,0.25,image))
+
+top-image-placed:
+	$(call step,image_placed,$(RESULTS_DIR)/place.def flow/common/image.tcl,$(RESULTS_DIR)/place.png,\
+		$(call draw,$(RESULTS_DIR)/place.def,$(RESULTS_DIR)/place.png,0.5,image_placed))
 endif
 
 # top in CI
-CI_EXTRA_STEPS += place-top early-top channel-cuts-bad
+CI_EXTRA_STEPS += place-top early-top channel-cuts-bad route-overflow-bad
