@@ -117,8 +117,8 @@ Severity is high where ordinary operation loses a page, logs a page that was not
    * - R3-6
      - A review of the proposed channel change worked eight writes in eight cycles with four evictions in each half, one bitmap record and three range records each (a quarter of victims as bitmap records, 16 words). The packer moves a bitmap record whole at two words a cycle (2, 2, 1), so the two bitmap records take six packer cycles and the six range words at least three more: 9 cycles for 8 writes, 0.889 writes per cycle. The packer holds one write a cycle only while at most a fifth of victims are bitmap records. The workload run measures 1.000, but its share of bitmap victims is not counted.
      - high
-     - Open. The workload run's second window measures it: 16,384 writes with a quarter of victims as bitmap records gave 0.6264 writes per cycle, worse than the case worked here, because the packer also waited for a bitmap record to be whole at the centre. The packer now moves a record's last word with the next record's first word from either half and starts a bitmap record with four of its words at the centre, which gives 0.6964. The AXI master then limits the log to about 1.6 words a cycle, because it issues a burst only when its 8-beat buffer is full and holds off new beats for about four cycles a burst. Its issue policy is the next change.
-     - a workload run with a quarter of victims as bitmap records, still to be added
+     - Open. The workload run's second window measures it: 16,384 writes with a quarter of victims as bitmap records gave 0.6264 writes per cycle, worse than the case worked here, because the packer also waited for a bitmap record to be whole at the centre. The packer now moves a record's last word with the next record's first word from either half and starts a bitmap record with four of its words at the centre, which gives 0.6964. The AXI master then limited the log to about 1.6 words a cycle, because it issued a burst only when its 8-beat buffer was full and held off new beats for about four cycles a burst. It now issues a burst once 2 beats wait and fills the next while it sends, takes two words a cycle indefinitely with a 4-beat buffer, and keeps up to eight bursts outstanding, which gives 0.7905. The rest of the loss lies upstream, where the packer finds words at the centre but no record that it may start. At a quarter of bitmap victims the two half streams and the packer run at exactly their capacity of two words a cycle, so the plan's sizing leaves no margin for that mix, and it stays open.
+     - the workload run's second window (``writes_per_cycle_bitmap_quarter``)
 
 Review of the proposed channel change
 -------------------------------------

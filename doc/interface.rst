@@ -95,7 +95,7 @@ AXI4 write master (north edge)
    * - ``axi_awlen``
      - out
      - 8
-     - beats minus one, 0 to 7; bits 7:3 are always 0
+     - beats minus one, 0 to 3; bits 7:2 are always 0
    * - ``axi_wvalid``
      - out
      - 1
@@ -127,7 +127,7 @@ AXI4 write master (north edge)
 
 The signals that the block never varies are not pins. Integration ties them as follows: AWID 0, AWSIZE 6 (64 bytes), AWBURST INCR, AWLOCK 0, AWCACHE 0, AWPROT 0, AWQOS 0 and WSTRB all ones. The master uses one ID, so responses return in order.
 
-Each burst is INCR of 1 to 8 beats, never crosses a 4 KB boundary or the end of the ring, and has its address sent before its first data beat. The block buffers 8 beats. At most four bursts are outstanding (address sent, response not yet received). ``axi_wvalid`` stays high from the first to the last beat of a burst unless ``axi_wready`` is low. A burst is issued when 8 beats are buffered, when the last buffered line ends a 4 KB block or the ring, after the beat that holds a harvest marker, or when buffered beats have waited 16 cycles with no new beat.
+Each burst is INCR of 1 to 4 beats, never crosses a 4 KB boundary or the end of the ring, and has its address sent before its first data beat. The block buffers 4 beats. At most eight bursts are outstanding (address sent, response not yet received), so up to 32 beats can be in flight. ``axi_wvalid`` stays high from the first to the last beat of a burst unless ``axi_wready`` is low. A burst is issued when 2 beats wait to be issued (4 while seven bursts are outstanding), when the last buffered line ends a 4 KB block or the ring, after the beat that holds a harvest marker, or when buffered beats have waited 16 cycles with no new beat. A burst that the address channel or the outstanding limit holds back takes further beats, up to 4.
 
 Log ring
 --------

@@ -56,8 +56,8 @@ Most of the top is storage:
 
    * - storage
      - flops
-   * - AXI W beat buffer, 8 beats of 512 bits
-     - 4,096
+   * - AXI W beat buffer, 4 beats of 512 bits
+     - 2,048
    * - eviction buffers, 3 words of 129 bits and the port register for each of 8 slices
      - 4,128
    * - dispatch queues, 8 records of 38 bits for each of 8 slices
@@ -67,7 +67,7 @@ Most of the top is storage:
    * - line assembly in the packer, function mask, ring registers and counters
      - about 1,000
 
-That is about 13,500 flops of the 15,265 registers that synthesis counted after the revision.
+That is about 11,400 flops. Synthesis counted 15,265 registers after the size revision, when the beat buffer still held 8 beats.
 
 Records and summaries
 ---------------------
@@ -317,14 +317,18 @@ The slices are numbered by column (``NUM_COLUMNS`` = ``NUM_SLICES`` / 2). The no
 Packer
 ~~~~~~
 
-The packer keeps every record whole and contiguous in the ring. It moves up to two words a cycle into 512-bit beats of four words. Two single-word records, one from each half, can enter in the same cycle. A bitmap record from one half moves only once all five of its words are at the centre, and then whole and contiguous, two words a cycle. A part-filled beat waits for further words and is not padded, except after a harvest marker, where the line is padded with null words. The packer counts tokens, and the eighth releases the marker. The AXI W beat buffer holds 8 beats.
+The packer keeps every record whole and contiguous in the ring. It moves up to two words a cycle into 512-bit beats of four words. The second word of a cycle is the next word of the same record or, when the first word ends its record, the first word of the next record from either half, preferring the other half. A bitmap record starts once four of its words are at the centre, and then moves whole and contiguous. Harvest tokens move alone. A part-filled beat waits for further words and is not padded, except after a harvest marker, where the line is padded with null words. The packer counts tokens, and the eighth releases the marker. The AXI W beat buffer holds 4 beats.
 
-In a full cache every new huge page evicts a victim. A range victim costs one word and a bitmap victim five, so with a fraction f of bitmap victims an eviction costs 1 + 4f words. Each half delivers half the evictions on a stream of one word a cycle, so at one write a cycle the streams keep up while f is at most one quarter. The packer keeps up as well only if it moves a collected bitmap record at two words a cycle. If it moves a bitmap record one word a cycle while the other half waits, an eviction costs 0.5 (1 - f) + 5f cycles of the packer, and one write a cycle holds only while f is at most about one ninth. The workload run measures the write rate (``writes_per_cycle``, at least 1.0) over a window that includes a full cache.
+In a full cache every new huge page evicts a victim. A range victim costs one word and a bitmap victim five, so with a fraction f of bitmap victims an eviction costs 1 + 4f words. Each half delivers half the evictions on a stream of one word a cycle, so at one write a cycle the streams keep up while f is at most one quarter. At f of one quarter the streams and the packer run at exactly their capacity of two words a cycle, so any cycle in which a half stream or the packer moves fewer words lowers the write rate. The workload run's second window measures this case (``writes_per_cycle_bitmap_quarter``), and it is below one write a cycle (Design review, R3-6). The workload run measures the write rate (``writes_per_cycle``, at least 1.0) over a window that includes a full cache.
 
 AXI master and log ring
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The master writes lines in INCR bursts of 1 to 8 beats under the rules of Interface, section AXI4 write master (north edge). It keeps an internal issue pointer, which sets the addresses and the full check. ``RING_WR_PTR``, which software reads, advances only on an OKAY or EXOKAY B response, by that burst's lines, so software never reads a line that is not yet in memory. The master uses one ID, so responses return in order. One address is in flight at a time, and the burst's W beats start in the cycle after its address handshake. ``axi_bready`` is the registered init-done.
+The master writes lines in INCR bursts of 1 to 4 beats under the rules of Interface, section AXI4 write master (north edge). It keeps an internal issue pointer, which sets the addresses and the full check. ``RING_WR_PTR``, which software reads, advances only on an OKAY or EXOKAY B response, by that burst's lines, so software never reads a line that is not yet in memory. The master uses one ID, so responses return in order. One address is in flight at a time, and the burst's W beats start in the cycle after its address handshake. ``axi_bready`` is the registered init-done.
+
+At two words a cycle the packer completes a beat every 2 cycles. A burst is issued once it holds 2 beats, half the buffer, so that the next burst fills while it is sent. Its address is issued at the edge after its second beat and taken in the next cycle if ``axi_awready`` is high, and its beats are loaded into the output register in the two cycles after that. An entry is therefore held for about 6 cycles from its first word, which is three entries at this rate, and the fourth takes the word that a record spills into the next line. An entry counts as free from the edge that loads it into the output register, so no beat is refused while an entry is free. A 4 KB boundary costs no cycle when the burst that ends there is sure to issue at the next edge, because the first beat after the boundary may then start at once.
+
+Eight bursts may be outstanding, so that 32 beats can be in flight. While seven are outstanding the next burst waits until it holds 4 beats, so the bursts grow to the size of the buffer when responses are slow. A burst that the address channel or the outstanding limit holds back also takes further beats, up to 4.
 
 The ring room and the room left in the current 4 KB block are held in registers. Their registered pointers make them two edges late, and the beats completed since are taken off, so the check is exact. A write of ``RING_RD_PTR`` or of the ring configuration holds new beats for 3 cycles while these registers settle. In the first top the ring room was compared combinationally, and that compare was its worst placed path.
 

@@ -50,6 +50,7 @@ module dtu_axi_master
   localparam int WORD_COUNT_BITS = $clog2(4 * W_BEATS + 1);
   localparam int SLOT_BITS = $clog2(MAX_OUTSTANDING);
   localparam int OUTSTANDING_BITS = $clog2(MAX_OUTSTANDING + 1);
+  localparam int ISSUE_BEATS = W_BEATS / 2;
 
   // ring registers
   logic [47:12] base;
@@ -118,10 +119,16 @@ module dtu_axi_master
   logic wraps;
   logic lost_next;
 
+  // A burst closes at half the buffer, so that the next one fills while it is sent. The burst that
+  // takes the last outstanding slot waits for the whole buffer, so that a long response latency
+  // still has MAX_OUTSTANDING full bursts in flight.
+  logic [BEAT_COUNT_BITS-1:0] close_beats;
+
+  assign close_beats = (outstanding >= OUTSTANDING_BITS'(MAX_OUTSTANDING - 1))
+                       ? BEAT_COUNT_BITS'(W_BEATS) : BEAT_COUNT_BITS'(ISSUE_BEATS);
   assign lost_next = log_lost || error_now;
   assign close = (open != '0)
-                 && (open == BEAT_COUNT_BITS'(W_BEATS) || fill_line[5:0] == 6'd0 || open_marker
-                     || quiet_cycles == 4'd15);
+                 && (open >= close_beats || fill_line[5:0] == 6'd0 || open_marker || quiet_cycles == 4'd15);
   assign issue = close && !lost_next && !axi_awvalid && outstanding != OUTSTANDING_BITS'(MAX_OUTSTANDING) && !reload;
   assign wraps = (fill_line & (ring_mask >> 1)) == '0;
 
@@ -182,14 +189,20 @@ module dtu_axi_master
   assign ring_beat = room_at_least[recent + 3'd1];
   assign ring_spill = room_at_least[recent + 3'd2];
 
-  // The packer may start the entry being filled (beat) and the one after it (spill).
-  // Sends count only once registered, so a freed entry is seen a cycle late.
+  // The packer may start the entry being filled (beat) and the one after it (spill). An entry is
+  // free from the edge that loads it into the output register, and the packer writes it a cycle later.
+  // A beat past a 4 KB boundary may start only if the burst that ends there is sure to issue at the
+  // next edge, so that the burst never takes it in.
+  logic load_beat;
   logic [POINTER_BITS-1:0] used_next;
+  logic boundary_issues;
   logic crossing;
   logic held;
 
-  assign used_next = complete_pointer_next - send_pointer;
-  assign crossing = (open_next != '0) && (fill_offset_next == 6'd0);
+  assign used_next = complete_pointer_next - send_pointer - POINTER_BITS'(load_beat);
+  assign boundary_issues = !issue && (!axi_awvalid || axi_awready)
+                           && outstanding != OUTSTANDING_BITS'(MAX_OUTSTANDING);
+  assign crossing = (open_next != '0) && (fill_offset_next == 6'd0) && !boundary_issues;
   assign held = !init_done || reload || pointer_write || settle != 2'd0;
 
   always_ff @(posedge clk) begin
@@ -298,7 +311,6 @@ module dtu_axi_master
   assign axi_awlen = 8'(burst_length);
 
   // data channel, one-hot read select into the output register
-  logic load_beat;
   logic [511:0] send_data;
 
   assign load_beat = (!axi_wvalid || axi_wready) && (send_pointer != address_pointer);
@@ -414,7 +426,7 @@ module dtu_axi_master
 
       // beats dropped in the log-lost state take no lines
       if (lost_next)
-        fill_line <= issue ? fill_line : issue_line;
+        fill_line <= issue_line;
       else if (counted)
         fill_line <= (fill_line + 1'b1) & ring_mask;
 

@@ -53,8 +53,8 @@ package dtu_pkg;
   // top level
   localparam int QUEUE_DEPTH = 8;
   localparam int CENTRE_DEPTH = 5;
-  localparam int W_BEATS = 8;
-  localparam int MAX_OUTSTANDING = 4;
+  localparam int W_BEATS = 4;
+  localparam int MAX_OUTSTANDING = 8;
   localparam int LINE_PTR_BITS = 21;
   localparam int RING_SIZE_MIN = 6;
   localparam int RING_SIZE_MAX = 20;

@@ -2,6 +2,9 @@ package dtu_ref_pkg;
 
   import dtu_pkg::*;
 
+  // bursts that the master may have outstanding on AXI
+  localparam int AXI_OUTSTANDING = 8;
+
   // register addresses
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [15:0] REG_CONFIG = 16'h0004;

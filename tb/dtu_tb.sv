@@ -582,8 +582,8 @@ module dtu_tb;
                            issue_ptr, issue_ptr + vif.axi_awlen, rd_ptr_posted));
           outstanding++;
           aw_handshakes++;
-          if (outstanding > 4)
-            fail("more than four bursts outstanding");
+          if (outstanding > AXI_OUTSTANDING)
+            fail($sformatf("more than %0d bursts outstanding", AXI_OUTSTANDING));
           b.ptr = issue_ptr;
           b.beats = int'(vif.axi_awlen) + 1;
           b.received = 0;
@@ -1909,8 +1909,8 @@ module dtu_tb;
       for (int i = 0; i < 4; i++)
         push_page(fresh_hpn(2, 5), random_below(512), tracked_func());
       wait_writes_taken(1000);
-      while (outstanding < 4) begin
-        if (groups == 8)
+      while (outstanding < AXI_OUTSTANDING) begin
+        if (groups == 4 * AXI_OUTSTANDING)
           fail($sformatf("only %0d bursts outstanding with the responses held", outstanding));
         for (int i = 0; i < 4; i++)
           push_page(fresh_hpn(2, 5), random_below(512), tracked_func());
@@ -1918,9 +1918,9 @@ module dtu_tb;
         wait_cycles(60);
         groups++;
       end
-      if (b_queue.size() != 4)
-        fail($sformatf("%0d of the four outstanding bursts have all their data", b_queue.size()));
-      note($sformatf("four bursts outstanding after %0d groups of evictions", groups));
+      if (b_queue.size() != AXI_OUTSTANDING)
+        fail($sformatf("%0d of the %0d outstanding bursts have all their data", b_queue.size(), AXI_OUTSTANDING));
+      note($sformatf("%0d bursts outstanding after %0d groups of evictions", AXI_OUTSTANDING, groups));
 
       // address channel closed, DMA stopped, marker packed behind them
       axi_aw_stall = 1'b1;
