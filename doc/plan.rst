@@ -435,7 +435,7 @@ Slice
 
 The slice's outline is set from its synthesis for 52 % utilization (cells, taps and macros over the core). The floorplan of the slice counts 2,086 um2 of standard cells, 221 um2 more for the swap to scan flops, 83 um2 of taps (one every 25 um in each row) and 4,668 um2 for the three macros of 33.25 x 46.8 um. That is 7,058 um2, and 52 % needs 13,574 um2. The core is 117.504 x 115.020 um (52.2 %), with its height an even number of 0.27 um rows and its width a whole number of 0.216 um site pairs, and with a margin of 1.08 um the slice is 119.664 x 117.180 um. It is 2.5 um wider than tall so that the die stays 2:1 with margins of about 11 um (Top, below). The placement of the slice reports 7,113 um2 at 53 %.
 
-In the slice's R0 frame the port edge is south, and every pin is on it, on M5. The ``bist_`` pins take the west quarter of the edge, the ``rec_``, ``ev_``, ``clk`` and ``rst_n`` pins the middle half, and the ``scan_`` and ``ctl_`` pins the east quarter. ``bitmap_lo`` stands at the north-west corner with ``bitmap_hi`` 2 um below it, both placed MY so that their pin edges face east. ``summary`` stands at the north-east corner in R0, with its pin edge facing west. The macros are flush with the core edges, and a 2 um halo is kept by cutting the rows. Only the orientations R0, MX, MY and R180 are used.
+In the slice's R0 frame the port edge is south, and every pin is on it, on M5. The ``bist_`` pins take the west quarter of the edge, the ``rec_``, ``clk`` and ``rst_n`` pins the middle half, and the ``scan_`` and ``ctl_`` pins the east quarter but its last 20 um, which hold the ``ev_`` pins. The eviction wires then drop straight into the vertical channel east of the slice, where the top keeps that column's eviction buffers, instead of running along the central channel. ``bitmap_lo`` stands at the north-west corner with ``bitmap_hi`` 2 um below it, both placed MY so that their pin edges face east. ``summary`` stands at the north-east corner in R0, with its pin edge facing west. The macros are flush with the core edges, and a 2 um halo is kept by cutting the rows. Only the orientations R0, MX, MY and R180 are used.
 
 .. list-table::
    :header-rows: 1
@@ -484,7 +484,7 @@ The width is rounded up to the 0.216 um site grid and the height is half of it, 
      - 10.530 to 127.710
      - MX
 
-The vertical channels are 11.664 um wide and the central channel 11.880 um, between y = 127.71 and 139.59 um. The margins are 10.368 um west, 11.664 um east, 10.530 um south and 11.070 um north. Each slice has a 1 um placement halo and a hard blockage over its outline, so the top's cells stay in the channels. The placer holds the central channel to 25 % cell density, so that it keeps its tracks for the wires that run along it, and the rest of the top spreads into the margins and the vertical channels. The AXI master stands mostly in the north margin beside its pins, the ingest in the south margin, each column's dispatch queues, eviction buffers and arbiter beside that column, and the register port crossing and decode at the west end. The top routes M2 to M7, with M7 vertical over the slices.
+The vertical channels are 11.664 um wide and the central channel 11.880 um, between y = 127.71 and 139.59 um. The margins are 10.368 um west, 11.664 um east, 10.530 um south and 11.070 um north. Each slice has a 1 um placement halo and a hard blockage over its outline, so the top's cells stay in the channels. The placer holds the central channel, and the 20 um of each vertical channel next to it, to 25 % cell density, so that they keep their tracks for the wires that run along and turn into them, and the rest of the top spreads into the margins and the vertical channels. The AXI master stands mostly in the north margin beside its pins, the ingest in the south margin, each column's dispatch queues, eviction buffers and arbiter beside that column, and the register port crossing and decode at the west end. The top routes M2 to M7, with M7 vertical over the slices.
 
 .. list-table::
    :header-rows: 1

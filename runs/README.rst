@@ -66,15 +66,15 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0 router, 0 beyond stock blocks
      - 15,284 placed, 53.1 % utilization
      - ``slice_route.rst``
-   * - top-11 to top-15
+   * - top-11 to top-17
      - ``sirente_dtu``
      - global route
-     - -117.8 to -2.3 (global route)
+     - -117.8 to 0 (global route)
      - 
      - not timed
-     - 72,914 falling to 9,985 to 12,937 gcell overflow; central channel still over
+     - 72,914 falling to 4,603 gcell overflow (top-17); central channel still over
      - 
-     - 35,617 synthesized (top-15)
+     - 32,623 synthesized (top-17)
      - ``top_channel_room.rst``
    * - slice-3
      - ``dtu_slice``

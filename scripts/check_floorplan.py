@@ -99,7 +99,7 @@ def main():
         results.append(("PASS" if ok else "FAIL", name, detail))
 
     for key in ("CORE_UTILIZATION", "CORE_MARGIN", "MACRO_PLACE_HALO", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
-                "IO_PLACER_V", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS"):
+                "IO_PLACER_V", "EVICTION_PIN_BAND", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS"):
         if key not in settings:
             print(f"FAIL settings: {key} is not set")
             return 1
@@ -163,8 +163,9 @@ def main():
 
     # pins: all on the south edge, on the vertical pin layer, grouped
     width = die[2] - die[0]
-    groups = [("middle", ("rec_", "ev_", "clk", "rst_n"), 0.25, 0.75), ("west", ("bist_",), 0.0, 0.25),
-              ("east", ("scan_", "ctl_"), 0.75, 1.0)]
+    band = float(settings["EVICTION_PIN_BAND"]) / width
+    groups = [("middle", ("rec_", "clk", "rst_n"), 0.25, 0.75), ("west", ("bist_",), 0.0, 0.25),
+              ("east", ("scan_", "ctl_"), 0.75, 1.0 - band), ("east end", ("ev_",), 1.0 - band, 1.0)]
     misplaced = []
     for name, layer, place in pins:
         if place is None:

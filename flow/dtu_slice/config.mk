@@ -47,6 +47,7 @@ export MACRO_PLACEMENT_TCL = flow/dtu_slice/macros.tcl
 export IO_CONSTRAINTS = flow/dtu_slice/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+export EVICTION_PIN_BAND = 20
 export TAPCELL_TCL = flow/dtu_slice/taps.tcl
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export PDN_TCL = flow/dtu_slice/pdn.tcl

@@ -77,6 +77,7 @@ export SCAN_EXCLUDE = *.sync_meta$$* u_core_reset_sync.* u_port_reset_sync.*
 # the cells as far as the channels let it.
 export PLACE_DENSITY = 0.55
 export CENTRAL_DENSITY = 25
+export JUNCTION_LENGTH = 20
 export POST_GLOBAL_PLACE_TCL = flow/sirente_dtu/scan_stitch.tcl
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100

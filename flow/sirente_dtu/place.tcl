@@ -6,23 +6,42 @@ read_constraints $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The central channel carries the through-wires, so the placer keeps its cells there at a low density.
-# The blockage is taken off again before legalization, which would count the channel's end cells under it.
+# The central channel carries the through-wires, so the placer keeps its cells there at a low density. The ends of
+# the vertical channels next to it, for JUNCTION_LENGTH, are held alike, because every wire that turns between a
+# vertical channel and the central channel passes through them. The blockages are taken off again before
+# legalization, which would count the channel's end cells under them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set slice_rows {}
+set slice_columns {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $::env(SLICE_NAME)} {
         lappend slice_rows [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+        lappend slice_columns [[$inst getBBox] xMin] [[$inst getBBox] xMax]
     }
 }
 set slice_rows [lsort -integer -unique $slice_rows]
+set slice_columns [lsort -integer -unique $slice_columns]
 set central_bottom [expr {[lindex $slice_rows 1] / double($dbu) + $::env(SLICE_HALO)}]
 set central_top [expr {[lindex $slice_rows 2] / double($dbu) - $::env(SLICE_HALO)}]
 set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
-set central [create_blockage -region [list 0 $central_bottom $die_width $central_top] -max_density $::env(CENTRAL_DENSITY)]
+set density $::env(CENTRAL_DENSITY)
+set blockages [list [create_blockage -region [list 0 $central_bottom $die_width $central_top] -max_density $density]]
+
+set reach $::env(JUNCTION_LENGTH)
+foreach {channel_west channel_east} [lrange $slice_columns 1 end-1] {
+    set channel_west [expr {$channel_west / double($dbu)}]
+    set channel_east [expr {$channel_east / double($dbu)}]
+    lappend blockages [create_blockage -max_density $density \
+        -region [list $channel_west [expr {$central_bottom - $reach}] $channel_east $central_bottom]]
+    lappend blockages [create_blockage -max_density $density \
+        -region [list $channel_west $central_top $channel_east [expr {$central_top + $reach}]]]
+}
+
 global_placement -density $::env(PLACE_DENSITY) -timing_driven
-odb::dbBlockage_destroy $central
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 # chains by location, then buffers on every port, the scan ports among them
 source $::env(POST_GLOBAL_PLACE_TCL)
