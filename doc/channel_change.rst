@@ -54,7 +54,7 @@ Both lanes carry one epoch because a marker is sent only when the skid buffer is
 Slice queue
 ~~~~~~~~~~~
 
-The slice input register captures the port on the ungated clock. Behind it stands an 8-entry queue that takes two records a cycle, the first page's record ahead of the second's, and is bypassed when empty. The queue replaces the record FIFO in the Plan, section Slice pipeline, and nothing else in that section changes. The slice still issues at most one record a cycle, so one ``rec_credit`` bit is enough.
+The slice input register captures the port. Behind it stands an 8-entry queue that takes two records a cycle, the first page's record ahead of the second's, and is bypassed when empty. The queue replaces the record FIFO in the Plan, section Slice pipeline, and nothing else in that section changes. The slice still issues at most one record a cycle, so one ``rec_credit`` bit is enough.
 
 Free count
 ~~~~~~~~~~

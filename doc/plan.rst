@@ -164,7 +164,7 @@ All three macros are single-ported, with one read or one write at each clock edg
 Stages
 ~~~~~~
 
-The slice input register, on the ungated clock, captures ``rec_*`` from the top. Behind it stands a four-entry record FIFO, which is bypassed when empty. A record issued at edge I then goes through the following stages.
+The slice input register, behind the input gate that ``rec_valid`` opens, captures ``rec_*`` from the top. Behind it stands a four-entry record FIFO, which is bypassed when empty. A record issued at edge I then goes through the following stages.
 
 .. list-table::
    :header-rows: 1
@@ -421,9 +421,63 @@ Clocks and gating
 
 ``clk`` enters on the south edge at the die's centre line and is distributed along the central channel. ``reg_clk`` enters on the west edge and serves only the register port's ``reg_clk`` side.
 
-Each slice has one clock gate at its entry (``dtu_clock_gate`` around ``ICGx1_ASAP7_75t_R``) for everything except its port registers. The port registers, namely the input register, the eviction output register, the credit counters and the ``ctl_`` and ``bist_`` port registers, are on the ungated branch, so a record that arrives at an idle slice is captured, and its valid bit opens the gate for the next edge. The gate's enable is the OR of the registered reset, a valid input register, a non-empty FIFO, a busy pipeline, a pending sweep or token, a non-empty eviction buffer, an active clear and ``bist_mode``. Synthesis infers further gates on wide registers, with the same polarity, except on the ``ev_data`` output registers, which stay on the ungated branch with the other port registers. Every flop that such a gate clocks and that has a reset holds the reset in its load condition, so the inferred enable contains it, and the gated flops see every reset. An idle slice then clocks only its port registers and the root of its tree. This is the main measure for the idle limit, standard-cell power with no traffic at most 15 % of full load.
+Every flop of a slice is behind a clock gate (``dtu_clock_gate`` around ``ICGx1_ASAP7_75t_R``), so an idle slice clocks only its five gates and the root of its tree. The entry gate clocks the FIFO, the pipeline, the eviction buffer and the macros. Four gates on the port side clock the port registers, so a record that arrives at an idle slice is captured, and its valid bit opens the entry gate for the next edge. Every enable also holds the slice's registered reset (Design review, DR-6). Synthesis infers further gates on wide registers without a reset, with the same polarity.
 
-The slice's clock tree is balanced across its entry gate, so its port registers and internal flops see the same mean arrival. The top's tree delivers the clock to each slice's clock pin early by that slice's insertion delay, taken from the slice's timing view, so that the slice's port registers and the top's registers see the same mean arrival. The slice budgets below are referred to that arrival.
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clocks
+     - enable, besides the registered reset
+   * - ``u_entry_gate``
+     - FIFO, sweep, pipeline, eviction buffer and macros
+     - a valid input register, a non-empty FIFO, a busy pipeline, a pending sweep or token, a non-empty eviction buffer, an active clear or the registered ``bist_mode``
+   * - ``u_port_gate``
+     - the reset flop, ``in_valid``, the eviction credit register and counter, ``rec_credit``, ``ev_valid`` and ``ctl_init_done``
+     - ``rst_n`` low, ``rec_valid``, ``ev_credit``, a FIFO pop, an eviction pop, or one of these registers still to follow its input
+   * - ``u_input_gate``
+     - the input record
+     - ``rec_valid``
+   * - ``u_output_gate``
+     - ``ev_data`` and ``ev_last``
+     - an eviction pop
+   * - ``u_bist_gate``
+     - the ``bist_`` port registers and the collars' fail flags
+     - ``bist_mode`` or its register
+
+In the top, each unit that can idle as a whole has a gate of its own. Its enable holds the core reset and every condition in which the unit must see a clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - enable, besides the core reset
+   * - each dispatch queue
+     - a record for its slice on a lane, a queued record, ``rec_valid``, a send to be counted back, ``rec_credit`` or its register
+   * - each eviction buffer
+     - ``ev_valid``, a word in the port register or the buffer, or a credit being returned
+   * - each merge stage
+     - a word at an input or in the stage
+   * - memory test controller
+     - the mode, its copies for the slices, a running test or a bus cycle
+   * - register bus and read path
+     - an access, a bus cycle, the read stage or the acknowledge
+   * - event counters
+     - an event that counts
+   * - ingest control, mask and read data
+     - a bus cycle
+   * - ingest queue room
+     - a record in the skid buffer's head, a marker going out, or a queue entry coming back
+   * - register port, ``reg_clk`` side
+     - ``reg_req``, its register or a handshake in progress
+   * - register port, ``clk`` side
+     - a synchronized request, an access, a busy access or an acknowledge
+   * - AXI master
+     - work in the master or the packer, a bus cycle to one of its registers, a slot or spill write, a completed beat, ``axi_bvalid`` or a change of ``init_done``, and seven cycles after the last of these
+
+The AXI master's seven further cycles let its ring room, beat flags, status and one-cycle outputs settle, because they follow its pointers by up to four edges. The ingest's lane registers and the dispatch queues' slice port registers load only with their valid bit, so synthesis gates them. The read data of the ingest, the memory test controller and the register block is loaded on every bus cycle and then held, because the register block samples it only in the cycle after a bus cycle. Every gate takes ``test_mode`` on its test enable. On the free clock the top keeps 69 flops: its synchronizers, the reset control, the harvest control, the event flags and status, the packer's control flops, the ingest's skid buffer and lane control, and the AXI master's linger count. This is the main measure for the idle limit, standard-cell power with no traffic at most 15 % of full load.
+
+The slice's clock tree is balanced across its gates, so its port registers and internal flops see the same mean arrival. The top's tree delivers the clock to each slice's clock pin early by that slice's insertion delay, taken from the slice's timing view, so that the slice's port registers and the top's registers see the same mean arrival. The slice budgets below are referred to that arrival.
 
 The clock pins of the macros are clocked ahead of the flops that drive them. The macro needs 50 ps of hold on its inputs, and the advance adds to the hold margin of every path into the macro while lengthening the summary read and compare cycle by the same amount. The tree places the macro clock pins about 50 ps ahead of their drivers. The read-modify-write path from ``rd_out`` to ``wd_in`` of the same macro is not affected. The macro's timing model has one corner only (218 ps from clock to ``rd_out`` and 50 ps of setup and hold at every corner), so every timing figure that involves a macro is an estimate. The flow derates that view by 10 %.
 
@@ -694,7 +748,7 @@ BIST controller and collars
 - The March C- sequence, the background patterns, the collar and the fail map (Memory BIST).
 - The clear runs in ``mbist`` mode without reaching the macros, and the March test starts after it (Memory BIST).
 - Each slice registers the expected pattern once, as 2 bits shared by its three collars.
-- The collar flops and fail flags are on the slice's ungated clock.
+- The collar flops and fail flags are behind the slice's BIST gate.
 - ``bist_clear`` wins over a new fail in the same cycle.
 
 Resets, clocks and scan

@@ -3,6 +3,7 @@ module dtu_bist
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_mode,
   input  logic                  init_done,
   input  logic                  bist_mode_pin,
 
@@ -42,12 +43,26 @@ module dtu_bist
   logic [BIST_MACROS-1:0] fail_map;
   logic [4:0] first_fail;
 
+  // Outside a memory test the controller is clocked only for reset and bus cycles. The mode terms keep it clocked
+  // from the reset in which the pin rises until the reset in which the slices' copies have fallen again.
+  logic gate_enable;
+  logic gated_clk;
+
+  assign gate_enable = !rst_n || mode || bist_mode != '0 || state != BIST_IDLE || bus_valid;
+
+  dtu_clock_gate u_gate (
+    .clk        (clk),
+    .enable     (gate_enable),
+    .test_enable(test_mode),
+    .gated_clk  (gated_clk)
+  );
+
   // The mode pin changes only in reset and steers the collars through it, so it has no reset.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     mode <= bist_mode_pin;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       fail_in <= '0;
     end else begin
@@ -80,7 +95,7 @@ module dtu_bist
 
   assign start_request = bus_valid && bus_write && bus_addr == REGISTER_BIST_CONTROL && bus_wdata[0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       state <= BIST_IDLE;
       started <= 1'b0;
@@ -140,7 +155,7 @@ module dtu_bist
   assign busy = state != BIST_IDLE;
 
   // command bus, one register per slice
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       bist_en <= '0;
       bist_we <= '0;
@@ -160,7 +175,7 @@ module dtu_bist
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int s = 0; s < NUM_SLICES; s++)
       bist_mode[s] <= mode;
   end
@@ -175,7 +190,7 @@ module dtu_bist
         lowest = 5'(i);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       fail_map <= '0;
       first_fail <= 5'd31;
@@ -188,7 +203,7 @@ module dtu_bist
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       read_data <= '0;
     end else begin

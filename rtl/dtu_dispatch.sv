@@ -5,6 +5,7 @@ module dtu_dispatch
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_mode,
 
   input  logic [1:0]            lane_valid,
   input  logic [SLICE_BITS-1:0] lane_slice [2],
@@ -56,6 +57,20 @@ module dtu_dispatch
   assign push_one = bypass ? two_in : any_in;
   assign push_two = !bypass && two_in;
 
+  // The queue takes a clock only while a record, a credit or a reset is on its way. Every register below changes
+  // only under one of these terms.
+  logic gate_enable;
+  logic gated_clk;
+
+  assign gate_enable = !rst_n || any_in || queued || released || rec_valid || rec_credit || credit_in;
+
+  dtu_clock_gate u_gate (
+    .clk        (clk),
+    .enable     (gate_enable),
+    .test_enable(test_mode),
+    .gated_clk  (gated_clk)
+  );
+
   // Two pushes always land in entries of opposite parity, so each parity takes its
   // data from one multiplexer instead of one per entry.
   record_t bank_in [2];
@@ -68,7 +83,7 @@ module dtu_dispatch
       bank_in[p] = (lane_zero_first && write_pointer[0] == p[0]) ? lane_record[0] : lane_record[1];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++)
       if ((push_one && write_pointer == POINTER_BITS'(i))
           || (push_two && write_pointer + 1'b1 == POINTER_BITS'(i)))
@@ -79,7 +94,7 @@ module dtu_dispatch
 
   assign pushes = {1'b0, push_one} + {1'b0, push_two};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
@@ -94,11 +109,12 @@ module dtu_dispatch
   end
 
   // slice port register
-  always_ff @(posedge clk) begin
-    rec_data <= queued ? entry[read_pointer] : first_in;
+  always_ff @(posedge gated_clk) begin
+    if (send)
+      rec_data <= queued ? entry[read_pointer] : first_in;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       rec_valid <= 1'b0;
       credit_in <= 1'b0;

@@ -5,6 +5,7 @@ module dtu_evict_arbiter
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
 
   input  logic [2:0]           in_valid,
   input  logic [2:0]           in_last,
@@ -64,6 +65,19 @@ module dtu_evict_arbiter
   assign chosen_valid = (in_valid & grant) != '0;
   assign chosen_last = (in_last & grant) != '0;
 
+  // the merge takes a clock only while it holds a word, a word waits at its inputs or a reset is on
+  logic gate_enable;
+  logic gated_clk;
+
+  assign gate_enable = !rst_n || in_valid != '0 || count != '0;
+
+  dtu_clock_gate u_gate (
+    .clk        (clk),
+    .enable     (gate_enable),
+    .test_enable(test_mode),
+    .gated_clk  (gated_clk)
+  );
+
   logic space;
   logic move;
 
@@ -71,7 +85,7 @@ module dtu_evict_arbiter
   assign move = chosen_valid && space;
   assign in_pop = move ? grant : 3'b000;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       locked <= 1'b0;
       owner <= 3'b001;
@@ -93,7 +107,7 @@ module dtu_evict_arbiter
   assign pop_count = {1'b0, popped[0]} + {1'b0, popped[1]};
   assign kept = count - {2'd0, pop_count};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (move && kept == 4'(i)) begin
         entry_data[i] <= chosen_data;
@@ -108,7 +122,7 @@ module dtu_evict_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n)
       count <= '0;
     else

@@ -3,6 +3,7 @@ module dtu_evict_buffer
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
 
   input  logic                 ev_valid,
   input  logic                 ev_last,
@@ -32,13 +33,28 @@ module dtu_evict_buffer
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0] count;
 
+  // the buffer takes a clock only while a word, a credit or a reset is on its way
+  logic gate_enable;
+  logic gated_clk;
+
+  assign gate_enable = !rst_n || ev_valid || in_valid || count != '0 || ev_credit;
+
+  dtu_clock_gate u_gate (
+    .clk        (clk),
+    .enable     (gate_enable),
+    .test_enable(test_mode),
+    .gated_clk  (gated_clk)
+  );
+
   // port register
-  always_ff @(posedge clk) begin
-    in_last <= ev_last;
-    in_data <= ev_data;
+  always_ff @(posedge gated_clk) begin
+    if (ev_valid) begin
+      in_last <= ev_last;
+      in_data <= ev_data;
+    end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n)
       in_valid <= 1'b0;
     else
@@ -55,7 +71,7 @@ module dtu_evict_buffer
   assign pop = head_pop && head_valid;
   assign write = in_valid && (stored || !pop);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int i = 0; i < EV_BUFFER_DEPTH; i++)
       if (write && write_pointer == POINTER_BITS'(i)) begin
         entry_last[i] <= in_last;
@@ -63,7 +79,7 @@ module dtu_evict_buffer
       end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;

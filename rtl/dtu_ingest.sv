@@ -3,6 +3,7 @@ module dtu_ingest
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_mode,
   input  logic                  init_done,
   input  logic                  bist_mode,
 
@@ -122,14 +123,19 @@ module dtu_ingest
       lane_valid <= {second_out, first_out || marker_push};
   end
 
+  // a lane's record is read only with its valid bit
   always_ff @(posedge clk) begin
-    lane_slice[0] <= slice_first;
-    lane_slice[1] <= slice_second;
-    lane_record[0].marker <= marker_push;
-    lane_record[0].epoch <= marker_push ? !epoch : entry_epoch[0];
-    lane_record[0].hpn <= marker_push ? '0 : hpn_first;
-    lane_record[0].page <= marker_push ? '0 : page_first;
-    lane_record[1] <= '{marker: 1'b0, epoch: entry_epoch[0], hpn: hpn_second, page: page_second};
+    if (first_out || marker_push) begin
+      lane_slice[0] <= slice_first;
+      lane_record[0].marker <= marker_push;
+      lane_record[0].epoch <= marker_push ? !epoch : entry_epoch[0];
+      lane_record[0].hpn <= marker_push ? '0 : hpn_first;
+      lane_record[0].page <= marker_push ? '0 : page_first;
+    end
+    if (second_out) begin
+      lane_slice[1] <= slice_second;
+      lane_record[1] <= '{marker: 1'b0, epoch: entry_epoch[0], hpn: hpn_second, page: page_second};
+    end
   end
 
   // Free entries per queue, less the records already sent toward it. A freed entry is
@@ -140,6 +146,18 @@ module dtu_ingest
   logic [NUM_SLICES-1:0] returned;
   logic [NUM_SLICES-1:0] take_one;
   logic [NUM_SLICES-1:0] take_two;
+
+  // Queue room is clocked only while the skid buffer holds a record, a marker goes out or an entry comes back.
+  // Without these, each flag would be computed again from an unchanged count. The head's valid bit stands for
+  // the pop, which arrives too late for a gate.
+  logic room_clk;
+
+  dtu_clock_gate u_room_gate (
+    .clk        (clk),
+    .enable     (!rst_n || entry_valid[0] || marker_push || released != '0 || returned != '0),
+    .test_enable(test_mode),
+    .gated_clk  (room_clk)
+  );
 
   // the pop decision arrives last and only selects between values from registers
   always_comb begin
@@ -153,7 +171,7 @@ module dtu_ingest
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge room_clk) begin
     if (!rst_n) begin
       returned <= '0;
       room_one <= '0;
@@ -263,8 +281,18 @@ module dtu_ingest
     end
   end
 
-  // control and mask
-  always_ff @(posedge clk) begin
+  // Control, mask and read data change only on a bus cycle or in reset, so they share a gate. The read data is
+  // loaded on every bus cycle and holds between them, because it is sampled only the cycle after a read.
+  logic bus_clk;
+
+  dtu_clock_gate u_bus_gate (
+    .clk        (clk),
+    .enable     (!rst_n || bus_valid),
+    .test_enable(test_mode),
+    .gated_clk  (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
     if (!rst_n) begin
       track_en <= 1'b0;
       func_mask <= '0;
@@ -277,7 +305,7 @@ module dtu_ingest
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bus_clk) begin
     if (!rst_n) begin
       read_data <= '0;
     end else begin

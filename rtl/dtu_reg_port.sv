@@ -10,6 +10,7 @@ module dtu_reg_port (
 
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        ready,
   output logic        access,
   output logic        access_write,
@@ -50,8 +51,27 @@ module dtu_reg_port (
     .data_out(request_seen)
   );
 
+  // Each side is clocked only from a request to the end of its handshake, and in reset. The synchronizers stay
+  // on the free clocks.
+  logic port_clk;
+  logic core_clk;
+
+  dtu_clock_gate u_port_gate (
+    .clk        (reg_clk),
+    .enable     (!reg_rst_n || reg_req || request_in || state != PORT_IDLE),
+    .test_enable(test_mode),
+    .gated_clk  (port_clk)
+  );
+
+  dtu_clock_gate u_core_gate (
+    .clk        (clk),
+    .enable     (!rst_n || request_seen || access || busy || ack_level || access_done),
+    .test_enable(test_mode),
+    .gated_clk  (core_clk)
+  );
+
   // register clock side
-  always_ff @(posedge reg_clk) begin
+  always_ff @(posedge port_clk) begin
     if (!reg_rst_n)
       request_in <= 1'b0;
     else
@@ -59,7 +79,7 @@ module dtu_reg_port (
   end
 
   // The fields are taken from the pins, which the requester holds with reg_req.
-  always_ff @(posedge reg_clk) begin
+  always_ff @(posedge port_clk) begin
     if (state == PORT_IDLE && request_in && !ack_seen) begin
       hold_we <= reg_we;
       hold_addr <= reg_addr[15:2];
@@ -67,7 +87,7 @@ module dtu_reg_port (
     end
   end
 
-  always_ff @(posedge reg_clk) begin
+  always_ff @(posedge port_clk) begin
     if (!reg_rst_n) begin
       state <= PORT_IDLE;
       request_level <= 1'b0;
@@ -99,7 +119,7 @@ module dtu_reg_port (
   end
 
   // core clock side
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       access <= 1'b0;
       busy <= 1'b0;
@@ -127,7 +147,7 @@ module dtu_reg_port (
   end
 
   // stable while the acknowledge level is high
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (access_done)
       read_hold <= access_rdata;
   end

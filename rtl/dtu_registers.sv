@@ -3,6 +3,7 @@ module dtu_registers
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        access,
   input  logic        access_write,
@@ -51,8 +52,19 @@ module dtu_registers
   logic [31:0] own_data;
   logic read_stage;
 
+  // The bus and its read path change only from an access to its acknowledge, or in reset. Unit read data is
+  // loaded on every bus cycle and sampled once, the cycle after it, so it may hold between accesses.
+  logic bus_clk;
+
+  dtu_clock_gate u_bus_gate (
+    .clk        (clk),
+    .enable     (!rst_n || access || bus_valid || read_stage || access_done),
+    .test_enable(test_mode),
+    .gated_clk  (bus_clk)
+  );
+
   // register bus, one cycle after the port
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bus_clk) begin
     if (!rst_n) begin
       bus_valid <= 1'b0;
       bus_write <= 1'b0;
@@ -71,7 +83,7 @@ module dtu_registers
   assign harvest_request = bus_valid && bus_write && bus_addr == REGISTER_HARVEST;
 
   // read data from every unit arrives one cycle after the bus
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bus_clk) begin
     if (!rst_n) begin
       read_stage <= 1'b0;
       access_done <= 1'b0;
@@ -79,7 +91,8 @@ module dtu_registers
     end else begin
       read_stage <= bus_valid;
       access_done <= read_stage;
-      access_rdata <= own_data | ingest_data | axi_data | bist_data;
+      if (read_stage)
+        access_rdata <= own_data | ingest_data | axi_data | bist_data;
     end
   end
 
@@ -108,8 +121,18 @@ module dtu_registers
       events <= events | event_set;
   end
 
-  // counters
-  always_ff @(posedge clk) begin
+  // counters, clocked only in a cycle that counts
+  logic count_clk;
+
+  dtu_clock_gate u_count_gate (
+    .clk        (clk),
+    .enable     (!rst_n || count_write || count_dropped || written_words != '0 || dropped_words != '0
+                 || discard_words != '0 || harvest_done),
+    .test_enable(test_mode),
+    .gated_clk  (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       writes <= '0;
       dropped <= '0;
@@ -130,7 +153,7 @@ module dtu_registers
 
   assign status = {25'd0, bist_busy, log_idle, ring_full, log_lost, epoch, harvest_busy, init_done};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bus_clk) begin
     if (!rst_n) begin
       own_data <= '0;
     end else begin

@@ -55,6 +55,9 @@ module dtu_slice
 
   logic gate_enable;
   logic gated_clk;
+  logic input_clk;
+  logic output_clk;
+  logic bist_clk;
 
   logic fifo_busy;
   logic head_valid;
@@ -145,24 +148,94 @@ module dtu_slice
   logic [5:0] high_macro_addr;
   logic [255:0] high_macro_wd;
 
-  // port registers on the ungated clock
-  always_ff @(posedge clk) begin
+  // Port registers, each group behind a gate of its own. The port gate also opens on the reset pin, which the
+  // reset flop behind it has to see.
+  logic port_enable;
+  logic port_clk;
+
+  assign port_enable = ~rst_n | reset | rec_valid | in_valid | head_pop | rec_credit | ev_credit | ev_credit_q |
+                       evict_pop | ev_valid | (ctl_init_done == clearing);
+
+  dtu_clock_gate u_port_gate (
+    .clk        (clk),
+    .enable     (port_enable),
+    .test_enable(scan_test_mode),
+    .gated_clk  (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     reset_n_q <= rst_n;
   end
 
   assign reset = ~reset_n_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (reset) begin
       in_valid <= 1'b0;
       ev_credit_q <= 1'b0;
+      rec_credit <= 1'b0;
+      ctl_init_done <= 1'b0;
+      ev_valid <= 1'b0;
+      ev_credits <= 3'(EV_CREDITS);
+    end else begin
+      in_valid <= rec_valid;
+      ev_credit_q <= ev_credit;
+      rec_credit <= head_pop;
+      ctl_init_done <= ~clearing;
+      ev_valid <= evict_pop;
+      ev_credits <= ev_credits + {2'b00, ev_credit_q} - {2'b00, evict_pop};
+    end
+  end
+
+  // input record, loaded with its valid bit
+  dtu_clock_gate u_input_gate (
+    .clk        (clk),
+    .enable     (rec_valid | reset),
+    .test_enable(scan_test_mode),
+    .gated_clk  (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    in_marker <= rec_marker;
+    in_epoch <= rec_epoch;
+    in_hpn <= rec_hpn;
+    in_page <= rec_page;
+  end
+
+  // eviction word, loaded with its valid bit
+  dtu_clock_gate u_output_gate (
+    .clk        (clk),
+    .enable     (evict_pop | reset),
+    .test_enable(scan_test_mode),
+    .gated_clk  (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (reset)
+      ev_last <= 1'b0;
+    else
+      ev_last <= evict_last;
+  end
+
+  always_ff @(posedge output_clk) begin
+    ev_data <= evict_word;
+  end
+
+  // Memory test bus and collars. The registered mode keeps the gate open until the mode has fallen.
+  dtu_clock_gate u_bist_gate (
+    .clk        (clk),
+    .enable     (bist_mode | bist_mode_q | reset),
+    .test_enable(scan_test_mode),
+    .gated_clk  (bist_clk)
+  );
+
+  always_ff @(posedge bist_clk) begin
+    if (reset) begin
       bist_mode_q <= 1'b0;
       bist_en_q <= 1'b0;
       bist_clear_q <= 1'b0;
       bist_check_valid <= 1'b0;
     end else begin
-      in_valid <= rec_valid;
-      ev_credit_q <= ev_credit;
       bist_mode_q <= bist_mode;
       bist_en_q <= bist_en;
       bist_clear_q <= bist_clear;
@@ -170,38 +243,12 @@ module dtu_slice
     end
   end
 
-  always_ff @(posedge clk) begin
-    in_marker <= rec_marker;
-    in_epoch <= rec_epoch;
-    in_hpn <= rec_hpn;
-    in_page <= rec_page;
+  always_ff @(posedge bist_clk) begin
     bist_we_q <= bist_we;
     bist_addr_q <= bist_addr;
     bist_pattern_q <= bist_pattern;
     bist_check_expected[0] <= bist_pattern_q[1] ^ (bist_pattern_q[0] & bist_addr_q[0]);
     bist_check_expected[1] <= bist_pattern_q[1] ^ (bist_pattern_q[0] & ~bist_addr_q[0]);
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      rec_credit <= 1'b0;
-      ctl_init_done <= 1'b0;
-      ev_valid <= 1'b0;
-      ev_last <= 1'b0;
-      ev_credits <= 3'(EV_CREDITS);
-    end else begin
-      rec_credit <= head_pop;
-      ctl_init_done <= ~clearing;
-      ev_valid <= evict_pop;
-      if (evict_pop)
-        ev_last <= evict_last;
-      ev_credits <= ev_credits + {2'b00, ev_credit_q} - {2'b00, evict_pop};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (evict_pop)
-      ev_data <= evict_word;
   end
 
   // chains are stitched after placement
@@ -394,7 +441,7 @@ module dtu_slice
 
   // macros and their collars
   dtu_bist_collar u_summary_collar (
-    .clk           (clk),
+    .clk           (bist_clk),
     .reset         (reset),
     .bist_mode     (bist_mode_q),
     .bist_en       (bist_en_q),
@@ -426,7 +473,7 @@ module dtu_slice
   );
 
   dtu_bist_collar u_bitmap_lo_collar (
-    .clk           (clk),
+    .clk           (bist_clk),
     .reset         (reset),
     .bist_mode     (bist_mode_q),
     .bist_en       (bist_en_q),
@@ -458,7 +505,7 @@ module dtu_slice
   );
 
   dtu_bist_collar u_bitmap_hi_collar (
-    .clk           (clk),
+    .clk           (bist_clk),
     .reset         (reset),
     .bist_mode     (bist_mode_q),
     .bist_en       (bist_en_q),

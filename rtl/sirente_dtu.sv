@@ -93,6 +93,7 @@ module sirente_dtu
     .reg_rdata   (reg_rdata),
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
     .ready       (init_done),
     .access      (access),
     .access_write(access_write),
@@ -128,6 +129,7 @@ module sirente_dtu
   dtu_registers u_registers (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .test_mode      (test_mode),
     .access         (access),
     .access_write   (access_write),
     .access_addr    (access_addr),
@@ -188,6 +190,7 @@ module sirente_dtu
   dtu_ingest u_ingest (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .init_done    (init_done),
     .bist_mode    (slice_bist_mode[0]),
     .wr_valid     (wr_valid),
@@ -217,6 +220,7 @@ module sirente_dtu
     ) u_dispatch (
       .clk        (clk),
       .rst_n      (core_rst_n),
+      .test_mode  (test_mode),
       .lane_valid (lane_valid),
       .lane_slice (lane_slice),
       .lane_record(lane_record),
@@ -241,6 +245,7 @@ module sirente_dtu
     dtu_evict_buffer u_evict_buffer (
       .clk       (clk),
       .rst_n     (core_rst_n),
+      .test_mode (test_mode),
       .ev_valid  (ev_valid[s]),
       .ev_last   (ev_last[s]),
       .ev_data   (ev_data[s]),
@@ -296,6 +301,7 @@ module sirente_dtu
     ) u_merge (
       .clk        (clk),
       .rst_n      (core_rst_n),
+      .test_mode  (test_mode),
       .in_valid   (merge_valid[c]),
       .in_last    (merge_last[c]),
       .in_data    (merge_data[c]),
@@ -365,8 +371,34 @@ module sirente_dtu
     .idle         (packer_idle)
   );
 
+  // The AXI master is clocked while it has work or one of its registers, a beat or a response is on its way, and
+  // for seven cycles after, in which its ring room, beat flags, status and one-cycle outputs settle.
+  logic axi_register;
+  logic axi_busy;
+  logic [2:0] axi_linger;
+  logic axi_clk;
+
+  assign axi_register = bus_valid && (bus_addr == REGISTER_REARM
+                                      || (bus_addr >= REGISTER_RING_BASE_LO && bus_addr <= REGISTER_RING_RESTART));
+  assign axi_busy = !core_rst_n || !axi_idle || !packer_idle || axi_register || slot_write != '0 || spill_write
+                    || beat_done || axi_bvalid || axi_bready != init_done;
+
+  always_ff @(posedge clk) begin
+    if (axi_busy)
+      axi_linger <= '1;
+    else if (axi_linger != '0)
+      axi_linger <= axi_linger - 3'd1;
+  end
+
+  dtu_clock_gate u_axi_gate (
+    .clk        (clk),
+    .enable     (axi_busy || axi_linger != '0),
+    .test_enable(test_mode),
+    .gated_clk  (axi_clk)
+  );
+
   dtu_axi_master u_axi_master (
-    .clk           (clk),
+    .clk           (axi_clk),
     .rst_n         (core_rst_n),
     .init_done     (init_done),
     .slot_write    (slot_write),
@@ -415,6 +447,7 @@ module sirente_dtu
   dtu_bist u_bist (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .init_done    (init_done),
     .bist_mode_pin(bist_mode),
     .bus_valid    (bus_valid),

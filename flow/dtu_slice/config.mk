@@ -28,9 +28,6 @@ export SDC_FILE = constraints/dtu_slice/flow.sdc
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQNx2* DFFHQNx3* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
 export SYNTH_CLOCK_GATE_CELLS = ICGx1_ASAP7_75t_R
 export SYNTH_CLOCK_GATE_MIN_BITS = 8
-# The output port registers stay on the ungated branch with the other port registers, so that every register on a
-# port path sees the mean clock arrival that the port budgets count from.
-export SYNTH_CLOCK_GATE_EXCLUDE = ev_data
 
 # floorplan
 export CORE_UTILIZATION = 52
