@@ -19,14 +19,15 @@ top_estimate = mkdir -p $(ESTIMATE) && TOP_DB=$(TOP_BUILD)/place.odb FLAT_LIBS="
 	TOP_SDC=constraints/sirente_dtu/func.sdc TOP_SPEF=$(ESTIMATE)/sirente_dtu.spef \
 	TOP_SPEF_IDEAL_CLOCKS=$(ESTIMATE)/sirente_dtu_ideal_clocks.spef \
 	$(call own_session,scripts/flat_parasitics.tcl,$(ESTIMATE)/estimate)
-TIMING_SPEF = $(if $(TOP_ROUTED),$(TOP_BUILD)/final.spef,$(ESTIMATE)/sirente_dtu_ideal_clocks.spef)
-POWER_SPEF = $(if $(TOP_ROUTED),$(TOP_BUILD)/final.spef,$(ESTIMATE)/sirente_dtu.spef)
+# the routed top's extraction of each corner; power takes the slow corner's at both corners
+timing_spef = $(if $(TOP_ROUTED),$(TOP_BUILD)/final_$(1).spef,$(ESTIMATE)/sirente_dtu_ideal_clocks.spef)
+POWER_SPEF = $(if $(TOP_ROUTED),$(TOP_BUILD)/final_slow.spef,$(ESTIMATE)/sirente_dtu.spef)
 
 # flat timing, a session for each corner and mode
 # $(1): folder, $(2): corner, $(3): kit corner, $(4): mode, $(5): constraints folder
 flat_session = rm -f $(1)/rows_$(2)_$(4).txt && NUM_CORES=$(OWN_THREADS) FLAT_CORNER=$(2) FLAT_MODE=$(4) FLAT_OUT=$(1) \
 	FLAT_LIBS="$(call kit_corner_libs,$(3))" FLAT_SDC_DIR=$(5) SLICE_NETLIST=$(SLICE_BUILD)/final.v \
-	TOP_NETLIST=$(TOP_NETLIST) TOP_NAME=sirente_dtu SLICE_NAME=dtu_slice TOP_SPEF=$(TIMING_SPEF) \
+	TOP_NETLIST=$(TOP_NETLIST) TOP_NAME=sirente_dtu SLICE_NAME=dtu_slice TOP_SPEF=$(call timing_spef,$(2)) \
 	SLICE_SPEF=$(SLICE_BUILD)/final.spef TOP_TREE=$(if $(TOP_ROUTED),1,0) \
 	$(call own_session,scripts/flat_timing.tcl,$(1)/$(2)_$(4))
 # $(1): folder, $(2): constraints folder, $(3): modes
@@ -35,7 +36,7 @@ flat_timing = mkdir -p $(1) && $(if $(TOP_ROUTED),,$(top_estimate) &&) \
 		$(call flat_session,$(1),slow,SS,$$mode,$(2)) || true; \
 		$(call flat_session,$(1),fast,FF,$$mode,$(2)) || true; \
 	done; \
-	python3 scripts/flat_timing.py --out $(1) --modes $(3) --top-netlist $(TOP_NETLIST) --top-spef $(TIMING_SPEF) \
+	python3 scripts/flat_timing.py --out $(1) --modes $(3) --top-netlist $(TOP_NETLIST) --top-spef $(call timing_spef,slow) \
 		$(if $(TOP_ROUTED),,--estimate) --report $(1)/report.txt
 
 FLAT_DIR = build/flat_timing
@@ -130,8 +131,9 @@ SIGNOFF_STEPS ?= views-slice-routed image-slice signoff-dtu_slice groute-top cha
 	signoff-sirente_dtu \
 	flat-timing idle-power slvt-share outline check-floorplan scan-shift-slice scan-shift-top reset-sim \
 	reset-sim-netlist latency
-.PHONY: signoff latency signoff-dtu_slice signoff-sirente_dtu
-signoff-%:
+SIGNOFF_LEVELS = dtu_slice sirente_dtu
+.PHONY: signoff latency $(addprefix signoff-,$(SIGNOFF_LEVELS))
+$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	signoff run signoff/$*.toml --out $(SIGNOFF_DIR)/$*
 
 latency:

@@ -2,7 +2,7 @@ include = "signoff/sirente_dtu.limits.toml"
 design = "designs/sirente_dtu.json"
 
 [vars]
-views = "build/sirente_dtu/views"
+views = "build/dtu_slice/views"
 
 [files]
 synth = "build/sirente_dtu/synth.v"
@@ -21,8 +21,6 @@ sdc = ["constraints/sirente_dtu/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/sirente_dtu/mbist.sdc"]
 
-# The views come from the placed slice, or from its floorplan before that, and stand as estimates
-# until the slice is routed.
 # outside shift the scan pins carry no data and keep a tenth of a core cycle
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
@@ -56,6 +54,7 @@ sources.VSS = [
 [[macro]]
 name = "dtu_slice"
 lef = "$views/dtu_slice.lef"
+gds = "build/dtu_slice/final.gds"
 lib = { slow = "$views/dtu_slice_SS.lib", typical = "$views/dtu_slice_TT.lib", fast = "$views/dtu_slice_FF.lib" }
 
 [[macro]]

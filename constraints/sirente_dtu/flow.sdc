@@ -29,13 +29,13 @@ set core [at_mean_arrival clk]
 set register_port [at_mean_arrival reg_clk]
 
 # Both resets are asynchronous at the pins and enter through reset synchronizers. Each pin is
-# bounded to one core cycle from its own clock and has no hold check. The bound counts the clock
+# bounded to one core cycle from its own clock. Its hold is repaired here although the functional modes
+# do not check it, because in shift the tester drives both pins with the shift clock. The bound counts the clock
 # latencies, because the input delay is taken at the mean arrival and would otherwise count that latency
 # against the bound alone.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$register_port 0 [get_ports reg_rst_n]
 set_max_delay 1000 -from [get_ports {rst_n reg_rst_n}]
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # test pins, west edge; they hold still within a mode
 set_input_delay {*}$core -max 100 [get_ports {test_mode scan_en bist_mode}]
