@@ -10,8 +10,9 @@ module fakeram7_64x256 (
   reg [255:0] memory [0:63];
   string own_path;
 
-  // A flattened netlist names the macro as one escaped identifier, which the netlist simulation may also prefix, so
-  // the escapes are dropped and the fault path is matched by its slice scope in front and its local name behind.
+  // A flattened netlist names the macro as one escaped identifier, and the netlist simulation may prefix that name and
+  // the names of hardened blocks above it. The escapes are dropped, and the fault path is matched scope by scope, each
+  // name ending as the fault path's does.
   function automatic string plain(input string name);
     string result;
     result = "";
@@ -21,25 +22,32 @@ module fakeram7_64x256 (
     return result;
   endfunction
 
-  function automatic bit selected(input string path);
-    int dots;
-    int cut;
-    string scope;
-    string local_name;
-    dots = 0;
-    cut = -1;
-    for (int i = path.len() - 1; i >= 0 && cut < 0; i--)
-      if (path[i] == ".") begin
-        dots++;
-        if (dots == 2)
-          cut = i;
+  function automatic void split(input string path, output string parts[$]);
+    int start;
+    parts = {};
+    start = 0;
+    for (int i = 0; i <= path.len(); i++)
+      if (i == path.len() || path[i] == ".") begin
+        parts.push_back(path.substr(start, i - 1));
+        start = i + 1;
       end
-    if (cut < 0 || own_path.len() < path.len())
+  endfunction
+
+  function automatic bit ends_with(input string name, input string tail);
+    return name.len() >= tail.len() && name.substr(name.len() - tail.len(), name.len() - 1) == tail;
+  endfunction
+
+  function automatic bit selected(input string path);
+    string wanted[$];
+    string own[$];
+    split(path, wanted);
+    split(own_path, own);
+    if (wanted.size() < 2 || own.size() != wanted.size())
       return 1'b0;
-    scope = path.substr(0, cut);
-    local_name = path.substr(cut + 1, path.len() - 1);
-    return own_path.substr(0, cut) == scope &&
-           own_path.substr(own_path.len() - local_name.len(), own_path.len() - 1) == local_name;
+    for (int i = 0; i < wanted.size(); i++)
+      if (!ends_with(own[i], wanted[i]))
+        return 1'b0;
+    return 1'b1;
   endfunction
 
   initial begin
