@@ -371,8 +371,9 @@ module sirente_dtu
     .idle         (packer_idle)
   );
 
-  // The AXI master is clocked while it has work or one of its registers, a beat or a response is on its way, and
-  // for seven cycles after, in which its ring room, beat flags, status and one-cycle outputs settle.
+  // The AXI master is clocked while it has work or one of its registers or a beat is on its way, and for seven cycles
+  // after, in which its ring room, beat flags, status and one-cycle outputs settle. A write response comes only for
+  // an outstanding burst, while the master is not idle, so axi_bvalid, which arrives late from its port, is no term.
   logic axi_register;
   logic axi_busy;
   logic [2:0] axi_linger;
@@ -381,7 +382,7 @@ module sirente_dtu
   assign axi_register = bus_valid && (bus_addr == REGISTER_REARM
                                       || (bus_addr >= REGISTER_RING_BASE_LO && bus_addr <= REGISTER_RING_RESTART));
   assign axi_busy = !core_rst_n || !axi_idle || !packer_idle || axi_register || slot_write != '0 || spill_write
-                    || beat_done || axi_bvalid || axi_bready != init_done;
+                    || beat_done || axi_bready != init_done;
 
   always_ff @(posedge clk) begin
     if (axi_busy)
