@@ -1,0 +1,75 @@
+source flow/sirente_dtu/load.tcl
+source flow/common/extract.tcl
+set results $::env(RESULTS_DIR)
+
+read_db $results/$::env(ECO_FROM).odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The last misses are repaired on the extracted routed wires, setup in a session with the slow corner alone and hold
+# in one with the fast corner alone, because with both corners loaded the fast corner takes the slow corner's clock
+# latencies and shows hold misses that do not exist.
+set corner $::env(CORNERS)
+extract_spef $results/eco_$corner.spef
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+report_worst_slack -max > $results/eco_${corner}_before.txt
+report_worst_slack -min >> $results/eco_${corner}_before.txt
+
+# fillers out first, so that new cells find room in the rows
+remove_fillers
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+if {$corner eq "fast"} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+} else {
+    source $::env(ECO_REPAIR_TCL)
+}
+
+# the changed cells are legalized, and every net that touches a new, resized or moved cell is routed again
+detailed_placement
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+set out [open $results/eco_${corner}_nets.txt w]
+puts $out "[dict size $touched] nets routed again"
+close $out
+global_route -start_incremental
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+detailed_route -output_drc $results/eco_${corner}_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+global_connect
+check_placement
+
+set antennas [check_antennas -report_file $results/route_antenna.rpt]
+drt::check_drc -output_file $results/final_drc.rpt
+puts "final: $antennas antenna violations, router markers in $results/final_drc.rpt"
+
+write_db $results/$::env(ECO_TO).odb
+write_def $results/$::env(ECO_TO).def
+write_verilog -remove_cells [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS)] $results/$::env(ECO_TO).v
