@@ -107,9 +107,11 @@ endif
 
 top-route:
 	$(call step,route,$(RESULTS_DIR)/groute.odb $(RESULTS_DIR)/groute_overflow.txt $(TOP_FLOW) $(COMMON_FLOW) flow/$(LEVEL)/route.tcl \
-		flow/$(LEVEL)/spef.tcl $(SLICE_GDS),$(FINAL_FILES) $(foreach corner,$(LAYOUT_CORNERS),$(RESULTS_DIR)/final_$(corner).spef),\
+		flow/$(LEVEL)/eco.tcl $(ECO_REPAIR_TCL) flow/$(LEVEL)/spef.tcl $(SLICE_GDS),$(FINAL_FILES) $(foreach corner,$(LAYOUT_CORNERS),$(RESULTS_DIR)/final_$(corner).spef),\
 		ALLOW_ROUTE_CONGESTION=$(ALLOW_ROUTE_CONGESTION) DETAIL_ROUTE_TIME_LIMIT=$(DETAIL_ROUTE_TIME_LIMIT) \
 		$(call layout_corners,flow/$(LEVEL)/route.tcl,route) && \
+		ECO_FROM=route ECO_TO=eco_setup $(call layout_corner,slow,flow/$(LEVEL)/eco.tcl,eco_slow) && \
+		ECO_FROM=eco_setup ECO_TO=final $(call layout_corner,fast,flow/$(LEVEL)/eco.tcl,eco_fast) && \
 		python3 flow/common/gds.py $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.gds > $(RESULTS_DIR)/gds.log 2>&1 \
 		$(foreach corner,$(LAYOUT_CORNERS),&& $(call layout_corner,$(corner),flow/$(LEVEL)/spef.tcl,spef_$(corner))))
 
