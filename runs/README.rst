@@ -86,3 +86,23 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0 router, 0 beyond stock blocks
      - 15,271 placed, 53 % utilization, 119.664 x 117.180 um
      - ``slice_outline.rst``
+   * - slice-4
+     - ``dtu_slice``
+     - routed, GDS and whole sign-off, SIGNOFF PASS
+     - +106.0 (extracted)
+     - 0
+     - +10.5 ps
+     - none at global route
+     - 0 router, 0 beyond stock blocks
+     - 13,393 synthesized, 52.2 % of the core, 119.664 x 117.180 um
+     - ``top_route.rst``
+   * - top-18
+     - ``sirente_dtu``
+     - routed, ECO, GDS and whole sign-off
+     - +8.1 (extracted)
+     - 0
+     - +14.1 ps
+     - 8,624 reported at global route, closed by the detailed route
+     - 0 router, 0 beyond stock blocks
+     - 33,157 synthesized, die 535.680 x 267.840 um
+     - ``top_route.rst``
