@@ -14,3 +14,19 @@ dtu_slice,setup_slack_ns,0.10597
 dtu_slice,synth_cells,13393
 dtu_slice,timed_endpoints,22041
 dtu_slice,wire_length_um,139522
+sirente_dtu,bench_bist_cycles,1433
+sirente_dtu,bench_writes_per_cycle,1
+sirente_dtu,bench_writes_per_cycle_bitmap_quarter,0.7888
+sirente_dtu,cell_area_um2,9669.28
+sirente_dtu,core_area_um2,141746
+sirente_dtu,die_area_um2,143477
+sirente_dtu,excepted_endpoints,502
+sirente_dtu,exceptions,25
+sirente_dtu,hold_slack_ns,0.014124
+sirente_dtu,max_delays_ns,1
+sirente_dtu,period_ns,1
+sirente_dtu,power_mw,136.878
+sirente_dtu,setup_slack_ns,0.00808
+sirente_dtu,synth_cells,33149
+sirente_dtu,timed_endpoints,87244
+sirente_dtu,wire_length_um,708547
