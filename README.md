@@ -27,7 +27,7 @@ Figures are from the runs named, at the slow corner with 5 % OCV. Every path thr
 | channels and margins | 12 um at most | 11.664 um vertical, 11.880 um central, margins 10.368 to 11.664 um | `make outline` |
 | central-channel cut | 259 nets (60 % of M4 and M6) | 560 nets at the worst cut, 44 of 89 cuts over; detailed route clean | top-18 |
 | SLVT share | 28 % of cells at most | 4.5 % slice, 16.6 % top, 8.5 % whole | `make slvt-share` on top-18 |
-| static IR drop | 1.0 % slice, 2.0 % top | 0.24 % slice; top within 2 % on both rails | slice-4, top-18 |
+| static IR drop | 1.0 % slice, 2.0 % top | 0.24 % slice; 1.35 % top on each rail | slice-4, top-18 |
 | idle standard-cell power | 15 % of full load at most | 17.8 % at SS (5.23 of 29.40 mW), failed | `make idle-power` on top-18 |
 | page record to summary write | 8 cycles at most | 7 (summary write at 6, sub-bitmap write at 7) | `tests/latency` |
 | March test | 5,000 cycles, names a faulty macro | 1,433 cycles; the injected fault is named | bench `mbist`, `mbist_fault` |
