@@ -110,7 +110,7 @@ OUTLINE_DIR = build/outline
 outline: route-slice place-top
 	@mkdir -p $(OUTLINE_DIR)
 	python3 scripts/outline.py --slice-def $(SLICE_BUILD)/final.def --top-def $(TOP_DEF) \
-		--lef $(TOP_BUILD)/views/dtu_slice.lef --report $(OUTLINE_DIR)/report.txt
+		--lef $(SLICE_BUILD)/views/dtu_slice.lef --report $(OUTLINE_DIR)/report.txt
 
 # a die 18 um too tall and one channel 3 um too wide
 outline-bad:

@@ -75,5 +75,8 @@ views; flat timing of both levels on the same layout (``make flat-timing``) meet
 
 What stays open: idle standard-cell power at 17.8 % of full load at SS against 15 % (``make idle-power``), the
 plan's cut rule (``make channel-cuts``: 560 nets against 259 at the worst cut), and the rate with a quarter of
-bitmap victims (R3-6). The top-level ``make signoff`` as a whole was not run in one go: its steps were run one by one
-in this record's order.
+bitmap victims (R3-6). ``make signoff`` then ran once in a clean checkout, rebuilding both levels: the slice ended in SIGNOFF PASS, the
+top in SIGNOFF PASS with 30 checks passed (its record now compared with runs/signoff.csv), and 16 of the 19 steps
+passed. The steps that failed were ``channel-cuts`` and ``idle-power`` (the misses above, with the same figures) and
+``outline``, which read the slice's abstract from the folder of the placed-slice views that a clean build no longer
+writes. The path was corrected, and the check then passed on that build (28 of 28).

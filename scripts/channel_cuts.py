@@ -70,7 +70,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True, help="routed or placed DEF of the top")
     parser.add_argument("--guides", required=True, help="global route guides")
-    parser.add_argument("--lef", default="build/sirente_dtu/views/dtu_slice.lef", help="abstract of the slice")
+    parser.add_argument("--lef", default="build/dtu_slice/views/dtu_slice.lef", help="abstract of the slice")
     parser.add_argument("--block", default="dtu_slice")
     parser.add_argument("--step", type=float, default=6.0, help="distance between cuts in um")
     parser.add_argument("--report", required=True)

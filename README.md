@@ -6,7 +6,7 @@ Sirente-DTU is the DMA dirty-page tracker of a DPU's host interface. It takes on
 
 The picture is the routed top with its eight slices (run top-18), drawn by OpenROAD from the final DEF. The routed slice (run slice-4, `make image-slice`) is in `doc/images/dtu_slice_routed.png`, and the placed top in `doc/images/sirente_dtu_placed.png`.
 
-**Status: not signed off.** The sign-off command passes at both levels: the slice's whole run and the top's each end in SIGNOFF PASS (runs slice-4 and top-18), and flat timing across both levels is met. Two of the project's own checks still miss their targets, so the design is not signed off: idle standard-cell power is 17.8 % of full load against 15 %, and the global route's channel cuts exceed the plan's rule of 60 % of the tracks, although the detailed route closes with no violation. The log path also falls short of one write per cycle when a quarter of the victims are bitmap records (review finding R3-6, open). Every open item stands in `signoff/pending` with its figure. `make signoff` has not yet been run in one go from a clean checkout; its steps were run one by one.
+**Status: not signed off.** The sign-off command passes at both levels: the slice's whole run and the top's each end in SIGNOFF PASS (runs slice-4 and top-18), and flat timing across both levels is met. Two of the project's own checks still miss their targets, so the design is not signed off: idle standard-cell power is 17.8 % of full load against 15 %, and the global route's channel cuts exceed the plan's rule of 60 % of the tracks, although the detailed route closes with no violation. The log path also falls short of one write per cycle when a quarter of the victims are bitmap records (review finding R3-6, open). Every open item stands in `signoff/pending` with its figure. `make signoff` ran in one go from a clean checkout: both levels ended in SIGNOFF PASS (the top with its record compared), and 16 of its 19 steps passed. The three that failed were the two misses above and the outline check, which read the slice's abstract from a folder that only an older build had; its path was corrected after that run and the check passes on that build.
 
 **RTL freeze.** The RTL was frozen at commit 4f4002b (the clock gating for idle power). One change has come since, for a reason from a report: f55795e takes the late `axi_bvalid` out of the AXI master's clock-gate enable, after the top's sign-off slack report showed it missing setup.
 
