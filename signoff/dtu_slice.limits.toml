@@ -28,3 +28,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram7_64x256 = 2.5       # each SRAM macro, for IR
+
+# outline fixed at RTL freeze: 119.664 x 117.180 um, 52 % utilization of its core
+[[goal]]
+figure = "die_area_um2"
+max = 14025

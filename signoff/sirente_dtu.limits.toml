@@ -77,3 +77,8 @@ min = 1.0
 [[goal]]
 figure = "bench_bist_cycles"
 max = 5000
+
+# outline fixed at RTL freeze: 535.680 x 267.840 um, 2:1, from the slice outline and 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 143480
