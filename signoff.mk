@@ -1,5 +1,5 @@
 # the project's own checks on both levels together
-.PHONY: flat-timing flat-timing-bad idle-power idle-power-bad slvt-share slvt-share-bad outline outline-bad
+.PHONY: flat-timing flat-timing-bad idle-power idle-power-bad power-breakdown power-breakdown-bad slvt-share slvt-share-bad outline outline-bad
 OWN_THREADS ?= 4
 KIT_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 kit_corner_libs = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(KIT_LIBS)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[12]*.lib*))) \
@@ -91,6 +91,28 @@ idle-power-bad: route-slice place-top
 	cat $(POWER_DIR)/bad/report.txt
 	grep -q '^FAIL idle power at SS' $(POWER_DIR)/bad/report.txt
 
+# the idle power check's two windows at SS, broken down by level, class, threshold voltage and top unit
+BREAKDOWN_DIR = $(POWER_DIR)/breakdown
+# $(1): window
+breakdown_session = NUM_CORES=$(OWN_THREADS) POWER_LIBS="$(call kit_corner_libs,SS)" SLICE_NETLIST=$(SLICE_BUILD)/final.v \
+	TOP_NETLIST=$(TOP_NETLIST) TOP_NAME=sirente_dtu SLICE_NAME=dtu_slice TOP_SPEF=$(POWER_SPEF) \
+	SLICE_SPEF=$(SLICE_BUILD)/final.spef POWER_SCOPE=dtu_tb/dut POWER_SAIF=$(POWER_DIR)/$(1)/activity.saif \
+	POWER_CELL_SAIF=$(POWER_DIR)/$(1)/cells.saif BREAKDOWN_ROWS=$(BREAKDOWN_DIR)/$(1).tsv \
+	$(call own_session,scripts/power_breakdown.tcl,$(BREAKDOWN_DIR)/$(1))
+power-breakdown: idle-power
+	@mkdir -p $(BREAKDOWN_DIR) && rm -f $(BREAKDOWN_DIR)/*.tsv
+	@{ $(call breakdown_session,full); } & full=$$!; { $(call breakdown_session,idle); } & idle=$$!; \
+	status=0; wait $$full || status=1; wait $$idle || status=1; [ $$status = 0 ]
+	python3 scripts/power_breakdown.py --full $(BREAKDOWN_DIR)/full.tsv --idle $(BREAKDOWN_DIR)/idle.tsv --corner SS \
+		--report $(BREAKDOWN_DIR)/report.txt
+
+# a row cut short, which the table must refuse
+power-breakdown-bad:
+	@mkdir -p $(BREAKDOWN_DIR)
+	! python3 scripts/power_breakdown.py --full tests/cases/power_breakdown_bad/full.tsv \
+		--idle tests/cases/power_breakdown_bad/idle.tsv --corner SS --report $(BREAKDOWN_DIR)/bad.txt
+	grep -q '^FAIL power breakdown: .*line 3: 7 fields' $(BREAKDOWN_DIR)/bad.txt
+
 SLVT_DIR = build/slvt_share
 slvt-share: route-slice place-top
 	@mkdir -p $(SLVT_DIR)
@@ -122,14 +144,14 @@ outline-bad:
 	grep -q '^FAIL channel u_slice0 and u_slice1: 14.664 um' $(OUTLINE_DIR)/bad.txt
 	grep -q '^FAIL margin u_slice0 and the north edge: 24.580 um' $(OUTLINE_DIR)/bad.txt
 
-CI_EXTRA_STEPS += slvt-share-bad outline-bad
+CI_EXTRA_STEPS += slvt-share-bad outline-bad power-breakdown-bad
 
 # The whole sign-off: every level rebuilt to GDS where its flow reaches it, the sign-off command on each level, and
 # the project's own checks. Every step runs, and the target fails at the end if any failed.
 SIGNOFF_DIR = build/signoff
 SIGNOFF_STEPS ?= views-slice-routed image-slice signoff-dtu_slice groute-top channel-cuts image-top-placed route-top image-top \
 	signoff-sirente_dtu \
-	flat-timing idle-power slvt-share outline check-floorplan scan-shift-slice scan-shift-top reset-sim \
+	flat-timing idle-power power-breakdown slvt-share outline check-floorplan scan-shift-slice scan-shift-top reset-sim \
 	reset-sim-netlist latency
 SIGNOFF_LEVELS = dtu_slice sirente_dtu
 .PHONY: signoff latency $(addprefix signoff-,$(SIGNOFF_LEVELS))

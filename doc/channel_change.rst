@@ -1,6 +1,8 @@
 Channel change
 ==============
 
+This change was proposed and reviewed, and was not built. It would take the slice off 52 % utilization in its frozen outline, and the top's detailed route closes in the present channels (Design review, R3-2). The text below is kept as the proposal that was reviewed.
+
 The top level no longer keeps a queue or a buffer for each slice. Each slice's 8-entry dispatch queue moves into the slice, where it replaces the 4-entry record FIFO, and the top's per-slice eviction buffer moves into the slice's own eviction buffer. The top then holds only the logic that serves every slice: the ingest, the eviction merge, the packer, the AXI master, the registers and the BIST controller. That logic is kept out of the central channel, and the register bus, the BIST bus and the scan wiring run in the die margins and the vertical channels. The central channel then carries little more than the record lanes and one eviction stream for each half, which is what the Plan, section Floorplan, intended.
 
 The change answers finding R3-2 (Design review). The run record Top, channel experiments on finding R3-2 showed that no smaller change fits the 12 um channels. This section is to be reviewed before design work. Figures marked as projected rest on those experiments and on the arithmetic given here, and none of them has been measured on this design.

@@ -123,7 +123,7 @@ Severity is high where ordinary operation loses a page, logs a page that was not
 Review of the proposed channel change
 -------------------------------------
 
-The channel change for R3-2 is written as a proposal in the document on the channel change, and was reviewed in the same way before any design work, by a reviewer given only the requirements, the plan, the interface document, this table and the proposal. Besides R3-6 above, which also holds for the present design, the review found the faults below. The reviewer found no loss, duplication, reordering, split or deadlock in the proposed credit and grant loops, through harvest markers and tokens, a full ring, the discard after an AXI error, each reset alone and BIST mode. The wire delays of the one-cycle paths to the centre (the lanes over about 300 um with a fanout of 8, the AND-OR eviction path, the notices and grants, and the register access bundle over 400 to 520 um of the south margin) could not be judged from the documents and are checked at the first placement of the changed top.
+The channel change for R3-2 is written as a proposal in the document on the channel change. It was not built, because moving the dispatch queue and the eviction buffer into the slice would take the slice off 52 % utilization in its frozen outline, and the top's detailed route closes in the present channels. The proposal was reviewed in the same way before any design work, by a reviewer given only the requirements, the plan, the interface document, this table and the proposal. Besides R3-6 above, which also holds for the present design, the review found the faults below. The reviewer found no loss, duplication, reordering, split or deadlock in the proposed credit and grant loops, through harvest markers and tokens, a full ring, the discard after an AXI error, each reset alone and BIST mode. The wire delays of the one-cycle paths to the centre (the lanes over about 300 um with a fanout of 8, the AND-OR eviction path, the notices and grants, and the register access bundle over 400 to 520 um of the south margin) could not be judged from the documents and are checked at the first placement of the changed top.
 
 .. list-table::
    :header-rows: 1
@@ -137,10 +137,10 @@ The channel change for R3-2 is written as a proposal in the document on the chan
    * - R4-1
      - A bitmap record Z is granted at edge 10 and is whole in the half queue after edge 18. Range records are granted at edges 15 to 18, and bitmap record B would be granted at 19, when 9 words are granted and not yet taken, so 14 words are needed against a queue of 13. B waits a cycle, and the half stream loses a cycle for good. With m one-word grants between two bitmap records the need is 10 + m, which peaks at 14.
      - high
-     - Open. Count the packer's take at the grant edge in the scheduler's space check, which makes 13 words enough when the packer is not delayed and 15 words cover a delay of 2 cycles (a 4-bit count). Without it the queue needs 14 words, or 16 for a delay of 2.
-     - a workload run with bitmap records between runs of range records, at the first simulation of the change
+     - Belongs to the channel change, which was not built. Had it been, the packer's take at the grant edge would count in the scheduler's space check, which makes 13 words enough when the packer is not delayed and 15 words cover a delay of 2 cycles (a 4-bit count).
+     - not run, since the change was not built
    * - R4-2
      - R0 issues at edge 0 and evicts a range word, which enters the slice's buffer at edge 3 and leaves at edge 7 at the earliest. Range hits R1 to R4 issue at edges 1, 3, 4 and 5. Before edge 6 they hold 15 words of reservation with R0's word still stored, so 4 of 20 words are free and R5 cannot issue. The proposal says that S3 no longer holds back issue at full rate.
      - low
-     - Open. Correct the text, or reserve each record's exact eviction size at D. The block's rate with addresses spread over slices is not affected.
-     - the pipeline model, with the buffer occupancy counted
+     - Belongs to the channel change, which was not built. The block's rate with addresses spread over slices is not affected.
+     - not run, since the change was not built
