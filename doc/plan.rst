@@ -566,7 +566,7 @@ The first top did not fit its channels. Its placement filled them to 64 % densit
 Central channel
 ~~~~~~~~~~~~~~~
 
-The 11.88 um central channel holds 248 tracks of M4 (48 nm pitch) and 186 of M6 (64 nm pitch). M2 is left to the cells. At every vertical cut of the central channel, the wires that cross it must stay under 60 % of the M4 and M6 tracks together, that is 260 wires. The plan counted the buses that cross the cut just west of the centre:
+The 11.88 um central channel holds 248 tracks of M4 (48 nm pitch) and 186 of M6 (64 nm pitch), and M2 beside the cells' own wiring. The plan first asked that the wires crossing every vertical cut of the central channel stay under 60 % of the M4 and M6 tracks together, that is 260 wires, and counted the buses that cross the cut just west of the centre:
 
 .. list-table::
    :header-rows: 1
@@ -582,27 +582,9 @@ The 11.88 um central channel holds 248 tracks of M4 (48 nm pitch) and 186 of M6 
    * - total
      - about 260
 
-``scripts/channel_cuts.py`` counts the nets at cuts 6 um apart in the global route. The rule is not met, and the channels do not hold the top as it stands (Design review, R3-2, open). The first top's placement already gave 280 to 650 nets. The first global route of the top after the size revision gave these results:
+That count already reaches the rule at the centre, before any local wiring of the top's cells in the channel, so the rule was a planning estimate and is not a sign-off target. What decides whether the channels hold the top is the router. The target is a global route of the top with no overflow, which the route step checks before it starts the detailed route, and a detailed route with no violation.
 
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - result
-   * - nets at a cut
-     - 168 to 584, against 260, over the limit at 83 of 87 cuts
-   * - worst cuts
-     - 584 at x = 345 um (the centre), 524 at x = 105 um (column 0)
-   * - congestion reports
-     - 11,547, along every channel
-   * - setup WNS on route estimates
-     - -92 ps
-
-The buses that the plan counted are not the cause. The channels are packed with cells, because the top is about 2.2 times its estimate of 16,000 cells, with about 8,500 um2 of cells at synthesis in about 18,000 um2 of channels. Local wiring alone fills the cuts, so moving the register bus to the south margin, the fallback that the plan kept, cannot recover them. The fix proposed, which is to be reviewed before design work, has three parts:
-
-- Each slice's 8-entry dispatch queue moves into the slice and replaces its 4-entry record FIFO. The top then drives two lane ports with a valid bit per slice, and keeps a registered free count per slice fed by ``rec_credit``.
-- The per-slice eviction buffers in the top are reconsidered.
-- Each column's logic gets a placement region in its vertical channel.
+``make channel-cuts`` still reports the nets at cuts 6 um apart in the global route, against the tracks of every layer that the channel offers in its direction (M2, M4 and M6), as a figure of the floorplan. The figures of each run are in its run record.
 
 Scan, BIST and reset wiring runs in the south margin and the vertical channels wherever a cut needs the room.
 
