@@ -15,6 +15,7 @@ OPENROAD ?= openroad
 .PHONY: model
 include model/model.mk
 include signoff.mk
+include handoff.mk
 
 # A step runs only when the content of its inputs, or its own command, has changed since its last run.
 # $(1): step name, $(2): input files, $(3): output files, $(4): command

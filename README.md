@@ -38,9 +38,30 @@ Figures are from the runs named, at the slow corner with 5 % OCV. Every path thr
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the sign-off command's lock, design, bench, mutant and coverage checks on both levels, the slice flow through placement with its equivalence proof and early sign-off, the top flow through placement with its early sign-off, the floorplan check, and the failure cases of the project's own checks. `make signoff` rebuilds both levels and runs the sign-off command on each and the project's own checks. Other targets: `make place-slice`, `make views-slice-routed` (the slice to GDS and its views), `make place-top`, `make cts-top`, `make groute-top`, `make route-top` (which stops before detailed routing while the global route reports overflow, unless `ALLOW_ROUTE_CONGESTION=1` lets it through, as the top's runs need), `make channel-cuts`, the project's own checks `make flat-timing`, `make idle-power`, `make slvt-share`, `make outline`, `make scan-shift-slice scan-shift-top` and `make reset-sim-netlist`, `make model` (the protocol models, outside CI), and `python3 tests/latency/run_latency.py`.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the sign-off command's lock, design, bench, mutant and coverage checks on both levels, the slice flow through placement with its equivalence proof and early sign-off, the top flow through placement with its early sign-off, the floorplan check, and the failure cases of the project's own checks. `make signoff` rebuilds both levels and runs the sign-off command on each and the project's own checks. Other targets: `make place-slice`, `make views-slice-routed` (the slice to GDS and its views), `make place-top`, `make cts-top`, `make groute-top`, `make route-top` (which stops before detailed routing while the global route reports overflow, unless `ALLOW_ROUTE_CONGESTION=1` lets it through, as the top's runs need), `make channel-cuts`, the project's own checks `make flat-timing`, `make idle-power`, `make slvt-share`, `make outline`, `make scan-shift-slice scan-shift-top` and `make reset-sim-netlist`, `make handoff` with `make handoff-check` (below), `make model` (the protocol models, outside CI), and `python3 tests/latency/run_latency.py`.
 
 The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Python 3 and the synthesis, layout, simulation and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst). Only a `signoff run` that ends in SIGNOFF PASS signs a level off.
+
+## Hand-off
+
+`make handoff` writes the views of the routed design into `build/handoff/` from the final databases of both levels, once `make signoff` has built them. Its steps are stamped by content like the flow's, so it reruns only what a changed input touches, and it took about half a minute from an empty folder. `make handoff-check` reads every view back as an integrator would and writes `build/handoff/check/report.txt`, and `make handoff-check-bad` runs the same read-back on a spoiled copy of the views, which must fail.
+
+| file | contents |
+|---|---|
+| `sirente_dtu.gds` | the top with the eight routed slices merged |
+| `dtu_slice.gds` | the routed slice |
+| `sirente_dtu.lef` | abstract of the top: outline, signal pins on M4, M6 and M7, `VDD` and `VSS` on the M9 straps that carry the bumps, and every layer from M1 to M9 blocked |
+| `dtu_slice.lef` | the slice's abstract as the top reads it |
+| `sirente_dtu_SS.lib`, `_TT.lib`, `_FF.lib` | timing views of the top in `func`, one corner a session, written without port drivers |
+| `dtu_slice_SS.lib`, `_TT.lib`, `_FF.lib` | the slice's timing views as the top reads them |
+| `sirente_dtu.v` | flat netlist: the top's routed netlist and the routed slice's module, with the SRAMs as `fakeram7_64x256` cells |
+| `sirente_dtu_SS.spef`, `_TT.spef`, `_FF.spef` | extraction of the routed top |
+| `dtu_slice_SS.spef`, `_TT.spef`, `_FF.spef` | extraction of the routed slice, to be read once for each placement |
+| `sirente_dtu_func.sdc`, `_shift.sdc`, `_mbist.sdc` | constraints of each mode, written from the routed top with the reference register of each clock named, so that they need no helper script |
+
+One set of extraction rules serves every corner, so the three extractions of a level differ only in rounding. The layout tool leaves every exception with a `-to` or `-through` point out of the timing views, the bounds between `clk` and `reg_clk` among them, so such paths are timed there on the clocks' edges.
+
+The read-back checks that the abstracts, the Liberty views (in the layout tool and alone in the timer), the netlist and the port tables of the interface document agree on names, directions and widths. It checks the abstracts' outlines against the routed dies, that every signal pin lies on the edge, that every bump point of the sign-off configuration lies on a supply pin of its net, and that every layer with wires is blocked. Every input of a view must have a check and every output an arc, except outputs that tie cells drive, inputs that no cell reads and inputs held by case analysis. The flat netlist is linked against the kit and the SRAM view at each corner, the extractions are annotated onto it (the top's once and the slice's on each placement), and a driver left without parasitics fails where its net has a load. The constraints of each mode are read onto it and must match every object they name. The GDS files must each have one top cell whose referenced cells all have a layout, the SRAM stub aside. Finally the top's slow Liberty is timed in a wrapper against the routed top itself, with the same constraints and the port budgets taken from the ideal clock edge, at 31 ports of the `wr_`, `axi_`, `reg_` and `scan_` groups. The largest difference was 1.1 ps of setup and 0.6 ps of hold.
 
 ## Layout of the repository
 
