@@ -200,3 +200,36 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Tables of the integration manual and the test pin description, from the routed build of both levels as it stands.
+# Nothing is rebuilt, and a missing or unreadable file fails the target. DOC_RUNS names the runs that built it.
+DOC_TABLES = doc/generated
+DOC_RUNS ?= slice-4 and top-18
+.PHONY: doc-tables doc-tables-bad
+doc-tables:
+	python3 scripts/scan_table.py --top $(TOP_BUILD)/final.v --slice $(SLICE_BUILD)/final.v --runs "$(DOC_RUNS)" \
+		--output $(DOC_TABLES)/scan_chains.rst
+	python3 scripts/integration_tables.py --top-def $(TOP_BUILD)/final.def --slice-def $(SLICE_BUILD)/final.def \
+		$(foreach report,final_clock_slow final_clock_fast final_clock_reg_clk_slow final_clock_reg_clk_fast,\
+			--clock top=$(TOP_BUILD)/$(report).txt) \
+		$(foreach corner,SS TT FF,--clock slice=$(SLICE_BUILD)/views/clock_$(corner).txt) \
+		--ir slice=$(SIGNOFF_DIR)/dtu_slice/report.json --ir top=$(SIGNOFF_DIR)/sirente_dtu/report.json \
+		--runs "$(DOC_RUNS)" --out $(DOC_TABLES)
+
+# a slice netlist cut off in an instance, a slice whose chain 1 stops after one flop, and a netlist that is not there
+DOC_TABLES_BAD = build/doc_tables_bad
+SCAN_TABLE_BAD = tests/cases/scan_table_bad
+scan_table_bad = python3 scripts/scan_table.py --top $(SCAN_TABLE_BAD)/sirente_dtu.v --slice $(1) \
+	--output $(DOC_TABLES_BAD)/scan_chains.rst >> $(DOC_TABLES_BAD)/report.txt
+doc-tables-bad:
+	@rm -rf $(DOC_TABLES_BAD) && mkdir -p $(DOC_TABLES_BAD)
+	! $(call scan_table_bad,$(SCAN_TABLE_BAD)/dtu_slice_truncated.v)
+	! $(call scan_table_bad,$(SCAN_TABLE_BAD)/dtu_slice_cut.v)
+	! $(call scan_table_bad,$(SCAN_TABLE_BAD)/dtu_slice_missing.v)
+	cat $(DOC_TABLES_BAD)/report.txt
+	grep -q '^FAIL $(SCAN_TABLE_BAD)/dtu_slice_truncated.v: 1 modules begin and 0 end' $(DOC_TABLES_BAD)/report.txt
+	grep -q '^FAIL dtu_slice: the chain from scan_in\[1\] stops at net q2 after 1 flops' $(DOC_TABLES_BAD)/report.txt
+	grep -q '^FAIL cannot read $(SCAN_TABLE_BAD)/dtu_slice_missing.v' $(DOC_TABLES_BAD)/report.txt
+	test ! -e $(DOC_TABLES_BAD)/scan_chains.rst
+
+CI_EXTRA_STEPS += doc-tables-bad

@@ -430,7 +430,7 @@ Test pins (west edge)
 
 ``test_mode`` and ``bist_mode`` change only while ``rst_n`` is low. In ``mbist`` mode the March test starts by itself when the core reset ends, and again on each write of ``BIST_CONTROL.START``. ``wr_ready`` never rises in ``mbist`` mode, and ``BIST_STATUS`` shows ``BUSY`` until ``DONE``. A core reset must follow every BIST run before functional use, because the summaries then hold test patterns.
 
-Chains 0 to 23 belong to the slices (three a slice, slice s owning chains 3s to 3s + 2), chains 24 to 43 to the top's ``clk`` domain and chain 44 to the ``reg_clk`` domain. Every chain cell is SDFHx1, whose output is inverted, so a chain of n cells delivers its input inverted n times. The scan pin description gives each chain's length and polarity.
+Chains 0 to 23 belong to the slices (three a slice, slice s owning chains 3s to 3s + 2), chains 24 to 43 to the top's ``clk`` domain and chain 44 to the ``reg_clk`` domain. Every chain cell is SDFHx1, whose output is inverted, so a chain of n cells delivers its input inverted n times. The test pin description (Test pins, scan and memory BIST, section Scan) gives each chain's length and polarity.
 
 Slice port (``dtu_slice``)
 --------------------------

@@ -397,7 +397,7 @@ Flops are swapped for ``SDFHx1`` of the same threshold voltage after the floorpl
    * - 20 in the top
      - ``clk``
      - bits 24 to 43
-     - 758 or 759
+     - 657 or 658
    * - 1 in the top
      - ``reg_clk``
      - bit 44

@@ -1,0 +1,342 @@
+Integration
+===========
+
+Sirente-DTU is delivered as one hard block, ``sirente_dtu``, in ASAP7. It is 535.680 x 267.840 um and holds eight placements of the hardened slice ``dtu_slice``, each with three ``fakeram7_64x256`` macros. Its signals are routed on M2 to M7, its supply is brought up to M9, and it runs at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). Figures in this manual come from runs slice-4 and top-18. The tables marked as generated are written from the routed build by ``make doc-tables``, and each names the files that it was read from.
+
+Outline
+-------
+
+The die is a 2:1 rectangle with its long edges north and south. The abstract's R0 orientation is the one described here. The AXI4 write master has its pins on the north edge, the write-record port and the core clock on the south edge, and the register port and test pins on the west edge. The east edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size (um)
+   * - die
+     - 535.680 x 267.840
+   * - slice
+     - 119.664 x 117.180
+   * - vertical channels
+     - 11.664
+   * - central channel
+     - 11.880, from y = 127.710 to 139.590
+   * - margins
+     - 10.368 west, 11.664 east, 10.530 south, 11.070 north
+
+The slices stand in two rows of four. Slice s sits in column s mod 4, with slices 0 to 3 in the north row and 4 to 7 in the south row. Each slice's port edge faces the central channel, so the south row is mirrored about the x axis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slices
+     - x (um)
+     - y (um)
+     - orientation
+   * - ``u_slice0`` to ``u_slice3``
+     - 10.368, 141.696, 273.024, 404.352
+     - 139.590
+     - R0
+   * - ``u_slice4`` to ``u_slice7``
+     - 10.368, 141.696, 273.024, 404.352
+     - 10.530
+     - MX
+
+Pins
+----
+
+Every signal pin of the top sits on the die boundary. The north and south pins are on M7, which climbs straight into the die over the slices, and the west pins are on M4 and M6 within one channel width of the central channel. Positions are pin centres, along the edge.
+
+.. include:: generated/pins_top.rst
+
+The signals, their widths and their protocols are given in the Interface document. AXI signals that the block never varies are not pins, and the Interface document gives the value to tie each one to.
+
+Each slice has every pin on its port edge, which is south in its own R0 frame and faces the central channel in both rows. The slice's pins are listed here for the partition's own checks.
+
+.. include:: generated/pins_slice.rst
+
+Supply
+------
+
+The block has one supply, ``VDD``, and one ground, ``VSS``, and no power domain. Both are brought out as full-height M9 straps, 1.6 um wide at a 50 um pitch, with the ``VSS`` straps 25 um to the west of the ``VDD`` straps.
+
+.. include:: generated/supply_top.rst
+
+The grid under the straps has M1 and M2 rails on every row, M5 and M6 straps at 5.4 um in the channels and inside each slice, M7 straps of 0.544 um at 10.8 um that land on each slice's M6 supply pins, and an M8 mesh of 1.6 um straps at 12.5 um. Each slice's supply pins are its own M6 straps.
+
+.. include:: generated/supply_slice.rst
+
+The static IR-drop run feeds each rail at bumps on its own M9 straps. The bumps are 50 um apart along each strap and staggered by 25 um between the rails, so ``VDD`` is fed at x = 38.08 + 50 i um (i = 0 to 9) and y = 25 + 50 j um (j = 0 to 4), and ``VSS`` at x = 13.08 + 50 i um (i = 0 to 10) and y = 50 + 50 j um. A bump's pad of about 16 um is modelled as five points 4 um apart along the strap. The measured drop holds for a feed at these places, so the package must feed the straps at least as densely.
+
+The static drop of 3 % per rail is shared between the levels, 1 % inside a slice and 2 % in the top, because their drops add. Each SRAM macro is counted at 2.5 mW. The macros have no power model of their own, so the drop figures are estimates.
+
+.. include:: generated/ir_drop.rst
+
+The top's figure takes the slices at their pins, so the worst drop through both levels is the sum of the two.
+
+Clocks
+------
+
+``clk`` enters on the south edge at the die's centre line, on M7, and is distributed along the central channel. ``reg_clk`` enters on the west edge and clocks only the ``reg_clk`` side of the register port. The two clocks are asynchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func and mbist
+     - shift
+   * - ``clk``
+     - 1.0 GHz
+     - 100 MHz
+   * - ``reg_clk``
+     - 200 MHz
+     - 100 MHz
+
+The insertion delay is measured from the clock pin to the registers, on the extracted layout. The top's figures cover its own registers, and the slice's are those of its timing view, which is written without a driving cell on the clock port.
+
+.. include:: generated/clocks.rst
+
+The top's tree delivers ``clk`` to each slice's clock pin early by the slice's own insertion delay, so that the slice's registers and the top's registers see the same mean arrival. The limit on the difference is 50 ps.
+
+.. include:: generated/clocks_slices.rst
+
+Every port budget below is given against the mean arrival at the top's port registers, so a register outside the block that talks to a port is budgeted as if its clock arrived at that mean.
+
+Resets
+------
+
+Both reset pins are active low and asynchronous at the pin. Each is synchronized into its own domain by two plain flops, so assertion is synchronous too, and the clock must run while the reset is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - domain
+     - shortest assertion
+     - alone, it resets
+   * - ``rst_n``
+     - ``clk``
+     - 4 ``clk`` cycles
+     - tracking, the log path, the AXI master and every register. The slices then clear their summaries, and ``wr_ready`` and ``axi_bready`` stay low until the clear has finished. A register request held through the reset is kept and answered after the clear.
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - 4 ``reg_clk`` cycles
+     - the ``reg_clk`` side of the register port alone. A request in flight is abandoned without ``reg_ack``, and its write may or may not have taken effect. Tracking, logging and harvests go on.
+
+``rst_n`` must be asserted together with the reset of the AXI interconnect port, because a burst cut short by a reset cannot be finished. The clear takes 64 cycles, and the bench sees ``ctl_init_done`` 66 cycles after the release of ``rst_n``. ``STATUS`` then reads 0x21, and software must program the function mask, the ring and ``CONTROL`` again. The full behaviour of each reset is given in the Interface document, section Clocks and resets.
+
+Modes
+-----
+
+The block has three modes, set by ``test_mode``, ``scan_en`` and ``bist_mode``. The value of every test pin in each mode is given in the document Test pins, scan and memory BIST.
+
+``test_mode`` and ``bist_mode`` may change only while ``rst_n`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - entered by
+     - left by
+   * - func
+     - holding ``rst_n`` low with ``test_mode`` and ``bist_mode`` at 0, then releasing it. The block is ready once ``STATUS.INIT_DONE`` is set.
+     - asserting ``rst_n``
+   * - shift
+     - holding ``rst_n`` low, setting ``test_mode`` to 1 and ``bist_mode`` to 0, and running both clocks at 100 MHz with ``scan_en`` at 1
+     - asserting ``rst_n``, setting ``test_mode`` to 0 and releasing ``rst_n``, which clears the summaries again
+   * - mbist
+     - holding ``rst_n`` low, setting ``bist_mode`` to 1 with ``test_mode`` at 0, then releasing it. The March test starts by itself after the clear.
+     - asserting ``rst_n`` and setting ``bist_mode`` to 0, so that the clear after the reset removes the test patterns from the summaries
+
+``wr_ready`` never rises in ``mbist`` mode. The March test and its results are described in Test pins, scan and memory BIST, section Memory BIST.
+
+Timing budgets
+--------------
+
+Top
+~~~
+
+Each port is budgeted against the mean arrival of its clock at the top's port registers. The input delay is the time that the outside takes from that arrival to the pin, and the output delay the time that the outside needs from the pin to its own capture. What is left inside is the period less the budget and the 30 ps of setup uncertainty. Every port is driven by ``BUFx4_ASAP7_75t_R``, every output drives 10 fF, and the hold uncertainty is 8 ps, with 5 % OCV on cells and wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - modes
+     - input delay (ns)
+     - output delay (ns)
+     - left inside (ps)
+   * - ``wr_``
+     - ``clk``
+     - func, mbist, shift
+     - 0 to 0.40
+     - 0 to 0.40
+     - 570 in and out (at 1.0 GHz)
+   * - ``axi_``
+     - ``clk``
+     - func, mbist, shift
+     - 0 to 0.50
+     - 0 to 0.55
+     - 470 in, 420 out (at 1.0 GHz)
+   * - ``reg_``
+     - ``reg_clk``
+     - func, mbist
+     - 0 to 2.0
+     - 0 to 2.0
+     - 2,970
+   * - ``reg_``, ``reg_rst_n``
+     - ``reg_clk``
+     - shift
+     - 0 to 2.0
+     - 0 to 2.0
+     - 7,970
+   * - ``scan_in``, ``scan_out`` bits 0 to 43
+     - ``clk``
+     - func, mbist
+     - 0 to 0.10
+     - 0 to 0.10
+     - 870
+   * - ``scan_in``, ``scan_out`` bit 44
+     - ``reg_clk``
+     - func, mbist
+     - 0 to 0.10
+     - 0 to 0.10
+     - 4,870
+   * - ``scan_in``, ``scan_out`` bits 0 to 43, ``scan_en``, ``rst_n``
+     - ``clk``
+     - shift
+     - 0 to 4.0
+     - 0 to 4.0
+     - 5,970
+   * - ``scan_in``, ``scan_out`` bit 44
+     - ``reg_clk``
+     - shift
+     - 0 to 4.0
+     - 0 to 4.0
+     - 5,970
+   * - ``rst_n``, ``reg_rst_n``
+     - own clock
+     - func, mbist
+     - 0, with a bound of 1.0
+     - 
+     - no hold check
+   * - ``test_mode``, ``scan_en``, ``bist_mode``
+     - 
+     - func, mbist
+     - held constant
+     - 
+     - 
+   * - ``test_mode``, ``bist_mode``
+     - 
+     - shift
+     - held constant
+     - 
+     - 
+
+The ``wr_`` and ``axi_`` budgets hold in ``shift`` too, where ``clk`` runs at 10 ns and leaves far more inside. The scan pins carry no data outside ``shift`` and keep a tenth of a core cycle there, so that every path stays constrained. Each reset pin is bounded from its own clock, counting the clock latency, and has no hold check outside ``shift``, because it is synchronized inside. In ``shift`` the tester drives both reset pins with the shift clock, through the test multiplexers that replace the synchronized resets, so they are timed like data there.
+
+Paths between ``clk`` and ``reg_clk`` are bounded to 1.0 ns without clock latency and have no hold check. They are the register port's handshake, whose request and acknowledge levels each pass a two-flop synchronizer and whose fields are held while the level is high (Plan, section Registers and the register port crossing).
+
+The binding budget is that of ``axi_wready``, whose worst path into the AXI master meets setup by 8.1 ps at SS (run top-18). Every other port has more margin.
+
+Slice
+~~~~~
+
+One set of budgets holds for all eight placements. Every signal across the slice boundary runs from a register on one side to a register on the other, with only wire and buffers between, and both registers see the same mean clock arrival because the top's tree advances each slice's clock pin by the slice's insertion delay (Clocks, above). The cycle is therefore split in two. The top's side, from its launching register through the wire to the slice pin, takes 0.50 ns, and the slice keeps the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice ports
+     - delay (ns)
+     - derivation
+   * - inputs, maximum
+     - 0.50
+     - the top's clock to output and wire, half of the 1.0 ns cycle. The slice keeps the other half, less the 30 ps of uncertainty, for its wire and the capture register's setup.
+   * - inputs, minimum
+     - 0.05
+     - the top's shortest clock to output, for hold at the slice's input registers
+   * - outputs, maximum
+     - 0.50
+     - the wire to the top's capture register and its setup. The slice keeps 470 ps from its clock's mean arrival to the pin.
+   * - outputs, minimum
+     - 0
+     - the top's capture register needs no hold beyond the clock's mean arrival
+
+The budgets are the same in every mode and are given against the mean clock arrival at the slice's port registers. The slice's constraints use ``BUFx4_ASAP7_75t_R`` on every input and a load of 5 fF. Flat timing of both levels on the routed layout meets every boundary (``make flat-timing``, run top-18).
+
+.. list-table::
+   :header-rows: 1
+
+   * - boundary
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - into the slices
+     - +123.4
+     - +25.8
+   * - out of the slices
+     - +79.8
+     - +31.9
+
+Views
+-----
+
+``make handoff`` writes the views of both levels into ``build/handoff/``. The timing views and extractions come at three corners, SS (0.63 V, 100 C), TT and FF. The top's Liberty views are written from the functional constraints less their port drivers, one corner to a session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - rests on
+   * - layout
+     - ``sirente_dtu.gds``, ``dtu_slice.gds``
+     - the routed layout of each level, merged with the kit's cells and, in the top, the slice's layout. The SRAM macros have no layout in the kit and stay empty cells named ``fakeram7_64x256``.
+   * - abstract
+     - ``sirente_dtu.lef``, ``dtu_slice.lef``
+     - the routed layout's pins, supply straps and blockages
+   * - timing
+     - ``sirente_dtu_SS.lib``, ``_TT.lib``, ``_FF.lib``, and the same for ``dtu_slice``
+     - the extracted layout at each corner, with the slices timed by their own views
+   * - netlist
+     - ``sirente_dtu.v``
+     - the top's routed netlist followed by the slice's, whose module serves all eight placements
+   * - parasitics
+     - ``sirente_dtu_SS.spef``, ``_TT.spef``, ``_FF.spef``, and the same for ``dtu_slice``
+     - the routed extraction of each level at each corner. One set of RC rules serves every corner.
+   * - constraints
+     - ``sirente_dtu_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``
+     - the constraints of each mode, with the port budgets above taken at the routed top's mean clock arrival
+
+The SRAM macro has one timing corner only (218 ps from clock to ``rd_out``, 50 ps of setup and hold), which every corner of the flow uses, derated by 10 % in place of the 5 % of the cells. Every figure on a path through an SRAM, every slice view and every top view that includes such a path is therefore an estimate.
+
+Sustained rate
+--------------
+
+The rate of writes that the block sustains, and the traffic for which it holds, are given in the Interface document, section Sustained rate. The case of a quarter of bitmap victims falls short of one write per cycle and is listed below.
+
+Open items
+----------
+
+The sign-off command passes at both levels (runs slice-4 and top-18). The block is not signed off, because these items miss their targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+     - measured
+     - run
+   * - standard-cell power with no traffic
+     - 15 % of full load at SS at most
+     - 17.8 % (5.23 of 29.40 mW)
+     - ``make idle-power`` on top-18
+   * - nets across a cut of the central channel
+     - 259 (60 % of its M4 and M6 tracks)
+     - 560 at the worst cut, 44 of 89 cuts over. The detailed route closes with no violation.
+     - ``make channel-cuts`` on top-18
+   * - sustained writes with a quarter of victims as bitmap records
+     - 1.0 per cycle
+     - 0.7888
+     - bench ``workload``, second window (Design review, R3-6)
