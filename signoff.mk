@@ -1,5 +1,5 @@
 # the project's own checks on both levels together
-.PHONY: flat-timing flat-timing-bad idle-power idle-power-bad power-breakdown power-breakdown-bad slvt-share slvt-share-bad outline outline-bad
+.PHONY: flat-timing flat-timing-bad idle-power idle-power-bad power-breakdown power-breakdown-bad rate-envelope rate-envelope-bad slvt-share slvt-share-bad outline outline-bad
 OWN_THREADS ?= 4
 KIT_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 kit_corner_libs = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(KIT_LIBS)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[12]*.lib*))) \
@@ -113,6 +113,24 @@ power-breakdown-bad:
 		--idle tests/cases/power_breakdown_bad/idle.tsv --corner SS --report $(BREAKDOWN_DIR)/bad.txt
 	grep -q '^FAIL power breakdown: .*line 3: 7 fields' $(BREAKDOWN_DIR)/bad.txt
 
+# The bench's rate envelope: a full cache, every write to a new huge page, at five shares of bitmap victims. Below
+# the log path's capacity of two words a cycle the block must take one write a cycle.
+RATE_DIR = build/rate_envelope
+rate-envelope:
+	@mkdir -p $(RATE_DIR)
+	python3 scripts/rate_envelope.py prepare --out $(RATE_DIR)
+	$(call simulate,$(RATE_DIR),dtu_tb,+test=rate_envelope +period_ns=1) || true
+	python3 scripts/rate_envelope.py check --log $(RATE_DIR)/simulation.log --report $(RATE_DIR)/report.txt
+
+# a run cut short after three points, one of them below capacity at 0.91
+rate-envelope-bad:
+	@mkdir -p $(RATE_DIR)
+	! python3 scripts/rate_envelope.py check --log tests/cases/rate_envelope_bad/simulation.log \
+		--report $(RATE_DIR)/bad.txt > /dev/null
+	grep -q '^FAIL point fifth: 0.9112' $(RATE_DIR)/bad.txt
+	grep -q '^FAIL no figure for point half' $(RATE_DIR)/bad.txt
+	grep -q '^FAIL the bench did not end in BENCH PASS' $(RATE_DIR)/bad.txt
+
 SLVT_DIR = build/slvt_share
 slvt-share: route-slice place-top
 	@mkdir -p $(SLVT_DIR)
@@ -144,14 +162,14 @@ outline-bad:
 	grep -q '^FAIL channel u_slice0 and u_slice1: 14.664 um' $(OUTLINE_DIR)/bad.txt
 	grep -q '^FAIL margin u_slice0 and the north edge: 24.580 um' $(OUTLINE_DIR)/bad.txt
 
-CI_EXTRA_STEPS += slvt-share-bad outline-bad power-breakdown-bad
+CI_EXTRA_STEPS += slvt-share-bad outline-bad power-breakdown-bad rate-envelope-bad
 
 # The whole sign-off: every level rebuilt to GDS where its flow reaches it, the sign-off command on each level, and
 # the project's own checks. Every step runs, and the target fails at the end if any failed.
 SIGNOFF_DIR = build/signoff
 SIGNOFF_STEPS ?= views-slice-routed image-slice signoff-dtu_slice groute-top channel-cuts image-top-placed route-top image-top \
 	signoff-sirente_dtu \
-	flat-timing idle-power power-breakdown slvt-share outline check-floorplan scan-shift-slice scan-shift-top reset-sim \
+	flat-timing idle-power power-breakdown rate-envelope slvt-share outline check-floorplan scan-shift-slice scan-shift-top reset-sim \
 	reset-sim-netlist latency
 SIGNOFF_LEVELS = dtu_slice sirente_dtu
 .PHONY: signoff latency $(addprefix signoff-,$(SIGNOFF_LEVELS))

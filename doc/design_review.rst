@@ -113,7 +113,7 @@ Severity is high where ordinary operation loses a page, logs a page that was not
      - In the harvest model an error response arrived while the marker's line was packed but not yet issued. The line was never issued, and the harvest never finished.
      - medium
      - The line is discarded and ``HARVEST_DONE`` is set at that response. A marker already in an issued burst sets ``HARVEST_DONE`` on that burst's B response, whatever the response. The RTL already behaves so.
-     - ``model/harvest.m``; a stimulus in ``+test=axi_error`` is being added
+     - ``model/harvest.m``; ``+test=axi_error``, whose marker round holds the marker's line packed behind eight outstanding bursts when the error response arrives and requires ``HARVEST_DONE`` within 400 cycles of it with the address channel still closed, and the exact discard count
    * - R3-6
      - A review of the proposed channel change worked eight writes in eight cycles with four evictions in each half, one bitmap record and three range records each (a quarter of victims as bitmap records, 16 words). The packer moves a bitmap record whole at two words a cycle (2, 2, 1), so the two bitmap records take six packer cycles and the six range words at least three more: 9 cycles for 8 writes, 0.889 writes per cycle. The packer holds one write a cycle only while at most a fifth of victims are bitmap records. The workload run measures 1.000, but its share of bitmap victims is not counted.
      - high

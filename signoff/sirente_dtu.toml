@@ -103,3 +103,10 @@ reason = "every burst starts on a 64-byte line and holds 1 to 4 beats, as the in
 what = "unread_input"
 names = ["axi_bresp[0]", "reg_addr[0]", "reg_addr[1]"]
 reason = "bresp bit 1 alone tells SLVERR and DECERR from OKAY and EXOKAY; registers are 32-bit words at word addresses"
+
+# The bench list holds its limit of twelve runs, so the rate envelope runs as a second bench, which coverage and
+# mutants take but the bench check and its figures do not.
+[[extra_bench]]
+top = "dtu_tb"
+files = ["tb/dtu_ref_pkg.sv", "tb/dtu_tb.sv"]
+plusargs = ["+test=rate_envelope"]

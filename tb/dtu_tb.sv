@@ -165,6 +165,9 @@ module dtu_tb;
     string test_name = "workload";
     bit finished = 1'b0;
 
+    // +corrupt=NAME falsifies one expectation or stimulus of the bench, so that a run shows its check failing
+    string corrupt = "";
+
     function void fail(string reason);
       if (!finished) begin
         finished = 1'b1;
@@ -363,12 +366,23 @@ module dtu_tb;
     bit write_in_first_cycle = 1'b0;
     bit first_cycle_write_seen = 1'b0;
 
+    // log words that accepted writes owe through their victims, against the words seen on the W channel
+    bit owed_on = 1'b0;
+    int owed_queue[$];
+    longint unsigned owed_words = 0;
+
+    // pages written to each huge page while records are checked one by one
+    bit exact_on = 1'b0;
+    logic [511:0] pages_written[logic [HPN_BITS-1:0]];
+
     function void write_step();
       if (vif.wr_valid && vif.wr_ready && vif.rst_n) begin
         ref_model.accept(vif.wr_addr, vif.wr_len, vif.wr_func, vif.cycle);
         accepted_total++;
         if (write_queue.size() > 0)
           void'(write_queue.pop_front());
+        if (owed_queue.size() > 0)
+          owed_words += longint'(owed_queue.pop_front());
         if (write_in_first_cycle)
           first_cycle_write_seen = 1'b1;
       end
@@ -409,6 +423,17 @@ module dtu_tb;
       w.len = LEN_BITS'(len);
       w.func = func;
       write_queue.push_back(w);
+      if (owed_on)
+        owed_queue.push_back(0);
+      if (exact_on)
+        for (int k = 0; k < page_count(w.addr, w.len); k++) begin
+          longint unsigned page = longint'(w.addr[47:12]) + longint'(k);
+          logic [HPN_BITS-1:0] hpn = hpn_of_page(page);
+          if (!pages_written.exists(hpn))
+            pages_written[hpn] = '0;
+          pages_written[hpn][page[PAGE_BITS-1:0]] = 1'b1;
+          watched[hpn] = 1'b1;
+        end
     endfunction
 
     // functions 0 to 63 and 128 to 191 are tracked in every run that enables tracking
@@ -511,6 +536,28 @@ module dtu_tb;
     longint unsigned first_error_ptr = 0;
     int errors_sent = 0;
 
+    // log words seen on the W channel, null pads left out; the count follows the record structure, so it
+    // starts at a record boundary
+    longint unsigned w_words = 0;
+    int w_data_left = 0;
+
+    function void count_beat(logic [511:0] beat);
+      bit padding = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        logic [2:0] kind = beat[128*k+125 +: 3];
+        if (w_data_left > 0) begin
+          w_words++;
+          w_data_left--;
+        end else if (!padding && kind != WORD_NULL) begin
+          w_words++;
+          if (kind == WORD_BITMAP)
+            w_data_left = 4;
+          if (kind == WORD_MARKER)
+            padding = 1'b1;
+        end
+      end
+    endfunction
+
     logic last_awvalid = 1'b0;
     logic last_awready = 1'b0;
     logic [47:0] last_awaddr;
@@ -537,6 +584,7 @@ module dtu_tb;
       rearm_posted = 1'b0;
       memory.delete();
       acked_ptr.delete();
+      w_data_left = 0;
     endfunction
 
     function void axi_step();
@@ -602,6 +650,7 @@ module dtu_tb;
             longint unsigned line_ptr;
             line_ptr = (aw_queue[0].ptr + longint'(aw_queue[0].received)) & ptr_mask();
             memory[line_ptr & (ring_lines() - 1)] = vif.axi_wdata;
+            count_beat(vif.axi_wdata);
             if (watch_markers)
               for (int k = 0; k < 4; k++)
                 if (vif.axi_wdata[128*k+125 +: 3] == WORD_MARKER)
@@ -913,6 +962,8 @@ module dtu_tb;
       watched_records.delete();
       foreach (slice_bitmaps[k])
         slice_bitmaps[k] = 0;
+      foreach (victim_way[key])
+        victim_way[key] = 0;
       read_ptr = 0;
       rd_ptr_posted = 0;
       ring_log2 = 6;
@@ -1080,6 +1131,9 @@ module dtu_tb;
     int waiting_sets[$];
     bit split_entry[logic [HPN_BITS-1:0]];
 
+    // way that each set's round-robin pointer names, known from a core reset on
+    int victim_way[SET_KEYS];
+
     function int set_key(logic [HPN_BITS-1:0] hpn);
       return (int'(slice_of(hpn)) << SET_BITS) + int'(hpn[SET_BITS-1:0]);
     endfunction
@@ -1094,16 +1148,34 @@ module dtu_tb;
       return hpn;
     endfunction
 
+    // split_of in every split_in victims of a set are split entries
+    int split_of = 1;
+    int split_in = WAYS;
+
+    function bit split_pattern(int key, int allocations);
+      return (allocations + split_in - split_phase[key]) % split_in < split_of;
+    endfunction
+
     // in a full set the round-robin victim is the oldest of the four once the set has replaced all
-    // four ways, so entry 4m + phase is split while it is the oldest and the set holds one split at most
+    // four ways, so the oldest is split when the pattern picks the allocation count, just before the
+    // next allocation evicts it, and the set holds one split at most
     function bit will_split(int key);
-      return set_allocations[key] % WAYS == split_phase[key];
+      return split_pattern(key, set_allocations[key]);
+    endfunction
+
+    // the entry allocated next is the oldest after WAYS more allocations
+    function bit split_ahead(int key);
+      return split_pattern(key, set_allocations[key] + WAYS);
     endfunction
 
     function void allocate(logic [HPN_BITS-1:0] hpn);
       int key = set_key(hpn);
-      if (set_allocations[key] >= WAYS)
-        void'(set_residents[key].pop_front());
+      if (set_allocations[key] >= WAYS) begin
+        logic [HPN_BITS-1:0] victim = set_residents[key].pop_front();
+        victim_way[key] = (victim_way[key] + 1) % WAYS;
+        if (owed_on)
+          owed_queue[$] = (split_entry.exists(victim) || corrupt == "owed") ? 5 : 1;
+      end
       set_residents[key].push_back(hpn);
       victim_window[hpn] = 1'b1;
       set_allocations[key]++;
@@ -1156,7 +1228,7 @@ module dtu_tb;
           int target = set_key(oldest + 1);
           if (set_waiting[target])
             continue;
-          if (will_split(target)) begin
+          if (split_ahead(target)) begin
             if (handed_out.exists(oldest + 2))
               continue;
             handed_out[oldest + 2] = 1'b1;
@@ -1183,7 +1255,7 @@ module dtu_tb;
             set = random_below(64);
             key = (slice << SET_BITS) + set;
           end while (set_waiting[key]);
-          hpn = will_split(key) ? splittable_hpn(slice, set) : random_hpn(slice, set);
+          hpn = split_ahead(key) ? splittable_hpn(slice, set) : random_hpn(slice, set);
           push_page(hpn, random_below(510), tracked_func());
           allocate(hpn);
         end
@@ -1275,6 +1347,184 @@ module dtu_tb;
                        window, victim_ranges, victim_bitmaps, window - expected_bitmaps, expected_bitmaps));
       victim_window.delete();
       check_harvest();
+    endtask
+
+    // The log path holds about 900 words: 142 records in the skid buffer, lanes, dispatch queues, slice
+    // FIFOs and pipelines, each owing up to 5 words, and 198 words in the eviction buffers, merge queues,
+    // packer and beat buffer. Accepted writes may owe at most twice that ahead of the W channel, so a
+    // block that took writes faster than it logs them would fail within a few thousand cycles.
+    localparam longint BACKLOG_WORDS = 2048;
+    longint backlog_peak = 0;
+    longint unsigned w_words_base = 0;
+    bit backlog_failed = 1'b0;
+
+    function void backlog_step();
+      longint backlog;
+      if (!owed_on)
+        return;
+      backlog = longint'(owed_words) - longint'(w_words - w_words_base);
+      if (backlog > backlog_peak)
+        backlog_peak = backlog;
+      if (backlog > BACKLOG_WORDS && !backlog_failed) begin
+        backlog_failed = 1'b1;
+        fail_later($sformatf("accepted writes owe %0d log words that the W channel has not carried, more than the log path holds (%0d)",
+                             backlog, BACKLOG_WORDS));
+      end
+    endfunction
+
+    // four single-page ranges in every set of every slice of an empty cache; they take the ways in
+    // order, so each set evicts them from the way its pointer names, and the ones that the pattern
+    // will split are kept splittable
+    function void push_envelope_fill();
+      logic [HPN_BITS-1:0] filled[SET_KEYS][WAYS];
+      foreach (set_allocations[key]) begin
+        split_phase[key] = random_below(split_in);
+        set_allocations[key] = WAYS;
+        set_residents[key].delete();
+        set_waiting[key] = 1'b0;
+      end
+      waiting_sets.delete();
+      victim_window.delete();
+      split_entry.delete();
+      for (int way = 0; way < WAYS; way++)
+        for (int set = 0; set < 64; set++)
+          for (int slice = 0; slice < NUM_SLICES; slice++) begin
+            int key = (slice << SET_BITS) + set;
+            int order = (way + WAYS - victim_way[key]) % WAYS;
+            logic [HPN_BITS-1:0] hpn;
+            hpn = split_pattern(key, WAYS + order) ? splittable_hpn(slice, set) : random_hpn(slice, set);
+            filled[key][way] = hpn;
+            victim_window[hpn] = 1'b1;
+            push_page(hpn, random_below(510), tracked_func());
+          end
+      foreach (set_residents[key]) begin
+        for (int i = 0; i < WAYS; i++)
+          set_residents[key].push_back(filled[key][(victim_way[key] + i) % WAYS]);
+        if (will_split(key)) begin
+          set_waiting[key] = 1'b1;
+          waiting_sets.push_back(key);
+        end
+      end
+    endfunction
+
+    // every huge page written since the last check is in exactly one record of interval h, a bitmap
+    // record when it was split and a range record otherwise, with exactly the pages written to it
+    function void expect_exact(int h, string what);
+      int found[logic [HPN_BITS-1:0]];
+      logic [511:0] seen[logic [HPN_BITS-1:0]];
+      bit as_bitmap[logic [HPN_BITS-1:0]];
+      int faults = 0;
+      bit corrupted = 1'b0;
+      foreach (watched_records[i])
+        if (watched_records[i].interval == h) begin
+          logic [HPN_BITS-1:0] hpn = watched_records[i].hpn;
+          if (!found.exists(hpn)) begin
+            found[hpn] = 0;
+            seen[hpn] = '0;
+          end
+          found[hpn]++;
+          seen[hpn] |= watched_records[i].pages;
+          as_bitmap[hpn] = watched_records[i].bitmap;
+        end
+      foreach (pages_written[hpn]) begin
+        logic [511:0] expected = pages_written[hpn];
+        string problem = "";
+        if (corrupt == "records" && !corrupted) begin
+          expected[510] = ~expected[510];
+          corrupted = 1'b1;
+        end
+        if (!found.exists(hpn))
+          problem = "has no record";
+        else if (found[hpn] != 1)
+          problem = $sformatf("has %0d records", found[hpn]);
+        else if (seen[hpn] != expected)
+          problem = $sformatf("is logged with pages {%s}, expected {%s}", page_list(seen[hpn]), page_list(expected));
+        else if (as_bitmap[hpn] != split_entry.exists(hpn))
+          problem = as_bitmap[hpn] ? "is a bitmap record, expected a range record" : "is a range record, expected a bitmap record";
+        if (problem != "") begin
+          faults++;
+          if (faults <= 3)
+            fail_later($sformatf("%s: huge page 0x%07h %s in epoch %0d", what, hpn, problem, h % 2));
+        end
+      end
+      if (faults > 3)
+        note($sformatf("%s: %0d huge pages in all not logged as written", what, faults));
+    endfunction
+
+    // One point of the rate envelope. The cache is full, every write of the window takes a new huge page
+    // and evicts one victim, and split_of in split_in of the victims are bitmap records.
+    task envelope_point(string name, int bitmaps, int victims_per, int window);
+      real rate;
+      real share;
+      int victims;
+      int expected_bitmaps;
+      int h = harvests;
+      split_of = bitmaps;
+      split_in = victims_per;
+      w_data_left = 0;
+      w_words_base = w_words;
+      owed_words = 0;
+      owed_queue.delete();
+      backlog_peak = 0;
+      owed_on = 1'b1;
+      exact_on = 1'b1;
+      push_envelope_fill();
+      push_split_quarter(window);
+      while (write_queue.size() > window)
+        @(posedge vif.clk);
+      window_cycles = 0;
+      window_writes = 0;
+      victim_ranges = 0;
+      victim_bitmaps = 0;
+      window_on = 1'b1;
+      wait_writes_taken(8 * window);
+      window_on = 1'b0;
+      owed_on = 1'b0;
+      exact_on = 1'b0;
+      rate = real'(window_writes) / real'(window_cycles);
+      $display("FIGURE writes_per_cycle_bitmap_%s %0.4f", name, rate);
+
+      // entries still held are swept at the harvest, and are no victims
+      expected_bitmaps = 0;
+      foreach (set_residents[key])
+        foreach (set_residents[key][i])
+          victim_window.delete(set_residents[key][i]);
+      foreach (victim_window[hpn])
+        if (split_entry.exists(hpn))
+          expected_bitmaps++;
+      if (corrupt == "victims")
+        expected_bitmaps++;
+      harvest_collect();
+      victims = victim_ranges + victim_bitmaps;
+      share = real'(victim_bitmaps) / real'(victims);
+      $display("FIGURE bitmap_share_%s %0.4f", name, share);
+      note($sformatf("%0d writes in %0d cycles with wr_valid high, %0d victims, %0d of them bitmap records; at most %0d log words owed ahead of the W channel",
+                     window_writes, window_cycles, victims, victim_bitmaps, backlog_peak));
+      if (victims != window || victim_bitmaps != expected_bitmaps)
+        fail_later($sformatf("%s: the window's %0d writes logged %0d range and %0d bitmap victims, expected %0d and %0d",
+                             name, window, victim_ranges, victim_bitmaps, window - expected_bitmaps, expected_bitmaps));
+      expect_exact(h, $sformatf("rate envelope, %s", name));
+      watched.delete();
+      watched_records.delete();
+      pages_written.delete();
+      victim_window.delete();
+      check_harvest();
+    endtask
+
+    // The ring never fills in a point, and the consumer stays off so that no write of RING_RD_PTR holds
+    // back the beat buffer inside a window.
+    task run_rate_envelope();
+      bring_up(16);
+      consumer_on = 1'b0;
+      envelope_point("0", 0, 1, 8192);
+      envelope_point("eighth", 1, 8, 8192);
+      envelope_point("fifth", 1, 5, 8192);
+      envelope_point("quarter", 1, 4, 8192);
+      envelope_point("half", 1, 2, 8192);
+      split_of = 1;
+      split_in = WAYS;
+      check_counters("after the rate envelope");
+      reg_expect(REG_CNT_WORDS, '1, words_logged, "after the rate envelope");
     endtask
 
     task run_harvest_idle();
@@ -1898,6 +2148,10 @@ module dtu_tb;
       int groups = 0;
       int handshakes_before;
       int waited;
+      longint unsigned accepted_before = accepted_total;
+      longint unsigned w_words_before = w_words;
+      longint unsigned owed;
+      logic [31:0] discarded;
 
       // four single-line bursts, responses held
       aw_ready_pct = 100;
@@ -1933,7 +2187,7 @@ module dtu_tb;
 
       // SLVERR on the oldest, OKAY on the rest, then the address channel opens
       foreach (b_queue[i])
-        error_for[b_queue[i].index] = (i == 0) ? 2'b10 : 2'b00;
+        error_for[b_queue[i].index] = (i == 0 && corrupt != "okay") ? 2'b10 : 2'b00;
       handshakes_before = aw_handshakes;
       axi_b_stall = 1'b0;
       waited = 0;
@@ -1945,9 +2199,11 @@ module dtu_tb;
       end
       lost_state = 1'b1;
       ref_model.log_lost(harvests);
+
+      // HARVEST_DONE comes with the error response, while the address channel is still closed
+      wait_harvest_done(400);
       wait_cycles(100);
       axi_aw_stall = 1'b0;
-      wait_harvest_done(4000);
       wait_cycles(200);
       if (aw_handshakes != handshakes_before)
         fail($sformatf("%0d bursts issued after the error response", aw_handshakes - handshakes_before));
@@ -1956,8 +2212,104 @@ module dtu_tb;
       watch_markers = 1'b0;
       reg_expect(REG_STATUS, (32'd1 << STATUS_HARVEST_BUSY) | (32'd1 << STATUS_LOG_LOST),
                  32'd1 << STATUS_LOG_LOST, "harvest done after the error that held its marker");
+
+      // the writes filled one set and then evicted a range each, and the sweep adds four ranges and the
+      // marker; what the W channel did not carry is discarded
+      owed = accepted_total - accepted_before + ((corrupt == "discard") ? 2 : 1);
+      reg_read(REG_CNT_DISCARDED, discarded);
+      if (longint'(discarded) != owed - (w_words - w_words_before))
+        fail_later($sformatf("CNT_DISCARDED %0d after the error that held the marker, expected %0d (%0d words owed, %0d on the W channel)",
+                             discarded, owed - (w_words - w_words_before), owed, w_words - w_words_before));
       check_harvest();
       reg_expect(REG_RING_WR_PTR, '1, 32'(first_error_ptr), "after the error on the oldest outstanding burst");
+      rearm(pool);
+    endtask
+
+    // R3-5 with the ring full: the ring has room for one line, which the sweep's four range words fill,
+    // so the marker waits for ring room when the burst ahead of it fails
+    task lost_marker_ring_round(logic [HPN_BITS-1:0] pool[$]);
+      logic [31:0] data;
+      logic [31:0] discarded_before;
+      logic [31:0] expected_discarded;
+      longint unsigned start;
+      int first;
+      int last;
+      int handshakes_before;
+      int waited;
+
+      // a ring of 64 lines, filled to one line short by empty harvests with the consumer stopped
+      consumer_on = 1'b0;
+      while (consumer_busy)
+        @(posedge vif.clk);
+      consume();
+      configure(6, 48'h0000_0040_0000, TRACKED_FUNCS);
+      reg_expect(REG_RING_SIZE, '1, 32'd6, "ring of 64 lines for the marker held back by a full ring");
+      parser_restart(harvests);
+      first = harvests;
+      for (int i = 0; i < 63; i++) begin
+        start_harvest();
+        wait_harvest_done(3000);
+        harvests++;
+      end
+      last = harvests;
+
+      // four ranges, swept into the last free line, whose burst waits for its response
+      for (int slice = 0; slice < 4; slice++)
+        push_page(random_hpn(slice, 9), 3, tracked_func());
+      wait_writes_taken(1000);
+      wait_cycles(100);
+      axi_b_stall = 1'b1;
+      watch_markers = 1'b1;
+      marker_beat_seen = 1'b0;
+      reg_read(REG_CNT_DISCARDED, discarded_before);
+      handshakes_before = aw_handshakes;
+      start_harvest();
+      wait_cycles(2000);
+      if (aw_handshakes != handshakes_before + 1 || b_queue.size() != 1)
+        fail($sformatf("%0d bursts issued and %0d complete for the sweep, expected the one burst of the last free line",
+                       aw_handshakes - handshakes_before, b_queue.size()));
+      reg_expect(REG_STATUS, (32'd1 << STATUS_HARVEST_BUSY) | (32'd1 << STATUS_RING_FULL) | (32'd1 << STATUS_LOG_LOST),
+                 (32'd1 << STATUS_HARVEST_BUSY) | (32'd1 << STATUS_RING_FULL), "marker held back by a full ring");
+
+      // SLVERR on that burst, with the ring left full
+      error_for[b_queue[0].index] = (corrupt == "ring_okay") ? 2'b00 : 2'b10;
+      axi_b_stall = 1'b0;
+      waited = 0;
+      while (outstanding > 0) begin
+        @(posedge vif.clk);
+        waited++;
+        if (waited > 1000)
+          fail("response released but the burst still outstanding");
+      end
+      start = vif.cycle;
+      do
+        reg_read(REG_EVENTS, data);
+      while (!data[EVENT_HARVEST_DONE] && vif.cycle - start < 400);
+      if (!data[EVENT_HARVEST_DONE])
+        fail("no HARVEST_DONE within 400 cycles of the error response, with the marker held back by the full ring");
+      reg_write(REG_EVENTS, 32'd1 << EVENT_HARVEST_DONE);
+      reg_expect(REG_STATUS, (32'd1 << STATUS_HARVEST_BUSY) | (32'd1 << STATUS_LOG_LOST),
+                 32'd1 << STATUS_LOG_LOST, "harvest done at the error response that discarded its marker");
+
+      // the marker's line holds the marker and null pads alone, so one word is discarded
+      expected_discarded = discarded_before + ((corrupt == "discard") ? 2 : 1);
+      reg_expect(REG_CNT_DISCARDED, '1, expected_discarded, "marker discarded with its line");
+      reg_expect(REG_RING_WR_PTR, '1, 32'(first_error_ptr), "after the error on the burst ahead of the marker");
+      wait_cycles(200);
+      if (aw_handshakes != handshakes_before + 1)
+        fail($sformatf("%0d bursts issued after the error response", aw_handshakes - handshakes_before - 1));
+      if (marker_beat_seen)
+        fail("harvest marker written to the ring after an error response");
+      watch_markers = 1'b0;
+
+      // the empty harvests' markers, then the lost one
+      harvests = first;
+      while (harvests < last)
+        check_harvest();
+      lost_state = 1'b1;
+      ref_model.log_lost(harvests);
+      check_harvest();
+      check_counters("after the marker held back by a full ring");
       rearm(pool);
     endtask
 
@@ -1980,6 +2332,7 @@ module dtu_tb;
       push_pool(pool, 1000);
       wait_writes_taken(5000);
       harvest(40000);
+      lost_marker_ring_round(pool);
     endtask
 
     task run_reset_core();
@@ -2387,6 +2740,7 @@ module dtu_tb;
       int limit_us = 400;
       void'($value$plusargs("test=%s", test_name));
       void'($value$plusargs("seed=%d", seed));
+      void'($value$plusargs("corrupt=%s", corrupt));
       random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
       void'(random32());
       $display("  test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
@@ -2411,6 +2765,7 @@ module dtu_tb;
         "axi_error": run_axi_error();
         "pipeline": run_pipeline();
         "registers": run_registers();
+        "rate_envelope": run_rate_envelope();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
@@ -2429,6 +2784,7 @@ module dtu_tb;
       monitor_step();
       write_step();
       axi_step();
+      backlog_step();
     endfunction
 
   endclass
