@@ -68,7 +68,44 @@ A record is accepted in a cycle where ``wr_valid`` and ``wr_ready`` are both hig
 
 A tracked write dirties every 4 KB page from ``wr_addr[47:12]`` to ``(wr_addr + wr_len - 1)[47:12]``, which is one or two pages. The second page can lie in the next huge page, and then goes to whichever slice that huge page hashes to.
 
-``wr_ready`` is low during reset and the summary clear, while a harvest waits for the write buffer to drain (at most a few cycles), and when a target slice's queue is full. Back-pressure reaches this port only through a full log ring or a stalled AXI write channel. It sustains one write per cycle when addresses are spread over slices.
+``wr_ready`` is low during reset and the summary clear, while a harvest waits for the write buffer to drain (at most a few cycles), and when a target slice's queue is full. Back-pressure reaches this port only through a full log ring or a stalled AXI write channel, or when the log words owed exceed the log path's rate (Sustained rate).
+
+Sustained rate
+--------------
+
+With addresses spread over slices the block takes one write per cycle as long as the log path keeps up. In a full cache every write to a new huge page evicts a victim. A range victim costs one log word and a bitmap victim five, so with a fraction f of bitmap victims each write owes 1 + 4f words. The log path carries two words a cycle, so the block sustains one write a cycle while f is at most 1/5, and at higher shares it takes writes at the rate of the log, about 2 / (1 + 4f) writes a cycle. f = 1/4 lies exactly at the log's capacity, and there some cycles are lost to the imbalance between the two halves of the eviction merge.
+
+Above capacity ``wr_ready`` is held low for as many cycles as the log needs. No write is lost and none is logged twice: every accepted write's pages appear in exactly one record of its epoch.
+
+.. list-table:: Rate with a full cache and every write to a new huge page (bench run ``+test=rate_envelope``, ``make rate-envelope``, run rate-1)
+   :header-rows: 1
+
+   * - share of bitmap victims f
+     - log words a write
+     - writes a cycle
+     - log capacity, writes a cycle
+   * - 0
+     - 1.00
+     - 1.0000
+     - 1.0000
+   * - 0.1251
+     - 1.50
+     - 1.0000
+     - 1.0000
+   * - 0.2009
+     - 1.80
+     - 0.9994
+     - 1.0000
+   * - 0.2499
+     - 2.00
+     - 0.9442
+     - 1.0000
+   * - 0.4993
+     - 3.00
+     - 0.6476
+     - 0.6673
+
+The specified envelope is at least 0.999 writes a cycle for f up to 1/5, which ``make rate-envelope`` checks. The points at 1/4 and 1/2 are reported and not judged. Each point is a window of 8,192 writes, each to a new huge page, and the bench's AXI slave holds ``awready`` and ``wready`` high and answers each burst about 3 cycles after its last beat.
 
 AXI4 write master (north edge)
 ------------------------------
@@ -487,7 +524,7 @@ Every slice pin is driven from a register on one side and captured in a register
    * - ``ev_credit``
      - in
      - 1
-     - one pulse for each word that the top's arbiter takes from this slice; the top holds three words a slice behind a port register, and the slice starts with three credits
+     - one pulse for each word that the top's arbiter takes from this slice; the top holds three words a slice in a buffer and a fourth in the buffer's port register, and the slice starts with four credits
    * - ``ctl_init_done``
      - out
      - 1

@@ -284,12 +284,12 @@ Every signal between the top and a slice is a register output on one side and a 
      - four-entry record FIFO in the slice
      - 4 per slice held by the top (``REC_CREDITS``). The slice pulses ``rec_credit`` one cycle after each record issues, a bypassed issue included.
    * - slice to top eviction words
-     - three-word buffer per slice in the top, behind a port register
-     - 3 held by the slice after reset (``EV_CREDITS``). The top pulses ``ev_credit`` for each word that its arbiter takes.
+     - three-word buffer per slice in the top, behind a port register that holds a fourth word while the buffer is full
+     - 4 held by the slice after reset (``EV_CREDITS``). The top pulses ``ev_credit`` for each word that its arbiter takes.
 
 The ingest holds a write in the skid buffer while any target queue has fewer free entries than the write's records plus one. The spare entry is kept for a harvest marker, so the marker never waits behind a write and no write is ever overwritten. To keep this decision within one cycle, the ingest keeps a registered free count for each queue. The count is lowered by the records that the ingest sends, including those still in the lane register, and raised by a registered ``released`` pulse from each queue. It is conservative by about 3 cycles and is never optimistic.
 
-Eviction words leave the slice's eviction buffer one a cycle, each with a credit, and ``ev_last`` marks the last word of each record. In the top each word is captured in a port register. An empty buffer hands that register straight to the arbiter, and only a word that is not taken at once is written into the buffer. A credit then returns to the slice 5 cycles after its word was sent. Because the merge never splits a record, a 5-word bitmap record holds its arbiter until its last word arrives. With 2 credits such a record needed 10 cycles, and the workload run measured 0.949 writes per cycle. With 3 credits it measured 1.000, which meets the goal of one write per cycle.
+Eviction words leave the slice's eviction buffer one a cycle, each with a credit, and ``ev_last`` marks the last word of each record. In the top each word is captured in a port register. An empty buffer hands that register straight to the arbiter, and only a word that is not taken at once is written into the buffer. A credit reaches the slice's input register 4 cycles after its word was sent and is spent in that same cycle, so the loop is 4 cycles long. Because the merge never splits a record, a 5-word bitmap record holds its arbiter until its last word arrives, and the record passes at one word a cycle only if the slice holds a credit for every cycle of the loop. With 2 credits such a record needed 10 cycles, and the workload run measured 0.949 writes per cycle. With 3 credits and a loop of 5 cycles, a record whose first three words already waited in the buffer still stopped its arbiter for 2 cycles before its last two words (Design review, R3-6). The slice therefore holds 4 credits. The fourth word needs no further entry in the top, because a word that finds the buffer full stays in the port register, which the slice's credits keep from being overwritten.
 
 Back-pressure runs from a full ring to the packer, the merge, the top's eviction buffers, the slices' eviction credits, S3, the record FIFOs, the record credits, the dispatch queues, the skid buffer and finally ``wr_ready``. No record is dropped on the way.
 
@@ -317,7 +317,7 @@ The slices are numbered by column (``NUM_COLUMNS`` = ``NUM_SLICES`` / 2). The no
 Packer
 ~~~~~~
 
-The packer keeps every record whole and contiguous in the ring. It moves up to two words a cycle into 512-bit beats of four words. The second word of a cycle is the next word of the same record or, when the first word ends its record, the first word of the next record from either half, preferring the other half. A bitmap record starts once four of its words are at the centre, and then moves whole and contiguous. Harvest tokens move alone. A part-filled beat waits for further words and is not padded, except after a harvest marker, where the line is padded with null words. The packer counts tokens, and the eighth releases the marker. The AXI W beat buffer holds 4 beats.
+The packer keeps every record whole and contiguous in the ring. It moves up to two words a cycle into 512-bit beats of four words. The second word of a cycle is the next word of the same record or, when the first word ends its record, the first word of the next record from either half, preferring the other half. A bitmap record starts once three of its words are at the centre, because the others then arrive one a cycle in time, and it moves whole and contiguous. Harvest tokens move alone. A part-filled beat waits for further words and is not padded, except after a harvest marker, where the line is padded with null words. The packer counts tokens, and the eighth releases the marker. The AXI W beat buffer holds 4 beats.
 
 In a full cache every new huge page evicts a victim. A range victim costs one word and a bitmap victim five, so with a fraction f of bitmap victims an eviction costs 1 + 4f words. Each half delivers half the evictions on a stream of one word a cycle, so at one write a cycle the streams keep up while f is at most one quarter. At f of one quarter the streams and the packer run at exactly their capacity of two words a cycle, so any cycle in which a half stream or the packer moves fewer words lowers the write rate. The workload run's second window measures this case (``writes_per_cycle_bitmap_quarter``), and it is below one write a cycle (Design review, R3-6). The workload run measures the write rate (``writes_per_cycle``, at least 1.0) over a window that includes a full cache.
 
@@ -714,7 +714,7 @@ Top level
 ~~~~~~~~~
 
 - A harvest drains the skid buffer before the epoch flips, and every write carries the epoch of its acceptance (Harvest and epochs).
-- Record credits of four against the slice's FIFO, and eviction credits of three against the top's three-word buffer (Flow control and credits).
+- Record credits of four against the slice's FIFO, and eviction credits of four against the top's three-word buffer and its port register (Flow control and credits).
 - The slice numbering and the order of the eviction merge chains (Eviction path, packer and log ring).
 - The packer keeps records whole and contiguous and pads only after a harvest marker (Eviction path, packer and log ring).
 - The marker word is written after a token from every slice, and ``HARVEST_DONE`` follows its burst's B response (Harvest and epochs).

@@ -1,7 +1,7 @@
 module dtu_packer
   import dtu_pkg::*;
 #(
-  parameter int START_WORDS = 4
+  parameter int START_WORDS = 3
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

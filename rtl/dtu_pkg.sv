@@ -20,7 +20,7 @@ package dtu_pkg;
   localparam int BITMAPS = 64;
 
   localparam int REC_CREDITS = 4;
-  localparam int EV_CREDITS = 3;
+  localparam int EV_CREDITS = 4;
   localparam int EV_BUFFER_DEPTH = 3;
   localparam int WORD_BITS = 128;
 

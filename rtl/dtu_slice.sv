@@ -421,6 +421,8 @@ module dtu_slice
     .evict_first    (evict_first)
   );
 
+  // A returned credit is spent in the cycle it is registered, so the credit loop is four cycles
+  // and four credits let one slice send a word every cycle.
   dtu_slice_evict u_evict (
     .clk          (gated_clk),
     .reset        (reset),
@@ -432,7 +434,7 @@ module dtu_slice
     .first_word   (evict_first),
     .low_data     (low_rd),
     .high_data    (high_rd),
-    .credit_ok    (ev_credits != 3'd0),
+    .credit_ok    (ev_credits != 3'd0 || ev_credit_q),
     .pop          (evict_pop),
     .head_word    (evict_word),
     .head_last    (evict_last),

@@ -12,6 +12,8 @@ from idle_power import design_files, write_list  # noqa: E402
 from scan_shift import CELL_MODELS, FLOW_HOME  # noqa: E402
 
 POINTS = ["0", "eighth", "fifth", "quarter", "half"]
+# f = 1/4 needs exactly the two words a cycle of the log path, and f = 1/2 more
+BELOW_CAPACITY = ["0", "eighth", "fifth"]
 # one write a cycle while the log words a write (1 + 4f) stay within the two words a cycle of the log path
 FULL_RATE = 0.999
 
@@ -54,11 +56,10 @@ def check(arguments):
         lines.append(f"{point}\t{share:.4f}\t{words:.3f}\t{rates[point]:.4f}\t{bound:.4f}")
     for point in POINTS:
         if point in rates and point in shares:
-            share = shares[point]
-            below = 1 + 4 * share < 2 - 1e-9
+            below = point in BELOW_CAPACITY
             status = "PASS" if not below or rates[point] >= FULL_RATE else "FAIL"
             what = "below capacity, one write a cycle expected" if below else "at or above capacity, reported only"
-            lines.append(f"{status} point {point}: {rates[point]:.4f} writes a cycle at f = {share:.4f} ({what})")
+            lines.append(f"{status} point {point}: {rates[point]:.4f} writes a cycle at f = {shares[point]:.4f} ({what})")
             if status == "FAIL":
                 failures.append(f"point {point}")
     for failure in failures:
