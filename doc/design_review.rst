@@ -117,7 +117,7 @@ Severity is high where ordinary operation loses a page, logs a page that was not
    * - R3-6
      - A review of the proposed channel change worked eight writes in eight cycles with four evictions in each half, one bitmap record and three range records each (a quarter of victims as bitmap records, 16 words). The packer moves a bitmap record whole at two words a cycle (2, 2, 1), so the two bitmap records take six packer cycles and the six range words at least three more: 9 cycles for 8 writes, 0.889 writes per cycle. The packer holds one write a cycle only while at most a fifth of victims are bitmap records. The workload run measures 1.000, but its share of bitmap victims is not counted.
      - high
-     - Fixed in the RTL where the log had room, and specified at capacity. The workload run's second window measures it: 16,384 writes with a quarter of victims as bitmap records gave 0.6264 writes per cycle, worse than the case worked here, because the packer also waited for a bitmap record to be whole at the centre. The packer now moves a record's last word with the next record's first word from either half and starts a bitmap record with four of its words at the centre, which gives 0.6964. The AXI master then limited the log to about 1.6 words a cycle, because it issued a burst only when its 8-beat buffer was full and held off new beats for about four cycles a burst. It now issues a burst once 2 beats wait and fills the next while it sends, takes two words a cycle indefinitely with a 4-beat buffer, and keeps up to eight bursts outstanding, which gives 0.7905. The rest of the loss lay upstream, where the packer found words at the centre but no record that it might start. A slice's eviction credits came back 5 cycles after their words against 3 credits, so a bitmap record whose first three words already waited in the top stopped its merge for 2 cycles before its last two words, and the packer meanwhile waited for a fourth word of the record. The slice now spends a returned credit in the cycle it arrives and holds 4 credits, the top keeps the fourth word in the buffer's port register, and the packer starts a bitmap record with three of its words at the centre, which gives 0.943. The loss that remains comes from merges that see themselves full in a cycle in which their output is taken, and from each centre merge, which gives its chained input a third of the record turns while that input carries half of the half's words. At a quarter of bitmap victims the two half streams and the packer run at exactly their capacity of two words a cycle, so the plan's sizing leaves no margin for that mix. Closed as a specified limit: the Interface (Sustained rate) gives one write a cycle up to a fifth of bitmap victims, measured at 1.0000, 1.0000 and 0.9994 at f = 0, 1/8 and 1/5, with 0.9442 at 1/4 and 0.6476 at 1/2 against the log's 0.6673 (run rate-1), and ``wr_ready`` held low above capacity with nothing lost or logged twice.
+     - Fixed in the RTL where the log had room, and specified at capacity. The workload run's second window measures it: 16,384 writes with a quarter of victims as bitmap records gave 0.6264 writes per cycle, worse than the case worked here, because the packer also waited for a bitmap record to be whole at the centre. The packer now moves a record's last word with the next record's first word from either half and starts a bitmap record with four of its words at the centre, which gives 0.6964. The AXI master then limited the log to about 1.6 words a cycle, because it issued a burst only when its 8-beat buffer was full and held off new beats for about four cycles a burst. It now issues a burst once 2 beats wait and fills the next while it sends, takes two words a cycle indefinitely with a 4-beat buffer, and keeps up to eight bursts outstanding, which gives 0.7905. The rest of the loss lay upstream, where the packer found words at the centre but no record that it might start. A slice's eviction credits came back 5 cycles after their words against 3 credits, so a bitmap record whose first three words already waited in the top stopped its merge for 2 cycles before its last two words, and the packer meanwhile waited for a fourth word of the record. The slice now spends a returned credit in the cycle it arrives and holds 4 credits, the top keeps the fourth word in the buffer's port register, and the packer starts a bitmap record with three words of its half at the centre, which gives 0.943. A review of this change found no loss, duplication or overflow of the credits (a bounded and an inductive proof of the credit count on a copy of the loop, and random resets in a directed test), a declaration after its use in the eviction buffer, since moved, and text that overstated the packer's start rule, since corrected. The loss that remains comes from merges that see themselves full in a cycle in which their output is taken, and from each centre merge, which gives its chained input a third of the record turns while that input carries half of the half's words. At a quarter of bitmap victims the two half streams and the packer run at exactly their capacity of two words a cycle, so the plan's sizing leaves no margin for that mix. Closed as a specified limit: the Interface (Sustained rate) gives one write a cycle up to a fifth of bitmap victims, measured at 1.0000, 1.0000 and 0.9994 at f = 0, 1/8 and 1/5, with 0.9442 at 1/4 and 0.6476 at 1/2 against the log's 0.6673 (run rate-1), and ``wr_ready`` held low above capacity with nothing lost or logged twice.
      - the workload run's second window (``writes_per_cycle_bitmap_quarter``); ``+test=rate_envelope`` and ``make rate-envelope``
 
 Review of the proposed channel change

@@ -46,6 +46,20 @@ module dtu_evict_buffer
     .gated_clk  (gated_clk)
   );
 
+  // An empty buffer hands the port register straight to the arbiter, which returns
+  // the credit a cycle sooner. Only a word that is not taken at once is written.
+  // The slice holds one credit more than the buffer has entries, so a word that
+  // finds the buffer full stays in the port register until the head is taken.
+  logic stored;
+  logic full;
+  logic pop;
+  logic write;
+
+  assign stored = count != '0;
+  assign full = count == COUNT_BITS'(EV_BUFFER_DEPTH);
+  assign pop = head_pop && head_valid;
+  assign write = in_valid && (stored || !pop) && (!full || pop);
+
   // port register
   always_ff @(posedge gated_clk) begin
     if (ev_valid) begin
@@ -60,20 +74,6 @@ module dtu_evict_buffer
     else
       in_valid <= ev_valid || (in_valid && full && !pop);
   end
-
-  // An empty buffer hands the port register straight to the arbiter, which returns
-  // the credit a cycle sooner. Only a word that is not taken at once is written.
-  // The slice holds one credit more than the buffer has entries, so a word that
-  // finds the buffer full stays in the port register until the head is taken.
-  logic stored;
-  logic full;
-  logic pop;
-  logic write;
-
-  assign stored = count != '0;
-  assign full = count == COUNT_BITS'(EV_BUFFER_DEPTH);
-  assign pop = head_pop && head_valid;
-  assign write = in_valid && (stored || !pop) && (!full || pop);
 
   always_ff @(posedge gated_clk) begin
     for (int i = 0; i < EV_BUFFER_DEPTH; i++)
