@@ -86,7 +86,7 @@ top-place:
 # From the tree on, both corners are timed in one session, and each corner's extraction has a session of its own.
 layout_corners = CORNERS="$(LAYOUT_CORNERS)" $(call layout,$(1),$(2))
 layout_corner = CORNERS=$(1) $(call layout,$(2),$(3))
-TOP_FLOW = $(LOAD_INPUTS) flow/common/repair.tcl flow/$(LEVEL)/config.mk flow/$(LEVEL)/slice_latency.tcl \
+TOP_FLOW = $(LOAD_INPUTS) flow/common/repair.tcl $(HOLD_REPAIR_TCL) flow/$(LEVEL)/config.mk flow/$(LEVEL)/slice_latency.tcl \
 	scripts/clock_report.tcl $(wildcard constraints/$(LEVEL)/*.sdc) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(SLICE_CLOCK_REPORTS)
 
 top-cts:

@@ -86,7 +86,13 @@ export TNS_END_PERCENT = 100
 export CTS_BUF_CELL = BUFx12_ASAP7_75t_L
 export CTS_WIRE_LAYER = M5
 export CTS_MAX_SKEW = 25
-export HOLD_SLACK_MARGIN = 10
+
+# Hold is repaired only where it misses the margin. Before routing, the estimates stray from the routed timing by
+# tens of picoseconds at single ends, in both directions, so no margin is kept there. The routed ECO keeps 6 ps, the
+# most by which its extracted hold slack read above the sign-off slack at any end under 10 ps.
+export HOLD_SLACK_MARGIN = 0
+export ECO_HOLD_SLACK_MARGIN = 6
+export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export CLOCK_PORT_SKEW_LIMIT = 50
 export CLOCK_SLEW_LIMIT = 60
 export CLOCK_SLEW_CORNER = typical

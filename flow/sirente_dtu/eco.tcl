@@ -27,7 +27,10 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 if {$corner eq "fast"} {
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    unset_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
+    set hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
+    source $::env(HOLD_REPAIR_TCL)
+    set_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
 } else {
     source $::env(ECO_REPAIR_TCL)
 }
