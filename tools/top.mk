@@ -27,17 +27,13 @@ groute-top: cts-top
 route-top: groute-top
 	@$(TOP) top-route
 
-# the cut count runs on the guides of the global route, which keeps its overflow
+# the nets at each cut of the central channel in the global route, a figure of the floorplan
 channel-cuts: groute-top
 	@$(TOP) top-channel-cuts
 
-# a guide file that puts 300 nets across the central channel
-BAD_CUTS = tests/cases/channel_cuts_bad
+# a guide file cut off in the middle of a line, and a guide file that is missing
 channel-cuts-bad:
-	@mkdir -p $(TOP_DIR)
-	! python3 scripts/channel_cuts.py --def $(BAD_CUTS)/route.def --guides $(BAD_CUTS)/route.guide \
-		--lef $(BAD_CUTS)/dtu_slice.lef --report $(TOP_DIR)/channel_cuts_bad.txt
-	grep -q '^FAIL cut at x [0-9.]* um: 300 nets' $(TOP_DIR)/channel_cuts_bad.txt
+	@$(TOP) top-channel-cuts-bad
 
 # a global route that overflows, which must stop the route step ahead of the router
 route-overflow-bad:
@@ -62,7 +58,7 @@ VIEW_FILES = $(SLICE_LEF) $(foreach corner,SS TT FF,$(SLICE_VIEWS)/$(SLICE_NAME)
 view = VIEW_CORNER=$(1) $(call layout,flow/sirente_dtu/slice_view.tcl,views_$(1))
 report = REPORT_MODE=$(1) $(call layout,flow/sirente_dtu/report.tcl,place_report_$(1))
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-groute top-route top-channel-cuts top-route-overflow-bad top-clock-boundary-bad top-image top-image-placed
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-groute top-route top-channel-cuts top-channel-cuts-bad top-route-overflow-bad top-clock-boundary-bad top-image top-image-placed
 
 # The views are timed from the slice's constraints less its port drivers, which would count in every arc.
 top-views:
@@ -117,7 +113,20 @@ top-route:
 
 top-channel-cuts:
 	python3 scripts/channel_cuts.py --def $(RESULTS_DIR)/groute.def --guides $(RESULTS_DIR)/route.guide \
-		--lef $(SLICE_LEF) --report $(RESULTS_DIR)/channel_cuts.txt
+		--lef $(SLICE_LEF) --tech-lef $(TECH_LEF) --layers $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) \
+		--report $(RESULTS_DIR)/channel_cuts.txt
+
+BAD_CUTS = tests/cases/channel_cuts_bad
+top-channel-cuts-bad:
+	@mkdir -p $(TOP_DIR)
+	! python3 scripts/channel_cuts.py --def $(BAD_CUTS)/route.def --guides $(BAD_CUTS)/route.guide \
+		--lef $(BAD_CUTS)/dtu_slice.lef --tech-lef $(TECH_LEF) --report $(TOP_DIR)/channel_cuts_bad.txt \
+		2> $(TOP_DIR)/channel_cuts_bad.log
+	grep -q 'route.guide:[0-9]*: cannot read' $(TOP_DIR)/channel_cuts_bad.log
+	! python3 scripts/channel_cuts.py --def $(BAD_CUTS)/route.def --guides $(BAD_CUTS)/missing.guide \
+		--lef $(BAD_CUTS)/dtu_slice.lef --tech-lef $(TECH_LEF) --report $(TOP_DIR)/channel_cuts_bad.txt \
+		2> $(TOP_DIR)/channel_cuts_missing.log
+	grep -q 'cannot read .*missing.guide' $(TOP_DIR)/channel_cuts_missing.log
 
 FAULTS = $(RESULTS_DIR)/faults
 top-route-overflow-bad:
