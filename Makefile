@@ -37,7 +37,7 @@ LOAD_INPUTS = flow/common/load.tcl flow/$(LEVEL)/load.tcl
 COMMON_FLOW = $(filter-out flow/common/image.tcl,$(wildcard flow/common/*))
 
 FLOORPLAN_INPUTS = $(LOAD_INPUTS) flow/$(LEVEL)/config.mk flow/$(LEVEL)/floorplan.tcl \
-	$(MACRO_PLACEMENT_TCL) $(IO_CONSTRAINTS) $(TAPCELL_TCL) $(PDN_TCL) $(POST_FLOORPLAN_TCL)
+	$(MAKE_TRACKS) $(MACRO_PLACEMENT_TCL) $(IO_CONSTRAINTS) $(TAPCELL_TCL) $(PDN_TCL) $(POST_FLOORPLAN_TCL)
 PLACE_INPUTS = $(LOAD_INPUTS) flow/$(LEVEL)/config.mk flow/$(LEVEL)/place.tcl \
 	flow/$(LEVEL)/checks.tcl flow/$(LEVEL)/report.tcl flow/common/scan_defined.tcl $(POST_GLOBAL_PLACE_TCL) \
 	$(wildcard constraints/$(LEVEL)/*.sdc)

@@ -167,7 +167,7 @@ CI_EXTRA_STEPS += slvt-share-bad outline-bad power-breakdown-bad rate-envelope-b
 # The whole sign-off: every level rebuilt to GDS where its flow reaches it, the sign-off command on each level, and
 # the project's own checks. Every step runs, and the target fails at the end if any failed.
 SIGNOFF_DIR = build/signoff
-SIGNOFF_STEPS ?= views-slice-routed image-slice signoff-dtu_slice groute-top channel-cuts image-top-placed route-top image-top \
+SIGNOFF_STEPS ?= views-slice-routed image-slice signoff-dtu_slice groute-top image-top-placed route-top image-top \
 	signoff-sirente_dtu \
 	flat-timing idle-power power-breakdown rate-envelope slvt-share outline check-floorplan scan-shift-slice scan-shift-top reset-sim \
 	reset-sim-netlist latency
@@ -179,8 +179,8 @@ $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 latency:
 	python3 tests/latency/run_latency.py
 
-# The top's global route reports overflow against capacity less its layer adjustment, and the detailed route closes
-# it with no violation (run top-18), so the whole sign-off routes on.
+# The top's global route still leaves a few tracks over in the south margin against capacity less its layer
+# adjustments, and the detailed route closes them with no violation (run top-20), so the whole sign-off routes on.
 signoff: export ALLOW_ROUTE_CONGESTION = 1
 signoff: export DETAIL_ROUTE_TIME_LIMIT = 2400
 signoff:

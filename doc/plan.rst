@@ -489,7 +489,7 @@ Slice
 
 The slice's outline is set from its synthesis for 52 % utilization (cells, taps and macros over the core). The floorplan of the slice counts 2,086 um2 of standard cells, 221 um2 more for the swap to scan flops, 83 um2 of taps (one every 25 um in each row) and 4,668 um2 for the three macros of 33.25 x 46.8 um. That is 7,058 um2, and 52 % needs 13,574 um2. The core is 117.504 x 115.020 um (52.2 %), with its height an even number of 0.27 um rows and its width a whole number of 0.216 um site pairs, and with a margin of 1.08 um the slice is 119.664 x 117.180 um. It is 2.5 um wider than tall so that the die stays 2:1 with margins of about 11 um (Top, below). The placement of the slice reports 7,113 um2 at 53 %.
 
-In the slice's R0 frame the port edge is south, and every pin is on it, on M5. The ``bist_`` pins take the west quarter of the edge, the ``rec_``, ``clk`` and ``rst_n`` pins the middle half, and the ``scan_`` and ``ctl_`` pins the east quarter but its last 20 um, which hold the ``ev_`` pins. The eviction wires then drop straight into the vertical channel east of the slice, where the top keeps that column's eviction buffers, instead of running along the central channel. ``bitmap_lo`` stands at the north-west corner with ``bitmap_hi`` 2 um below it, both placed MY so that their pin edges face east. ``summary`` stands at the north-east corner in R0, with its pin edge facing west. The macros are flush with the core edges, and a 2 um halo is kept by cutting the rows. Only the orientations R0, MX, MY and R180 are used.
+In the slice's R0 frame the port edge is south. The ``bist_`` pins take the west quarter of it, the ``rec_``, ``clk`` and ``rst_n`` pins the middle half, and the ``scan_`` and ``ctl_`` pins the east quarter, all on M5. The 131 ``ev_`` pins stand on the east edge within 20 um of the port edge, on M4. Their wires leave sideways into the vertical channel east of the slice, where the top keeps that column's eviction buffers, and none of them turns along the central channel, where a column's 262 eviction wires used to cross one cut together and overflow the global route. The slices stand on 0.27 um rows, which are not a multiple of the M4 pitch, so the top lays its M4 tracks at an 18 nm offset to keep them on the slices' pin grid in both rows. ``bitmap_lo`` stands at the north-west corner with ``bitmap_hi`` 2 um below it, both placed MY so that their pin edges face east. ``summary`` stands at the north-east corner in R0, with its pin edge facing west. The macros are flush with the core edges, and a 2 um halo is kept by cutting the rows. Only the orientations R0, MX, MY and R180 are used.
 
 .. list-table::
    :header-rows: 1
@@ -584,7 +584,7 @@ The 11.88 um central channel holds 248 tracks of M4 (48 nm pitch) and 186 of M6 
 
 That count already reaches the rule at the centre, before any local wiring of the top's cells in the channel, so the rule was a planning estimate and is not a sign-off target. What decides whether the channels hold the top is the router. The target is a global route of the top with no overflow, which the route step checks before it starts the detailed route, and a detailed route with no violation.
 
-``make channel-cuts`` still reports the nets at cuts 6 um apart in the global route, against the tracks of every layer that the channel offers in its direction (M2, M4 and M6), as a figure of the floorplan. The figures of each run are in its run record.
+``make channel-cuts`` still reports the nets at cuts 6 um apart in the global route, against the tracks of every layer that the channel offers in its direction (309 of M2, 247 of M4 and 185 of M6, 741 in all), as a figure of the floorplan. The global route of top-20 carries at most 390 nets at a cut (53 %). The global route takes a layer adjustment per layer, from the measured share of each layer's tracks that via landings take in the top's own area: 0.30 on M2, 0.25 on M3, 0.15 on M4, 0.10 on M5 and 0.05 on M6 and M7. With these values the global route's overflow predicts the detailed route, where 0.3 on every layer reported thousands of tracks over that the detailed route closed.
 
 Scan, BIST and reset wiring runs in the south margin and the vertical channels wherever a cut needs the room.
 

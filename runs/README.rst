@@ -106,3 +106,23 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0 router, 0 beyond stock blocks
      - 33,157 synthesized, die 535.680 x 267.840 um
      - ``top_route.rst``
+   * - slice-5
+     - ``dtu_slice``
+     - routed, GDS and whole sign-off, SIGNOFF PASS
+     - +105.3 (extracted)
+     - 0
+     - +10.8 ps
+     - none at global route
+     - 0 router, 0 beyond stock blocks
+     - 13,393 synthesized, eviction pins on the east edge
+     - ``top_global_route.rst``
+   * - top-20
+     - ``sirente_dtu``
+     - routed, ECO, GDS and whole sign-off
+     - +10.2 (extracted)
+     - 0
+     - +13.4 ps
+     - 4 at global route, in the south margin, closed by the detailed route
+     - 0 router, 0 beyond stock blocks
+     - 33,184 synthesized, die 535.680 x 267.840 um
+     - ``top_global_route.rst``

@@ -99,7 +99,7 @@ def main():
         results.append(("PASS" if ok else "FAIL", name, detail))
 
     for key in ("CORE_UTILIZATION", "CORE_MARGIN", "MACRO_PLACE_HALO", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
-                "IO_PLACER_V", "EVICTION_PIN_BAND", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS"):
+                "IO_PLACER_H", "IO_PLACER_V", "EVICTION_PIN_BAND", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS"):
         if key not in settings:
             print(f"FAIL settings: {key} is not set")
             return 1
@@ -161,24 +161,30 @@ def main():
                 inside.append(f"{c[0]} by {name}")
     check("macro halos", not inside, f"{len(inside)} cells within {halo} um of a macro" + (f", such as {inside[0]}" if inside else ""))
 
-    # pins: all on the south edge, on the vertical pin layer, grouped
+    # pins: the eviction pins low on the east edge on the horizontal pin layer, the rest grouped along the south edge
+    # on the vertical one
     width = die[2] - die[0]
-    band = float(settings["EVICTION_PIN_BAND"]) / width
+    band = float(settings["EVICTION_PIN_BAND"])
     groups = [("middle", ("rec_", "clk", "rst_n"), 0.25, 0.75), ("west", ("bist_",), 0.0, 0.25),
-              ("east", ("scan_", "ctl_"), 0.75, 1.0 - band), ("east end", ("ev_",), 1.0 - band, 1.0)]
+              ("east", ("scan_", "ctl_"), 0.75, 1.0)]
     misplaced = []
     for name, layer, place in pins:
         if place is None:
             misplaced.append(f"{name} unplaced")
-            continue
-        if abs(place[1] - die[1]) > 1.0 or layer != settings["IO_PLACER_V"]:
+        elif name.startswith("ev_"):
+            if abs(place[0] - die[2]) > 1.0 or layer != settings["IO_PLACER_H"] or place[1] - die[1] > band:
+                misplaced.append(f"{name} at ({place[0]:.2f}, {place[1]:.2f}) on {layer}, outside the east edge's "
+                                 f"{band:g} um next to the south edge")
+        elif abs(place[1] - die[1]) > 1.0 or layer != settings["IO_PLACER_V"]:
             misplaced.append(f"{name} at ({place[0]:.2f}, {place[1]:.2f}) on {layer}")
-            continue
-        for group, prefixes, start, end in groups:
-            if name.startswith(prefixes) and not (die[0] + start * width <= place[0] <= die[0] + end * width):
-                misplaced.append(f"{name} outside the {group} of the south edge")
+        else:
+            for group, prefixes, start, end in groups:
+                if name.startswith(prefixes) and not (die[0] + start * width <= place[0] <= die[0] + end * width):
+                    misplaced.append(f"{name} outside the {group} of the south edge")
+    evictions = len([p for p in pins if p[0].startswith("ev_")])
     check("pins", pins and not misplaced,
-          f"{len(pins)} pins on the south edge" if not misplaced else f"{len(misplaced)} misplaced, such as {misplaced[0]}")
+          f"{evictions} on the east edge, {len(pins) - evictions} on the south edge" if not misplaced
+          else f"{len(misplaced)} misplaced, such as {misplaced[0]}")
 
     # scan chains: one per scan input, at most 1,500 flops, balanced, each scan flop once
     chains = collections.defaultdict(list)

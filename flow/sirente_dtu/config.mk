@@ -11,7 +11,7 @@ export FF_LIB_FILES = $(call corner_libs,FF)
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
-export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export MAKE_TRACKS = flow/sirente_dtu/tracks.tcl
 
 # The slice is a hardened block, seen through the abstract and the timing views that the routed slice writes of
 # itself. Where the slice is not routed, the top writes them from the placed slice, or else from its floorplan.
@@ -97,8 +97,11 @@ export CLOCK_PORT_SKEW_LIMIT = 50
 export CLOCK_SLEW_LIMIT = 60
 export CLOCK_SLEW_CORNER = typical
 
-# routing, with the global route's layer adjustment set for the channel count
-export ROUTING_LAYER_ADJUSTMENT = 0.3
+# routing
+# Each layer's adjustment is the share of its tracks that via landings take in a gcell of the top's own area, on
+# average over the routed top, rounded up to 0.05. The power grid is left out, because the global router takes
+# fixed metal off the capacity itself. M2 carries the cells' pin access.
+export ROUTING_LAYER_ADJUSTMENTS = M2 0.30 M3 0.25 M4 0.15 M5 0.10 M6 0.05 M7 0.05
 export MIN_CLOCK_ROUTING_LAYER = M4
 export ALLOW_ROUTE_CONGESTION ?= 0
 export FILL_CELLS = $(foreach vt,R L SL,$(foreach size,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(size)_ASAP7_75t_$(vt)))

@@ -13,10 +13,17 @@ set_dont_use $::env(DONT_USE_CELLS)
 # judges the overflow that the last pass leaves.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -guide_file $results/route.guide -congestion_report_file $results/groute_congestion.rpt -allow_congestion
 file delete $results/groute_congestion.rpt
 source flow/common/groute_repair.tcl
+
+# The repair's incremental route leaves a few gcells over by one track, which a full route of every net clears.
+file delete $results/groute_congestion.rpt
+global_route -guide_file $results/route.guide -congestion_report_file $results/groute_congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
 
 # overflow of the last pass, from its congestion report, which is written only where gcells overflow
 set gcells 0
