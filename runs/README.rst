@@ -106,6 +106,16 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0 router, 0 beyond stock blocks
      - 33,157 synthesized, die 535.680 x 267.840 um
      - ``top_route.rst``
+   * - top-19
+     - ``sirente_dtu``
+     - routed, ECO, GDS and whole sign-off
+     - +36.7 (extracted)
+     - 0
+     - +4.4 ps
+     - 8,446 at global route, closed by the detailed route
+     - 0 router, 0 beyond stock blocks
+     - 1,062 hold cells against 6,279 in top-18
+     - ``top_hold_repair.rst``
    * - slice-5
      - ``dtu_slice``
      - routed, GDS and whole sign-off, SIGNOFF PASS
