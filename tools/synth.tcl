@@ -2,8 +2,8 @@ set top $::env(DESIGN_NAME)
 set results $::env(RESULTS_DIR)
 set_thread_count $::env(NUM_CORES)
 
-# slow-corner cells of every threshold voltage, then the macro, so that the cells set the units
-foreach lib $::env(LIB_FILES) {
+# slow-corner RVT cells, then the macro, so that the cells set the units
+foreach lib $::env(SYNTH_LIB_FILES) {
     read_liberty $lib
 }
 set_dont_use $::env(DONT_USE_CELLS)
