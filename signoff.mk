@@ -135,16 +135,18 @@ SLVT_DIR = build/slvt_share
 slvt-share: route-slice place-top
 	@mkdir -p $(SLVT_DIR)
 	python3 scripts/slvt_share.py --slice $(SLICE_BUILD)/final.v --top $(TOP_NETLIST) \
-		$(if $(TOP_ROUTED),,--estimate) --report $(SLVT_DIR)/report.txt
+		--liberty $(call kit_corner_libs,SS) --corner SS $(if $(TOP_ROUTED),,--estimate) --report $(SLVT_DIR)/report.txt
 
-# slices with two cells in three on SLVT
+# Slices with two cells in three on SLVT, and the RVT Liberty alone, which leaves the SLVT cells without leakage.
 slvt-share-bad:
 	@mkdir -p $(SLVT_DIR)
 	! python3 scripts/slvt_share.py --slice tests/cases/slvt_bad/dtu_slice.v --top tests/cases/slvt_bad/sirente_dtu.v \
+		--liberty $(wildcard $(KIT_LIBS)/asap7sc7p5t_*_RVT_SS_nldm_2[12]*.lib*) \
 		--report $(SLVT_DIR)/bad.txt > /dev/null
 	cat $(SLVT_DIR)/bad.txt
 	grep -q '^FAIL dtu_slice: 66.7 % SLVT' $(SLVT_DIR)/bad.txt
 	grep -q '^FAIL whole design (2 slices and the top): 57.1 % SLVT' $(SLVT_DIR)/bad.txt
+	grep -q '^FAIL leakage: no value at SS for 2 masters' $(SLVT_DIR)/bad.txt
 
 OUTLINE_DIR = build/outline
 outline: route-slice place-top

@@ -481,6 +481,15 @@ The slice's clock tree is balanced across its gates, so its port registers and i
 
 The clock pins of the macros are clocked ahead of the flops that drive them. The macro needs 50 ps of hold on its inputs, and the advance adds to the hold margin of every path into the macro while lengthening the summary read and compare cycle by the same amount. The tree places the macro clock pins about 50 ps ahead of their drivers. The read-modify-write path from ``rd_out`` to ``wd_in`` of the same macro is not affected. The macro's timing model has one corner only (218 ps from clock to ``rd_out`` and 50 ps of setup and hold at every corner), so every timing figure that involves a macro is an estimate. The flow derates that view by 10 %.
 
+Threshold voltages
+------------------
+
+RVT is the base threshold voltage. Synthesis maps both levels to RVT cells alone, and placement and its repair keep to them. After the clock tree and again after global routing, setup repair runs first with RVT alone, then admits LVT if an end still misses, and then SLVT if one still misses, so the lower thresholds stand only where the paths fail without them. The routed top's setup ECO may use every threshold on the paths that it repairs. At most 28 % of the standard cells of each level and of the whole design are SLVT.
+
+The slice's tree is built of ``BUFx12_ASAP7_75t_R``, and its clock gates stay on RVT. Its clock pin slew is at most 41.4 ps at TT, against the limit of 60 ps. The RVT tree has a longer insertion delay (about 280 ps at SS in the slice's timing view, against 207 ps with an LVT tree), which the top's tree absorbs by clocking each slice's clock pin earlier. The macros' tap buffer on this tree takes about 65 ps, so the SRAM clock script measures it before it chooses the tap.
+
+The top's tree keeps ``BUFx12_ASAP7_75t_L``, and its clock gates take the threshold that the tree builder gives them. The input delays of the top's ports are referred to the mean clock arrival, and the paths from ``test_mode`` into the ``reg_clk`` domain have a fixed maximum delay of 1 ns, so the top's insertion delay is taken from their budget. An RVT tree at the top added about 120 ps of insertion and left these paths 159 ps short after the tree, against 19 ps with the LVT tree.
+
 Floorplan
 ---------
 

@@ -136,3 +136,23 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0 router, 0 beyond stock blocks
      - 33,184 synthesized, die 535.680 x 267.840 um
      - ``top_global_route.rst``
+   * - slice-6
+     - ``dtu_slice``
+     - routed, GDS and whole sign-off, every check passed but the record, which was then renewed
+     - +45.9 (extracted)
+     - 0
+     - +11.1 ps
+     - none at global route
+     - 0 router
+     - 13,467 synthesized, all RVT
+     - ``threshold_voltages.rst``
+   * - top-21
+     - ``sirente_dtu``
+     - routed, ECO, GDS, every check but record, goals and levels passed over three sign-off runs
+     - +2.4 (extracted)
+     - 0
+     - +13.2 ps
+     - 8,965 reported at global route, closed by the detailed route
+     - 0 router
+     - 33,318 synthesized on RVT, SLVT 2.1 % after repair
+     - ``threshold_voltages.rst``

@@ -54,3 +54,8 @@ proc port_net {name} {
     }
     return $net
 }
+
+# every threshold voltage but the first of VT_ORDER barred, for the steps that keep to the base one
+proc keep_base_vt {} {
+    set_dont_use [lmap vt [lrange $::env(VT_ORDER) 1 end] {string cat *_ASAP7_75t_ $vt}]
+}

@@ -5,7 +5,6 @@ export NUM_CORES = 8
 
 # kit views at the slow corner
 export CORNER = WC
-export ASAP7_USE_VT = RVT LVT SLVT
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export WC_NLDM_LIB_FILES = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
@@ -28,6 +27,11 @@ export SDC_FILE = constraints/dtu_slice/flow.sdc
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQNx2* DFFHQNx3* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
 export SYNTH_CLOCK_GATE_CELLS = ICGx1_ASAP7_75t_R
 export SYNTH_CLOCK_GATE_MIN_BITS = 8
+
+# Synthesis and placement map to RVT alone. From the clock tree on, setup repair admits LVT and then SLVT, each only
+# while ends still miss with the thresholds before it.
+export VT_ORDER = R L SL
+export SYNTH_LIB_FILES = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2[12]*.lib*)) $(ADDITIONAL_LIBS)
 
 # floorplan
 export CORE_UTILIZATION = 52
@@ -60,7 +64,7 @@ export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
 # clock tree
-export CTS_BUF_CELL = BUFx12_ASAP7_75t_L
+export CTS_BUF_CELL = BUFx12_ASAP7_75t_R
 export CTS_WIRE_LAYER = M5
 export CTS_MAX_SKEW = 25
 export CTS_SRAM_ADVANCE = 50

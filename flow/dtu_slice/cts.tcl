@@ -5,6 +5,12 @@ read_db $results/place.odb
 read_constraints $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The tree builder resizes clock gates among every threshold voltage it may use. They stay on the base one, and
+# the tree's buffer keeps the threshold that CTS_BUF_CELL names.
+keep_base_vt
+unset_dont_use $::env(CTS_BUF_CELL)
+
 set block [ord::get_db_block]
 
 # Clock wires are estimated on M5, which has under half the resistance per micron that the platform assumes for them.

@@ -5,6 +5,7 @@ read_db $results/floorplan.odb
 read_constraints $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
+keep_base_vt
 
 global_placement -density $::env(PLACE_DENSITY) -timing_driven
 

@@ -37,7 +37,9 @@ if {![llength $candidates]} {
 
 # Each SRAM gets a buffer of the tree's own at its clock pin. The buffer's input is tried on the tree nets whose
 # arrival lies nearest the target less the buffer and its wire, the nearer nets first among those within 5 ps of
-# each other, and stays on the one that brings the pin nearest to the target.
+# each other, and stays on the one that brings the pin nearest to the target. The delay of the buffer and its wire
+# is first guessed and then taken from the best trial for a second round, because it depends on the buffer's
+# threshold voltage (30 ps on LVT, about 65 on RVT).
 set master [[ord::get_db] findMaster $::env(CTS_BUF_CELL)]
 set stage 30.0
 foreach {pin net} $sram_pins {
@@ -51,21 +53,24 @@ foreach {pin net} $sram_pins {
     [$buffer findITerm Y] connect $leaf
     $pin connect $leaf
 
-    set ranked [lsort -integer -index 0 [lsort -real -index 2 [lmap candidate $candidates {
-        lassign $candidate tree_net arrival driver_x driver_y
-        list [expr {round(abs($arrival + $stage - $target) / 5.0)}] $tree_net \
-            [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    }]]]
     set best {}
-    foreach choice [lrange $ranked 0 7] {
-        set tree_net [lindex $choice 1]
-        [$buffer findITerm A] connect $tree_net
-        estimate_parasitics -placement
-        set arrival [clock_arrival [get_pins $macro/clk] $corner]
-        if {![llength $best] || abs($arrival - $target) < abs([lindex $best 0] - $target)} {
-            set best [list $arrival $tree_net]
+    foreach round {1 2} {
+        set ranked [lsort -integer -index 0 [lsort -real -index 2 [lmap candidate $candidates {
+            lassign $candidate tree_net arrival driver_x driver_y
+            list [expr {round(abs($arrival + $stage - $target) / 5.0)}] $tree_net \
+                [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $arrival
+        }]]]
+        foreach choice [lrange $ranked 0 7] {
+            lassign $choice rank tree_net distance tree_arrival
+            [$buffer findITerm A] connect $tree_net
+            estimate_parasitics -placement
+            set arrival [clock_arrival [get_pins $macro/clk] $corner]
+            if {![llength $best] || abs($arrival - $target) < abs([lindex $best 0] - $target)} {
+                set best [list $arrival $tree_net $tree_arrival]
+            }
+            [$buffer findITerm A] disconnect
         }
-        [$buffer findITerm A] disconnect
+        set stage [expr {[lindex $best 0] - [lindex $best 2]}]
     }
     lassign $best arrival tree_net
     [$buffer findITerm A] connect $tree_net

@@ -4,7 +4,8 @@ export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 export NUM_CORES = 4
 
 # kit views by corner, every threshold voltage
-corner_libs = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[12]*.lib*)))
+corner_libs_of = $(foreach vt,$(2),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[12]*.lib*)))
+corner_libs = $(call corner_libs_of,$(1),RVT LVT SLVT)
 export SS_LIB_FILES = $(call corner_libs,SS)
 export TT_LIB_FILES = $(call corner_libs,TT)
 export FF_LIB_FILES = $(call corner_libs,FF)
@@ -46,6 +47,11 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx2* ICGx3* ICGx4* ICGx5
 export SYNTH_CLOCK_GATE_CELLS = ICGx1_ASAP7_75t_R
 export SYNTH_CLOCK_GATE_MIN_BITS = 8
 
+# Synthesis and placement map to RVT alone. From the clock tree on, setup repair admits LVT and then SLVT, each only
+# while ends still miss with the thresholds before it.
+export VT_ORDER = R L SL
+export SYNTH_LIB_FILES = $(call corner_libs_of,SS,RVT) $(ADDITIONAL_LIBS)
+
 # floorplan: two rows of slices, channels and die margins at most 12 um
 export SLICE_CHANNEL = 12
 export DIE_MARGIN = 10.5
@@ -81,8 +87,13 @@ export JUNCTION_LENGTH = 20
 export POST_GLOBAL_PLACE_TCL = flow/sirente_dtu/scan_stitch.tcl
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
+# The routed setup ECO aims past zero, because the hold ECO after it times the fast corner alone and can take
+# back a few picoseconds of setup at the slow corner.
+export ECO_SETUP_MARGIN = 10
 
 # clock tree
+# The tree stays on LVT buffers. An RVT tree added about 120 ps of insertion delay, which the port budgets follow,
+# and the paths from test_mode under their fixed maximum delay then missed by 159 ps after the tree.
 export CTS_BUF_CELL = BUFx12_ASAP7_75t_L
 export CTS_WIRE_LAYER = M5
 export CTS_MAX_SKEW = 25

@@ -5,6 +5,7 @@ read_db $results/floorplan.odb
 read_constraints $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
+keep_base_vt
 
 # The central channel carries the through-wires, so the placer keeps its cells there at a low density. The ends of
 # the vertical channels next to it, for JUNCTION_LENGTH, are held alike, because every wire that turns between a
