@@ -59,9 +59,7 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
 | `dtu_slice_SS.spef`, `_TT.spef`, `_FF.spef` | extraction of the routed slice, to be read once for each placement |
 | `sirente_dtu_func.sdc`, `_shift.sdc`, `_mbist.sdc` | constraints of each mode, written from the routed top with the reference register of each clock named, so that they need no helper script |
 
-One set of extraction rules serves every corner, so the three extractions of a level differ only in rounding. The layout tool leaves every exception with a `-to` or `-through` point out of the timing views, the bounds between `clk` and `reg_clk` among them, so such paths are timed there on the clocks' edges.
-
-The read-back checks that the abstracts, the Liberty views (in the layout tool and alone in the timer), the netlist and the port tables of the interface document agree on names, directions and widths. It checks the abstracts' outlines against the routed dies, that every signal pin lies on the edge, that every bump point of the sign-off configuration lies on a supply pin of its net, and that every layer with wires is blocked. Every input of a view must have a check and every output an arc, except outputs that tie cells drive, inputs that no cell reads and inputs held by case analysis. The flat netlist is linked against the kit and the SRAM view at each corner, the extractions are annotated onto it (the top's once and the slice's on each placement), and a driver left without parasitics fails where its net has a load. The constraints of each mode are read onto it and must match every object they name. The GDS files must each have one top cell whose referenced cells all have a layout, the SRAM stub aside. Finally the top's slow Liberty is timed in a wrapper against the routed top itself, with the same constraints and the port budgets taken from the ideal clock edge, at 31 ports of the `wr_`, `axi_`, `reg_` and `scan_` groups. The largest difference was 1.1 ps of setup and 0.6 ps of hold.
+One set of extraction rules serves every corner, so the three extractions of a level differ only in rounding. The read-back check takes every view as an integrator would and requires the abstracts, the Liberty views, the netlist and the port tables of the interface document to agree, every bump point to lie on a supply pin, every loaded net to have parasitics, and every mode's constraints to match the objects they name. It also times the top's slow Liberty against the routed top at 31 ports of the `wr_`, `axi_`, `reg_` and `scan_` groups. The views, their corners and what they rest on are described in the integration manual (`doc/integration.rst`).
 
 ## Layout of the repository
 
