@@ -86,7 +86,7 @@ TOP_FLOW = $(LOAD_INPUTS) flow/common/repair.tcl $(HOLD_REPAIR_TCL) flow/$(LEVEL
 	scripts/clock_report.tcl $(wildcard constraints/$(LEVEL)/*.sdc) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(SLICE_CLOCK_REPORTS)
 
 top-cts:
-	$(call step,cts,$(RESULTS_DIR)/place.odb $(TOP_FLOW) flow/$(LEVEL)/cts.tcl $(CLOCK_TREE_TCL),\
+	$(call step,cts,$(RESULTS_DIR)/place.odb $(TOP_FLOW) flow/$(LEVEL)/cts.tcl flow/$(LEVEL)/slice_clock_balance.tcl $(CLOCK_TREE_TCL),\
 		$(RESULTS_DIR)/cts.odb $(RESULTS_DIR)/cts.def,$(call layout_corners,flow/$(LEVEL)/cts.tcl,cts))
 
 # The global route keeps its overflow and its guides, for the channel count. The route step stops ahead of the
