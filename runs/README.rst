@@ -156,3 +156,13 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0 router
      - 33,318 synthesized on RVT, SLVT 2.1 % after repair
      - ``threshold_voltages.rst``
+   * - top-22
+     - ``sirente_dtu``
+     - routed, ECO, GDS and whole sign-off, SIGNOFF FAIL (slack, clocks); not kept
+     - -6.9 (extracted)
+     - 
+     - 
+     - 12,546 at global route, closed by the detailed route
+     - 0 router
+     - own clock trunk on the top-18 inputs
+     - ``top_clock_trunk.rst``

@@ -40,6 +40,9 @@ set_max_delay 1000 -from [get_ports {rst_n reg_rst_n}]
 # test pins, west edge; they hold still within a mode
 set_input_delay {*}$core -max 100 [get_ports {test_mode scan_en bist_mode}]
 set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en bist_mode}]
+# Into the register port's domain they are bounded like the resets, with the clock latencies counted, since the
+# input delay already holds the core clock's mean arrival.
+set_max_delay 1000 -from [get_ports {test_mode scan_en bist_mode}] -to [get_clocks reg_clk]
 
 # write-record port, south edge
 set_input_delay {*}$core -max 400 [get_ports {wr_valid wr_addr[*] wr_len[*] wr_func[*]}]

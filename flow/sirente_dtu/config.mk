@@ -1,7 +1,7 @@
 export DESIGN_NAME = sirente_dtu
 export PLATFORM = asap7
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 # kit views by corner, every threshold voltage
 corner_libs_of = $(foreach vt,$(2),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[12]*.lib*)))
@@ -97,6 +97,7 @@ export ECO_SETUP_MARGIN = 10
 export CTS_BUF_CELL = BUFx12_ASAP7_75t_L
 export CTS_WIRE_LAYER = M5
 export CTS_MAX_SKEW = 25
+export SLICE_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
 
 # Hold is repaired only where it misses the margin. Before routing, the estimates stray from the routed timing by
 # tens of picoseconds at single ends, in both directions, so no margin is kept there. The routed ECO keeps 6 ps, the

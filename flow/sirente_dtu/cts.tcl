@@ -16,6 +16,7 @@ source $::env(CLOCK_TREE_TCL)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source scripts/clock_report.tcl
+source flow/sirente_dtu/slice_clock_balance.tcl
 clock_report $results/cts_tree_clock.txt {test_mode scan_en bist_mode} clk $slice_latency
 
 set ::clock_tree_built 1
