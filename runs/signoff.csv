@@ -1,32 +1,32 @@
 name,figure,value
 dtu_slice,bench_bist_cycles,1433
 dtu_slice,bench_writes_per_cycle,1
-dtu_slice,bench_writes_per_cycle_bitmap_quarter,0.7888
-dtu_slice,cell_area_um2,2513.27
+dtu_slice,bench_writes_per_cycle_bitmap_quarter,0.943
+dtu_slice,cell_area_um2,2574.01
 dtu_slice,core_area_um2,13515.3
 dtu_slice,die_area_um2,14022.2
 dtu_slice,excepted_endpoints,0
 dtu_slice,exceptions,9
-dtu_slice,hold_slack_ns,0.010457
+dtu_slice,hold_slack_ns,0.010183
 dtu_slice,period_ns,1
-dtu_slice,power_mw,15.2173
-dtu_slice,setup_slack_ns,0.10597
-dtu_slice,synth_cells,13393
+dtu_slice,power_mw,14.519
+dtu_slice,setup_slack_ns,0.051442
+dtu_slice,synth_cells,13508
 dtu_slice,timed_endpoints,22041
-dtu_slice,wire_length_um,139522
+dtu_slice,wire_length_um,142832
 sirente_dtu,bench_bist_cycles,1433
 sirente_dtu,bench_writes_per_cycle,1
-sirente_dtu,bench_writes_per_cycle_bitmap_quarter,0.7888
-sirente_dtu,cell_area_um2,9669.28
+sirente_dtu,bench_writes_per_cycle_bitmap_quarter,0.943
+sirente_dtu,cell_area_um2,9091.24
 sirente_dtu,core_area_um2,141746
 sirente_dtu,die_area_um2,143477
 sirente_dtu,excepted_endpoints,502
 sirente_dtu,exceptions,25
-sirente_dtu,hold_slack_ns,0.014124
+sirente_dtu,hold_slack_ns,0.00082
 sirente_dtu,max_delays_ns,1
 sirente_dtu,period_ns,1
-sirente_dtu,power_mw,136.878
-sirente_dtu,setup_slack_ns,0.00808
-sirente_dtu,synth_cells,33149
+sirente_dtu,power_mw,130.837
+sirente_dtu,setup_slack_ns,0.064257
+sirente_dtu,synth_cells,33463
 sirente_dtu,timed_endpoints,87244
-sirente_dtu,wire_length_um,708547
+sirente_dtu,wire_length_um,678272
