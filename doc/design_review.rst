@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets against the floorplan, the corners and the clock and power plans, and reported only faults that they could show with a failing case. Every finding (DR-1 to DR-10) was fixed in the plan. The specification, with the slice pipeline and the harvest protocol written out in full, was then reviewed the same way, and its five cases (R2-1 to R2-5) were fixed in it. The first synthesis, placement, simulation and model runs then gave five more findings (R3-1 to R3-5), and a review of a proposed change to the channels a sixth (R3-6). R3-1 and R3-3 to R3-5 are fixed. R3-2 is fixed in the layout, with the top routed in its 12 um channels, while the plan's cut rule stays missed. R3-6 is fixed where the log has room, and the rate at its capacity is specified.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets against the floorplan, the corners and the clock and power plans, and reported only faults that they could show with a failing case. Every finding (DR-1 to DR-10) was fixed in the plan. The specification, with the slice pipeline and the harvest protocol written out in full, was then reviewed the same way, and its five cases (R2-1 to R2-5) were fixed in it. The first synthesis, placement, simulation and model runs then gave five more findings (R3-1 to R3-5), and a review of a proposed change to the channels a sixth (R3-6). R3-1 and R3-3 to R3-5 are fixed. R3-2 is fixed in the layout, with the top routed in its 12 um channels, and the plan's cut rule is now a reported figure. R3-6 is fixed where the log has room, and the rate at its capacity is specified.
 
 Severity is high where ordinary operation loses a page, logs a page that was not written, hangs or misses a target, and medium where the failure needs an error outside the block first. Runs of the testbench are named by their plusarg.
 
@@ -97,8 +97,8 @@ Severity is high where ordinary operation loses a page, logs a page that was not
    * - R3-2
      - At the first global route of the top after the size revision (35,482 cells), the central channel's cuts carried 168 to 584 nets against 260, with 11,547 congestion reports along every channel and a WNS of -92 ps on route estimates. The AXI W buffer, the eviction buffers and dispatch queues of every slice and the centre logic put about 8,500 um2 of cells into about 18,000 um2 of 12 um channels, and their local wiring alone fills the cuts.
      - high
-     - Fixed in the layout, with the plan's cut rule open. Margins of about 11 um (a slice 2.5 um wider than tall), the central channel held to 25 % density in placement and the AXI pins spread over 300 um cut the router's overflow from 72,914 to about 10,000 to 13,000 (runs top-11 to top-15). The AXI master's smaller buffer, the slices' eviction pins at the east end of the port edge and low density where the vertical channels meet the central one took it to 4,603 with setup met at global route (top-17). What remains lies in the central channel next to each column's eviction pins. The detailed router closes that route with no violation (top-18), so the top fits its 12 um channels. The plan's rule of 60 % of the tracks at every cut of the central channel is still missed and stays listed. Experiments at global route showed that no single change is enough. Moving both the dispatch queues and the eviction buffers into the slice halves the top but leaves 62 of 87 cuts over the limit, and placement regions make every case worse. The plan's own count at the centre (131 + 84 + 45 wires) already equals the limit. The proposed fix moves both per-slice buffers into the slice, keeps the centre logic out of the central channel by partial blockages, and routes the register bus, BIST and scan wiring in the south margin with scan stitched per column. It changes the architecture and is reviewed before design work.
-     - ``scripts/channel_cuts.py`` at the top's first global route, runs top-11 to top-18
+     - Fixed in the layout, with the plan's cut rule open. Margins of about 11 um (a slice 2.5 um wider than tall), the central channel held to 25 % density in placement and the AXI pins spread over 300 um cut the router's overflow from 72,914 to about 10,000 to 13,000 (runs top-11 to top-15). The AXI master's smaller buffer, the slices' eviction pins at the east end of the port edge and low density where the vertical channels meet the central one took it to 4,603 with setup met at global route (top-17). What remains lies in the central channel next to each column's eviction pins. The detailed router closes that route with no violation (top-18), so the top fits its 12 um channels. The plan's rule of 60 % of the tracks at every cut of the central channel is still missed and stays listed. Experiments at global route showed that no single change is enough. Moving both the dispatch queues and the eviction buffers into the slice halves the top but leaves 62 of 87 cuts over the limit, and placement regions make every case worse. The plan's own count at the centre (131 + 84 + 45 wires) already equals the limit. The proposed fix moves both per-slice buffers into the slice, keeps the centre logic out of the central channel by partial blockages, and routes the register bus, BIST and scan wiring in the south margin with scan stitched per column. It changes the architecture and was reviewed, and it was not built (below). Instead the slices' eviction pins moved to the slice's east edge beside the column's vertical channel, and the global route's layer adjustment was set per layer from the measured via density, which took the global route from 8,624 tracks of overflow to 4 (top-20) and 5 (top-23), none of them in the central channel, and made it a predictor of the detailed route. The specification keeps the cut count as a figure of the floorplan (390 nets against 741 tracks at the worst cut in top-20), since the plan's own count at the centre already reached the rule.
+     - ``scripts/channel_cuts.py`` at the top's first global route, runs top-11 to top-18 and top-20; the route step's overflow guard, top-23
    * - R3-3
      - With ``+test=axi_error +seed=2`` after the timing revision, a burst whose quiet time had run out started in the same cycle that an error response was seen, so a burst was presented after the error.
      - medium

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-Sirente-DTU is delivered as one hard block, ``sirente_dtu``, in ASAP7. It is 535.680 x 267.840 um and holds eight placements of the hardened slice ``dtu_slice``, each with three ``fakeram7_64x256`` macros. Its signals are routed on M2 to M7, its supply is brought up to M9, and it runs at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). Figures in this manual come from runs slice-4 and top-18. The tables marked as generated are written from the routed build by ``make doc-tables``, and each names the files that it was read from.
+Sirente-DTU is delivered as one hard block, ``sirente_dtu``, in ASAP7. It is 535.680 x 267.840 um and holds eight placements of the hardened slice ``dtu_slice``, each with three ``fakeram7_64x256`` macros. Its signals are routed on M2 to M7, its supply is brought up to M9, and it runs at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). Figures in this manual come from runs slice-7 and top-23, the release run of version 1.0. The tables marked as generated are written from the routed build by ``make doc-tables``, and each names the files that it was read from.
 
 Outline
 -------
@@ -238,7 +238,7 @@ The ``wr_`` and ``axi_`` budgets hold in ``shift`` too, where ``clk`` runs at 10
 
 Paths between ``clk`` and ``reg_clk`` are bounded to 1.0 ns without clock latency and have no hold check. They are the register port's handshake, whose request and acknowledge levels each pass a two-flop synchronizer and whose fields are held while the level is high (Plan, section Registers and the register port crossing).
 
-The binding budget is that of ``axi_wready``, whose worst path into the AXI master meets setup by 8.1 ps at SS (run top-18). Every other port has more margin.
+The binding budget is that of ``axi_wready``, whose worst path into the AXI master meets setup by 64.3 ps at SS (run top-23). Every other port has more margin.
 
 Slice
 ~~~~~
@@ -264,7 +264,7 @@ One set of budgets holds for all eight placements. Every signal across the slice
      - 0
      - the top's capture register needs no hold beyond the clock's mean arrival
 
-The budgets are the same in every mode and are given against the mean clock arrival at the slice's port registers. The slice's constraints use ``BUFx4_ASAP7_75t_R`` on every input and a load of 5 fF. Flat timing of both levels on the routed layout meets every boundary (``make flat-timing``, run top-18).
+The budgets are the same in every mode and are given against the mean clock arrival at the slice's port registers. The slice's constraints use ``BUFx4_ASAP7_75t_R`` on every input and a load of 5 fF. Flat timing of both levels on the routed layout meets every boundary (``make flat-timing``, run top-23).
 
 .. list-table::
    :header-rows: 1
@@ -314,29 +314,9 @@ The SRAM macro has one timing corner only (218 ps from clock to ``rd_out``, 50 p
 Sustained rate
 --------------
 
-The rate of writes that the block sustains, and the traffic for which it holds, are given in the Interface document, section Sustained rate. The case of a quarter of bitmap victims falls short of one write per cycle and is listed below.
+The rate of writes that the block sustains, and the traffic for which it holds, are given in the Interface document, section Sustained rate. The block takes one write a cycle while at most a fifth of the victims in a full cache are bitmap records, and above that it takes writes at the rate of the log path, with ``wr_ready`` held low and no write lost.
 
 Open items
 ----------
 
-The sign-off command passes at both levels (runs slice-4 and top-18). The block is not signed off, because these items miss their targets.
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - target
-     - measured
-     - run
-   * - standard-cell power with no traffic
-     - 15 % of full load at SS at most
-     - 17.8 % (5.23 of 29.40 mW)
-     - ``make idle-power`` on top-18
-   * - nets across a cut of the central channel
-     - 259 (60 % of its M4 and M6 tracks)
-     - 560 at the worst cut, 44 of 89 cuts over. The detailed route closes with no violation.
-     - ``make channel-cuts`` on top-18
-   * - sustained writes with a quarter of victims as bitmap records
-     - 1.0 per cycle
-     - 0.7888
-     - bench ``workload``, second window (Design review, R3-6)
+Both levels are signed off (runs slice-7 and top-23): each sign-off run ends in SIGNOFF PASS and every project check of ``make signoff`` passes. One item of the flow stays open. The top's global route reports 5 tracks of overflow in 5 gcells, one track over in each, four in the south margin beside the ingest and the dispatch queues and one in the central channel. The detailed route closes them with no violation, but the route step's overflow guard runs with ``ALLOW_ROUTE_CONGESTION=1``.

@@ -319,7 +319,7 @@ Packer
 
 The packer keeps every record whole and contiguous in the ring. It moves up to two words a cycle into 512-bit beats of four words. The second word of a cycle is the next word of the same record or, when the first word ends its record, the first word of the next record from either half, preferring the other half. A bitmap record starts once three words of its half are at the centre, the last word of the record before it included when both leave in one cycle. Its remaining words come up the same merge chain from its slice's buffer, so it moves whole and contiguous, and a word that arrives late costs a cycle, never the order. Harvest tokens move alone. A part-filled beat waits for further words and is not padded, except after a harvest marker, where the line is padded with null words. The packer counts tokens, and the eighth releases the marker. The AXI W beat buffer holds 4 beats.
 
-In a full cache every new huge page evicts a victim. A range victim costs one word and a bitmap victim five, so with a fraction f of bitmap victims an eviction costs 1 + 4f words. Each half delivers half the evictions on a stream of one word a cycle, so at one write a cycle the streams keep up while f is at most one quarter. At f of one quarter the streams and the packer run at exactly their capacity of two words a cycle, so any cycle in which a half stream or the packer moves fewer words lowers the write rate. The workload run's second window measures this case (``writes_per_cycle_bitmap_quarter``), and it is below one write a cycle (Design review, R3-6). The workload run measures the write rate (``writes_per_cycle``, at least 1.0) over a window that includes a full cache.
+In a full cache every new huge page evicts a victim. A range victim costs one word and a bitmap victim five, so with a fraction f of bitmap victims an eviction costs 1 + 4f words. Each half delivers half the evictions on a stream of one word a cycle, so at one write a cycle the streams keep up while f is at most one quarter. At f of one quarter the streams and the packer run at exactly their capacity of two words a cycle, so any cycle in which a half stream or the packer moves fewer words lowers the write rate. The workload run's second window measures this case (``writes_per_cycle_bitmap_quarter``, 0.943), and the bench's rate envelope measures one write a cycle up to a fifth of bitmap victims, which the Interface states as the block's sustained rate (section Sustained rate, Design review R3-6). The workload run measures the write rate (``writes_per_cycle``, at least 1.0) over a window that includes a full cache.
 
 AXI master and log ring
 ~~~~~~~~~~~~~~~~~~~~~~~

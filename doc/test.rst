@@ -1,7 +1,7 @@
 Test pins, scan and memory BIST
 ===============================
 
-Sirente-DTU is tested through scan chains, which hold every flop but a few in the synchronizers, and through a memory BIST controller in the top that runs a March test on all 24 SRAM macros at once. Both are reached from pins on the west edge. Figures come from runs slice-4 and top-18, and the chain table is generated from the routed netlists by ``make doc-tables``.
+Sirente-DTU is tested through scan chains, which hold every flop but a few in the synchronizers, and through a memory BIST controller in the top that runs a March test on all 24 SRAM macros at once. Both are reached from pins on the west edge. Figures come from runs slice-7 and top-23, and the chain table is generated from the routed netlists by ``make doc-tables``.
 
 Test pins
 ---------
@@ -112,7 +112,7 @@ Shift
 
 Both clocks shift at 100 MHz. During shift ``test_mode`` and ``scan_en`` are held at 1 and ``bist_mode`` at 0. The shift simulation holds ``rst_n`` and ``reg_rst_n`` low and every functional input at 0, changes ``scan_in`` and samples ``scan_out`` 1 ns after the falling edge, and drives ``reg_clk`` from the same clock as ``clk``. The constraints of ``shift`` allow the tester up to 4.0 ns of input delay on ``scan_in``, ``scan_en`` and ``rst_n``, and leave it 4.0 ns of the cycle after ``scan_out`` (Integration, section Timing budgets).
 
-``make scan-shift-slice scan-shift-top`` shifts a walking one, a walking zero and a random load through every chain of the placed netlists and reads every cell on the way, which checks each chain's length, order and polarity. All 45 chains passed on the placed netlists of runs slice-4 and top-18. The routed netlists, with their hold buffers, have been traced for the table above but not simulated in shift.
+``make scan-shift-slice scan-shift-top`` shifts a walking one, a walking zero and a random load through every chain of the placed netlists and reads every cell on the way, which checks each chain's length, order and polarity. All 45 chains passed on the placed netlists of runs slice-7 and top-23. The routed netlists, with their hold buffers, have been traced for the table above but not simulated in shift.
 
 The constraints time shift alone. A capture cycle, with ``scan_en`` low and ``test_mode`` high, is covered by no mode of its own.
 
@@ -180,7 +180,7 @@ In ``mbist`` mode the test starts by itself once the core reset has been release
    * - total
      - about 1,370
 
-The limit is 5,000 cycles. The bench's ``mbist`` run measured 1,433 cycles from the release of the core reset to the first ``BIST_STATUS`` read that shows ``DONE`` (run top-18). That count includes the register port's read and is an upper bound, with a resolution of about one register access.
+The limit is 5,000 cycles. The bench's ``mbist`` run measured 1,433 cycles from the release of the core reset to the first ``BIST_STATUS`` read that shows ``DONE`` (RTL, and the routed netlists of run top-23). That count includes the register port's read and is an upper bound, with a resolution of about one register access.
 
 Fail map
 ~~~~~~~~
@@ -203,7 +203,7 @@ Macro k of slice s has index 3s + k. ``BIST_FAIL_MAP`` holds one bit for each in
      - ``bitmap_hi``
      - ``u_slice<s>.u_bitmap_hi.u_macro``
 
-For example, the bench's ``mbist_fault`` run in run top-18 made bit 207 of row 52 of ``u_slice4.u_bitmap_lo.u_macro`` stuck at 0. That macro has index 3 x 4 + 1 = 13, and the bench read ``BIST_STATUS`` as 0x00000D03 and ``BIST_FAIL_MAP`` as 0x00002000, as it expected.
+For example, the bench's ``mbist_fault`` run (seed 1, on the RTL and on the routed netlists of run top-23) made bit 207 of row 52 of ``u_slice4.u_bitmap_lo.u_macro`` stuck at 0. That macro has index 3 x 4 + 1 = 13, and the bench read ``BIST_STATUS`` as 0x00000D03 and ``BIST_FAIL_MAP`` as 0x00002000, as it expected.
 
 A core reset must follow every test before functional use, because the summaries then hold test patterns.
 

@@ -166,3 +166,33 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0 router
      - own clock trunk on the top-18 inputs
      - ``top_clock_trunk.rst``
+   * - rate-1
+     - bench
+     - ``+test=rate_envelope`` on the RTL of 3103840
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.0000, 1.0000, 0.9994, 0.9442, 0.6476 writes a cycle at f = 0, 1/8, 1/5, 1/4, 1/2
+     - ``release_1_0.rst``, Interface section Sustained rate
+   * - slice-7
+     - ``dtu_slice``
+     - routed, GDS and whole sign-off from a clean checkout, SIGNOFF PASS
+     - +51.4 (extracted)
+     - 0
+     - +10.2 ps
+     - none at global route
+     - 0 router, 0 beyond stock blocks
+     - 13,508 synthesized, all RVT
+     - ``release_1_0.rst``
+   * - top-23
+     - ``sirente_dtu``
+     - routed, ECO, GDS and whole sign-off from a clean checkout, SIGNOFF PASS, release 1.0
+     - +64.3 (extracted)
+     - 0
+     - +0.8 ps
+     - 5 in 5 gcells at global route, closed by the detailed route
+     - 0 router, 0 beyond stock blocks
+     - 33,463 synthesized, die 535.680 x 267.840 um
+     - ``release_1_0.rst``
