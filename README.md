@@ -6,13 +6,7 @@ Sirente-DTU is the DMA dirty-page tracker of a DPU's host interface. It takes on
 
 The picture is the routed top with its eight slices (run top-23), drawn by OpenROAD from the final DEF. The routed slice (run slice-7) is in `doc/images/dtu_slice_routed.png`, and the placed top in `doc/images/sirente_dtu_placed.png`.
 
-**Status: signed off at release 1.0, with one flow item open.** Release 1.0 is commit 9a96917 (tag `v1.0`). From a clean checkout of that commit, `make signoff` rebuilt both levels to GDS, and each level's whole sign-off run ended in SIGNOFF PASS (runs slice-7 and top-23, with the outline's die-area goals and the locked limits compared). Every project check in that run passed: flat timing across both levels, idle power, the threshold-voltage shares, the outline, the floorplan and chain lengths, scan shift at both levels, the reset simulations, latency and the rate envelope. Every target of the specification is met. The one item open is the top's global route, which still reports 5 tracks of overflow in 5 gcells (one track over in each). The detailed route closes it with no violation, but the route step's own guard then needs `ALLOW_ROUTE_CONGESTION=1`, which `make signoff` sets. It stands in `signoff/pending` with its figure and cause. The release run is recorded in `runs/release_1_0.rst`.
-
-**RTL freeze.** The RTL was frozen at commit 4f4002b. Three changes have come since, each for a reason from a report or a review: f55795e takes the late `axi_bvalid` out of the AXI master's clock-gate enable (the top's slack report), 3103840 gives the slices four eviction credits spent in the cycle they return and starts a bitmap record in the packer with three words at the centre (review finding R3-6, the rate envelope), and 883d78c declares the eviction buffer's state ahead of its use (the review of that change).
-
-**Outline.** Slice 119.664 x 117.180 um (core 117.504 x 115.020 um at 52.2 % utilization), die 535.680 x 267.840 um (2:1, long edges north and south), vertical channels 11.664 um, central channel 11.880 um, margins 10.368 um west, 11.664 um east, 10.530 um south and 11.070 um north (`make outline`). The specification's floorplan section derives them, and the die areas stand in the locked limits as goals.
-
-**Flow.** The layout runs the project's own stage scripts (`flow/`) on the layout tool with OpenROAD-flow-scripts' ASAP7 platform and its variables, not through its make flow. The hierarchy needs steps that the make flow does not order: the top reads the routed slice's abstract and its timing views written one corner a session, its tree reaches each slice pin early by the slice's insertion delay, and its routed ECO repairs setup and hold at one corner each.
+**Status: signed off at release 1.0** (commit 9a96917, tag `v1.0`), with one flow item open, the top's global-route overflow (see Release 1.0 below).
 
 ## Targets
 
@@ -38,6 +32,16 @@ Figures are from the release run (runs slice-7 and top-23) at the slow corner wi
 | coverage | 90 % of lines and branches | 100 % and 100 % at both levels | top-23, slice-7 |
 | global route overflow (flow guard, not a specification target) | none | 5 tracks in 5 gcells; detailed route clean | top-23 |
 | cells | 44,000 slice, 32,000 top (1.5 times at synthesis) | 13,508 slice, 33,463 top | slice-7, top-23 |
+
+## Release 1.0
+
+Release 1.0 is commit 9a96917 (tag `v1.0`). From a clean checkout of that commit, `make signoff` rebuilt both levels to GDS, and each level's whole sign-off run ended in SIGNOFF PASS (runs slice-7 and top-23, with the outline's die-area goals and the locked limits compared). Every project check in that run passed: flat timing across both levels, idle power, the threshold-voltage shares, the outline, the floorplan and chain lengths, scan shift at both levels, the reset simulations, latency and the rate envelope. Every target of the specification is met. The one item open is the top's global route, which still reports 5 tracks of overflow in 5 gcells (one track over in each). The detailed route closes it with no violation, but the route step's own guard then needs `ALLOW_ROUTE_CONGESTION=1`, which `make signoff` sets. It stands in `signoff/pending` with its figure and cause. In the same run `make handoff` built every view and `make handoff-check` read them back with no failure, and `signoff run --release` ended in SIGNOFF PASS at both levels. BIST was measured there on the routed netlists (1,433 cycles, the injected fault named) and idle power at 12.2 %. The release run is recorded in `runs/release_1_0.rst`. Commits after 9a96917 change only records and documents.
+
+**RTL freeze.** The RTL was frozen at commit 4f4002b. Three changes have come since, each for a reason from a report or a review: f55795e takes the late `axi_bvalid` out of the AXI master's clock-gate enable (the top's slack report), 3103840 gives the slices four eviction credits spent in the cycle they return and starts a bitmap record in the packer with three words at the centre (review finding R3-6, the rate envelope), and 883d78c declares the eviction buffer's state ahead of its use (the review of that change).
+
+**Outline.** Slice 119.664 x 117.180 um (core 117.504 x 115.020 um at 52.2 % utilization), die 535.680 x 267.840 um (2:1, long edges north and south), vertical channels 11.664 um, central channel 11.880 um, margins 10.368 um west, 11.664 um east, 10.530 um south and 11.070 um north (`make outline`). The specification's floorplan section derives them, and the die areas stand in the locked limits as goals.
+
+**Flow.** The layout runs the project's own stage scripts (`flow/`) on the layout tool with OpenROAD-flow-scripts' ASAP7 platform and its variables, not through its make flow. The hierarchy needs steps that the make flow does not order: the top reads the routed slice's abstract and its timing views written one corner a session, its tree reaches each slice pin early by the slice's insertion delay, and its routed ECO repairs setup and hold at one corner each.
 
 ## Building and testing
 
