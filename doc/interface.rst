@@ -175,6 +175,53 @@ The master keeps an internal issue pointer for addresses and the full check, and
 
 A line holds four log words. Bursts end at line boundaries and records do not, so a bitmap record can be split between two bursts. Software parses a record only once all its words lie before ``RING_WR_PTR``. After an AXI error the record that runs past ``RING_WR_PTR`` is never completed, and software drops it (below).
 
+Fill watermark
+--------------
+
+The watermark tells software that the ring is filling before a full ring holds back the log path and, through it, ``wr_ready``. Software sets ``RING_WATERMARK.LEVEL`` to a number of lines. ``STATUS.RING_ABOVE_WATERMARK`` is 1 while ``LEVEL`` is not 0 and the fill is at least ``LEVEL``, and ``EVENTS.RING_WATERMARK`` is set in each cycle in which ``RING_ABOVE_WATERMARK`` rises.
+
+The fill is the number of lines that are written and acknowledged and that software has not consumed. It is taken from the two pointers that software sees:
+
+   fill = (``RING_WR_PTR`` - ``RING_RD_PTR``) modulo twice the ring size, or 0 where that difference is above the ring size.
+
+A difference above the ring size means that ``RING_RD_PTR`` is ahead of ``RING_WR_PTR``, which is a software error. The master then takes the ring as empty, and the watermark takes the fill as 0, so a wrong read pointer never raises it. Because the fill uses ``RING_WR_PTR``, lines that are issued but not yet acknowledged do not count, and a read of the two pointers after the event shows a fill of at least ``LEVEL``, unless software has moved ``RING_RD_PTR`` since.
+
+``RING_ABOVE_WATERMARK`` follows a change of either pointer or of the ring size by 2 cycles, and a write of ``LEVEL`` by 1 cycle. ``EVENTS.RING_WATERMARK`` is set at the same edge at which ``RING_ABOVE_WATERMARK`` rises. It is not set again while the condition holds, only after it has fallen and risen again. A write of 1 to ``EVENTS`` bit 3 clears it, and a rise at the same edge as that write wins, so the bit stays set. The watermark is computed on the core clock whether or not the register port is busy, so a fill that reaches ``LEVEL`` and drains again between two register accesses still sets the event.
+
+.. list-table:: Watermark at the limits
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``LEVEL`` is 0
+     - ``RING_ABOVE_WATERMARK`` is 0 and the event is never set, whatever the fill
+   * - ``LEVEL`` equal to the fill, written while the fill stands
+     - the condition rises 1 cycle after the write and the event is set
+   * - ``LEVEL`` equal to the ring size
+     - reached once the ring is full (``RING_WR_PTR`` minus ``RING_RD_PTR`` equals the size)
+   * - ``LEVEL`` above the ring size
+     - never reached, because the fill is at most the size
+   * - ``RING_WR_PTR`` wrapping past twice the size
+     - the fill is taken modulo twice the size, so the wrap does not change it
+   * - ``RING_RD_PTR`` written ahead of ``RING_WR_PTR``, also between ``RING_WR_PTR`` and the lines issued but not yet acknowledged
+     - fill 0, the condition falls or stays low, no event
+   * - ``RING_RD_PTR`` written back so that the fill is again at least ``LEVEL``
+     - the condition rises 2 cycles after the write and the event is set
+   * - ring configuration write that is taken
+     - both pointers become 0, the fill becomes 0 and the condition falls; ``LEVEL`` keeps its value
+   * - ``REARM`` after an AXI error
+     - ``RING_WR_PTR`` jumps to the restart line; the fill is taken from the new pointer, and a jump to ``LEVEL`` or above is a rise
+   * - harvest, and the log-lost state
+     - no effect of their own; only the pointers count, and in the log-lost state ``RING_WR_PTR`` stands still
+   * - ``rst_n``
+     - ``LEVEL``, the condition and the event return to 0
+   * - ``reg_rst_n`` alone
+     - no effect on the watermark
+   * - write of 1 to ``EVENTS`` bit 3 at the edge of a new rise
+     - the rise wins and the bit stays set
+
+Release 1.0 has no watermark. There ``RING_WATERMARK`` is an unmapped address, which reads 0 and ignores writes, and ``STATUS`` bit 7 and ``EVENTS`` bit 3 read 0.
+
 Log words
 ---------
 
@@ -299,12 +346,12 @@ All registers are 32 bits in the ``clk`` domain. Bits not listed read 0.
      - STATUS
      - RO
      - 0
-     - [0] INIT_DONE, [1] HARVEST_BUSY, [2] EPOCH (current E), [3] LOG_LOST, [4] RING_FULL, [5] LOG_IDLE (log path empty, no burst outstanding), [6] BIST_BUSY
+     - [0] INIT_DONE, [1] HARVEST_BUSY, [2] EPOCH (current E), [3] LOG_LOST, [4] RING_FULL, [5] LOG_IDLE (log path empty, no burst outstanding), [6] BIST_BUSY, [7] RING_ABOVE_WATERMARK
    * - 0x0010
      - EVENTS
      - W1C
      - 0
-     - [0] HARVEST_DONE, [1] HARVEST_REFUSED, [2] CONFIG_REFUSED
+     - [0] HARVEST_DONE, [1] HARVEST_REFUSED, [2] CONFIG_REFUSED, [3] RING_WATERMARK
    * - 0x0014
      - HARVEST
      - WO
@@ -350,6 +397,11 @@ All registers are 32 bits in the ``clk`` domain. Bits not listed read 0.
      - RO
      - 0
      - [20:0] line where parsing restarts after a re-arm
+   * - 0x0058
+     - RING_WATERMARK
+     - RW
+     - 0
+     - [20:0] LEVEL, the fill in lines at which ``RING_ABOVE_WATERMARK`` is set; 0 turns the watermark off
    * - 0x0060
      - CNT_WRITES
      - RO
@@ -429,6 +481,8 @@ Where requests meet
      - request abandoned with no ``reg_ack``; the port is idle at release
    * - ``rst_n`` alone during traffic
      - tracking state and the ring pointers are lost; the register port keeps any held request and answers it after the clear
+   * - write of 1 to ``EVENTS.RING_WATERMARK`` at the edge where ``RING_ABOVE_WATERMARK`` rises
+     - the event stays set
    * - ``BIST_CONTROL.START`` outside ``mbist`` mode
      - ignored
    * - order of records of different huge pages in the ring
