@@ -184,9 +184,11 @@ The fill is the number of lines that are written and acknowledged and that softw
 
    fill = (``RING_WR_PTR`` - ``RING_RD_PTR``) modulo twice the ring size, or 0 where that difference is above the ring size.
 
-A difference above the ring size means that ``RING_RD_PTR`` is ahead of ``RING_WR_PTR``, which is a software error. The master then takes the ring as empty, and the watermark takes the fill as 0, so a wrong read pointer never raises it. Because the fill uses ``RING_WR_PTR``, lines that are issued but not yet acknowledged do not count, and a read of the two pointers after the event shows a fill of at least ``LEVEL``, unless software has moved ``RING_RD_PTR`` since.
+This formula defines the fill in every state, after a ``REARM`` too. A difference above the ring size means that ``RING_RD_PTR`` is 1 to size - 1 lines ahead of ``RING_WR_PTR``, which is a software error. The master then takes the ring as empty, and the watermark takes the fill as 0, so such a read pointer never raises it. A read pointer exactly the size ahead cannot be told from a full ring, because the two pointers differ by the size either way. The fill is then the size, the condition rises where ``LEVEL`` is not 0, and with nothing in flight the master also sets ``RING_FULL`` and holds back the log path. Because the fill uses ``RING_WR_PTR``, lines that are issued but not yet acknowledged do not count, and a read of the two pointers after the event shows a fill of at least ``LEVEL``, unless software has moved ``RING_RD_PTR`` or the master has moved ``RING_WR_PTR`` since.
 
-``RING_ABOVE_WATERMARK`` follows a change of either pointer or of the ring size by 2 cycles, and a write of ``LEVEL`` by 1 cycle. ``EVENTS.RING_WATERMARK`` is set at the same edge at which ``RING_ABOVE_WATERMARK`` rises. It is not set again while the condition holds, only after it has fallen and risen again. A write of 1 to ``EVENTS`` bit 3 clears it, and a rise at the same edge as that write wins, so the bit stays set. The watermark is computed on the core clock whether or not the register port is busy, so a fill that reaches ``LEVEL`` and drains again between two register accesses still sets the event.
+``LEVEL`` is stored as written (bits 20:0) and never clamped, so a change of the ring size can make a level reachable or unreachable. It may be written at any time, and its write never sets ``CONFIG_REFUSED``.
+
+``RING_ABOVE_WATERMARK`` changes 2 ``clk`` edges after the edge at which ``RING_WR_PTR``, ``RING_RD_PTR``, the ring size or ``LEVEL`` takes its new value. At the edge right after a ``LEVEL`` write the condition keeps its value, so that the new level is never compared with a fill older than itself. A pointer move at that write's edge or the edge before it therefore shows at the edge after, 3 edges after the move at most. ``EVENTS.RING_WATERMARK`` is set at the same edge at which ``RING_ABOVE_WATERMARK`` rises. It is not set again while the condition holds, only after it has fallen and risen again. A write of 1 to ``EVENTS`` bit 3 clears it, and a rise at the same edge as that write wins, so the bit stays set. The watermark is computed on the core clock whether or not the register port is busy, so a fill that reaches ``LEVEL`` and drains again between two register accesses still sets the event.
 
 .. list-table:: Watermark at the limits
    :header-rows: 1
@@ -195,18 +197,22 @@ A difference above the ring size means that ``RING_RD_PTR`` is ahead of ``RING_W
      - outcome
    * - ``LEVEL`` is 0
      - ``RING_ABOVE_WATERMARK`` is 0 and the event is never set, whatever the fill
-   * - ``LEVEL`` equal to the fill, written while the fill stands
-     - the condition rises 1 cycle after the write and the event is set
+   * - ``LEVEL`` equal to the fill, written while the fill stands and the condition is low
+     - the condition rises 2 edges after ``LEVEL`` changes, and the event is set
+   * - ``LEVEL`` lowered or raised while the condition holds and the fill stays at least the new level
+     - no change, no new event
    * - ``LEVEL`` equal to the ring size
-     - reached once the ring is full (``RING_WR_PTR`` minus ``RING_RD_PTR`` equals the size)
+     - reached when ``RING_WR_PTR`` minus ``RING_RD_PTR`` equals the size. This follows ``STATUS.RING_FULL`` by the latency of the last B responses, and is not reached in the log-lost state if the lines that filled the ring were never acknowledged
    * - ``LEVEL`` above the ring size
-     - never reached, because the fill is at most the size
+     - never reached while the size stands, because the fill is at most the size; a larger ring size makes it reachable
    * - ``RING_WR_PTR`` wrapping past twice the size
      - the fill is taken modulo twice the size, so the wrap does not change it
-   * - ``RING_RD_PTR`` written ahead of ``RING_WR_PTR``, also between ``RING_WR_PTR`` and the lines issued but not yet acknowledged
-     - fill 0, the condition falls or stays low, no event
+   * - ``RING_RD_PTR`` written 1 to size - 1 lines ahead of ``RING_WR_PTR``, also between ``RING_WR_PTR`` and the lines issued but not yet acknowledged
+     - fill 0, so the condition falls or stays low, until ``RING_WR_PTR`` passes ``RING_RD_PTR`` (by a B response or a ``REARM``); the fill then counts from ``RING_RD_PTR`` and can rise to ``LEVEL``
+   * - ``RING_RD_PTR`` written exactly the size ahead of ``RING_WR_PTR``
+     - taken as a full ring: fill equal to the size, the condition rises where ``LEVEL`` is at most the size
    * - ``RING_RD_PTR`` written back so that the fill is again at least ``LEVEL``
-     - the condition rises 2 cycles after the write and the event is set
+     - the condition rises 2 edges after the pointer changes, and the event is set
    * - ring configuration write that is taken
      - both pointers become 0, the fill becomes 0 and the condition falls; ``LEVEL`` keeps its value
    * - ``REARM`` after an AXI error
@@ -520,6 +526,8 @@ Test pins (west edge)
      - 1 in ``mbist``: the memory collars take the macros, and no write is accepted
 
 ``test_mode`` and ``bist_mode`` change only while ``rst_n`` is low. In ``mbist`` mode the March test starts by itself when the core reset ends, and again on each write of ``BIST_CONTROL.START``. ``wr_ready`` never rises in ``mbist`` mode, and ``BIST_STATUS`` shows ``BUSY`` until ``DONE``. A core reset must follow every BIST run before functional use, because the summaries then hold test patterns.
+
+The watermark's registers of release 1.1 are chain cells too, stitched into one of the top's ``clk`` chains, and the test pin description gives the chain lengths as they are now.
 
 Chains 0 to 23 belong to the slices (three a slice, slice s owning chains 3s to 3s + 2), chains 24 to 43 to the top's ``clk`` domain and chain 44 to the ``reg_clk`` domain. Every chain cell is SDFHx1, whose output is inverted, so a chain of n cells delivers its input inverted n times. The test pin description (Test pins, scan and memory BIST, section Scan) gives each chain's length and polarity.
 
