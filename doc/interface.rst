@@ -188,7 +188,7 @@ This formula defines the fill in every state, after a ``REARM`` too. A differenc
 
 ``LEVEL`` is stored as written (bits 20:0) and never clamped, so a change of the ring size can make a level reachable or unreachable. It may be written at any time, and its write never sets ``CONFIG_REFUSED``.
 
-``RING_ABOVE_WATERMARK`` changes 2 ``clk`` edges after the edge at which ``RING_WR_PTR``, ``RING_RD_PTR``, the ring size or ``LEVEL`` takes its new value. At the edge right after a ``LEVEL`` write the condition keeps its value, so that the new level is never compared with a fill older than itself. A pointer move at that write's edge or the edge before it therefore shows at the edge after, 3 edges after the move at most. ``EVENTS.RING_WATERMARK`` is set at the same edge at which ``RING_ABOVE_WATERMARK`` rises. It is not set again while the condition holds, only after it has fallen and risen again. A write of 1 to ``EVENTS`` bit 3 clears it, and a rise at the same edge as that write wins, so the bit stays set. The watermark is computed on the core clock whether or not the register port is busy, so a fill that reaches ``LEVEL`` and drains again between two register accesses still sets the event.
+``RING_ABOVE_WATERMARK`` changes 2 ``clk`` edges after the edge at which ``RING_WR_PTR``, ``RING_RD_PTR`` or the ring size takes its new value, and 2 edges after the edge at which the register bus writes ``LEVEL``. A ``LEVEL`` write and a pointer move at the same edge are therefore compared together, and the condition never sees the new level against a fill older than the write. ``EVENTS.RING_WATERMARK`` is set at the same edge at which ``RING_ABOVE_WATERMARK`` rises. It is not set again while the condition holds, only after it has fallen and risen again. A write of 1 to ``EVENTS`` bit 3 clears it, and a rise at the same edge as that write wins, so the bit stays set. The watermark is computed on the core clock whether or not the register port is busy, so a fill that reaches ``LEVEL`` and drains again between two register accesses still sets the event.
 
 .. list-table:: Watermark at the limits
    :header-rows: 1
