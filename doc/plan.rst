@@ -704,6 +704,31 @@ Modes
      - 1.0 ns
      - 5.0 ns
 
+Release 1.1: fill watermark
+---------------------------
+
+Release 1.1 adds the log ring's fill watermark (Interface, section Fill watermark) to the top of release 1.0 as a functional ECO on its routed layout. The slice does not change. The released RTL, bench and scripts stay as they are, so that the flow still rebuilds the release 1.0 database, and the change is a set of patches that the build applies to a copy of the sources.
+
+The new logic stands in one module, ``dtu_ring_watermark`` (``u_ring_watermark``), which holds every new register: ``LEVEL`` and the flag of its write, the fill, the condition, the event bit and a read data register, 66 flip-flops and one clock gate. The AXI master passes out its existing ``RING_WR_PTR``, ``RING_RD_PTR``, ring size and ring mask registers, and the register block ORs the watermark's 21 bits of read data into its read data register with the other units'. Nothing else in the released logic changes, so the ECO touches only the D inputs of ``u_registers.access_rdata[20:0]``.
+
+The fill and the condition run on the ungated core clock, so that a fill that crosses ``LEVEL`` between two register accesses is seen. Stage 1 takes the pointer difference under the ring mask and sets the fill to 0 where the read pointer is ahead. The ring size is a power of two and the mask spans twice the size, so a lead above the size is one with the size bit and a lower bit set, which is shorter than a comparator behind the subtractor. Stage 2 compares the fill with ``LEVEL`` and sets the event at a rise. ``LEVEL`` is loaded one edge after its bus write from the bus data, which holds until the next access, so that it meets the fill of the same edge in stage 2. ``LEVEL`` and the read data are behind a clock gate of their own, opened by reset, a bus cycle or the level's load. The register block's bus gate gets no new sink, because its flop ``u_registers.bus_wdata[4]`` captures the top's thinnest hold path of release 1.0.
+
+The ECO netlist is the released routed netlist with the cells of the resynthesized patched RTL that lie in the fan-in of the new registers and their clock gate, traced back to registers and ports that both netlists share by name, and an OR term on each of the 21 read data inputs. It is written as a list of network edits by a generator, and the equivalence checker proves the patched netlist equal to the resynthesized one. New flip-flops are scan cells stitched into one of the top's ``clk`` chains, which stays under 1,500 cells. In the layout every start cell is locked. The new cells take free sites beside the cells they connect to, only the fill cells in those sites are removed, and they are listed. New clock sinks join the nearest leaf of the ungated ``clk`` tree. The touched nets are routed incrementally, setup and hold are repaired on every end below the release's repair margins (10 ps setup, 6 ps hold) with buffers and new cells only, and only the sites left empty are filled.
+
+The ECO's sign-off configuration freezes the release 1.0 layout's pins, pin order, outline and placement, and bounds the change beforehand as goals. The synthesized module alone is 319 cells and the first ECO netlist 443, and repair was estimated at up to 250 buffers. Every new cell takes a filler's sites and leaves gaps, which take new fill cells, about three for every two new cells. About 460 new nets come with the new cells, and about 160 existing nets gain a pin (the pointers, size and mask, the register bus, the 21 read data inputs, reset, clock leaves, the scan enable and one chain link), so the router reroutes about 620 nets and some neighbours.
+
+.. list-table:: Bounds of the ECO, set before its first layout run
+   :header-rows: 1
+
+   * - figure
+     - bound
+   * - ``cells_moved``
+     - 0
+   * - ``cells_added`` (logic, repair buffers and new fill)
+     - at most 2,000
+   * - ``nets_rerouted``
+     - at most 2,000
+
 Decisions
 ---------
 
