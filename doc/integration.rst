@@ -316,6 +316,24 @@ Sustained rate
 
 The rate of writes that the block sustains, and the traffic for which it holds, are given in the Interface document, section Sustained rate. The block takes one write a cycle while at most a fifth of the victims in a full cache are bitmap records, and above that it takes writes at the rate of the log path, with ``wr_ready`` held low and no write lost.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the log ring's fill watermark (Interface, section Fill watermark). For the integrator it brings no new pin and no change of any pin, budget or mode. Software gets one register, ``RING_WATERMARK`` at 0x0058, and two bits, ``STATUS.RING_ABOVE_WATERMARK`` (bit 7) and ``EVENTS.RING_WATERMARK`` (bit 3). In release 1.0 the address is unmapped and the two bits read 0, so a driver can tell the releases apart by writing ``RING_WATERMARK`` and reading it back.
+
+The top carries the change as a functional ECO on the routed layout of release 1.0. Every cell of release 1.0 stands where it stood, with its own name and size, and the slice is unchanged, with its layout, abstract and timing views equal to release 1.0's (``make release-1-0-views``). The new logic takes free sites beside the register block and the AXI master, and the nets that it touches are routed again. The abstract's pins, outline and supply straps are those of release 1.0, so a floorplan built around release 1.0 takes release 1.1 as it is. The timing views, netlist, extraction and layout must be taken again from the release 1.1 hand-off. The watermark's flip-flops are scan cells on one of the top's ``clk`` chains, whose length the test pin description gives.
+
+Later changes
+-------------
+
+A metal-only ECO, in which the base layers stay as they are and only wiring changes, is not possible on this layout, because release 1.0 has no spare cells. A later base that must take such changes needs a spare-cell plan before its placement:
+
+- Kinds: in each cluster, four NAND2x1 and four NOR2x1, four INVx2, two AOI22x1 and two OAI22x1, two 2-input multiplexers, two BUFx4 for rebuffering, and two SDFHx1 scan cells, 22 cells in all, in RVT.
+- Count and place: one cluster for about every 2,000 cells of the top's own logic, so 16 clusters at its 33,000 cells (352 cells, about 1 % of the top's cells), placed after global placement where the top's logic stands (the register decode at the west end, the ingest and dispatch queues in the south margin, the packer and AXI master at the centre and north, and each column's arbiter), and kept out of the gcells whose global route is full.
+- Tie-off: every spare input tied through one TIEHIx1 or TIELOx1 of its own cluster, outputs left open, and the gates kept from resizing and removal. The spare flops' clock inputs are tied low, so that the clock tree builder leaves them alone, and an ECO that uses one joins it to the nearest leaf of the clock tree. A spare flop is on no scan chain until an ECO stitches it.
+
+The spare cells would cost about 1 % of the top's cell area, and leakage of about 3 uW at SS, going by release 1.0's mean leakage per cell (1.22 mW in the idle window at SS over 141,461 cells, release 1.0's record).
+
 Open items
 ----------
 

@@ -110,3 +110,22 @@ reason = "bresp bit 1 alone tells SLVERR and DECERR from OKAY and EXOKAY; regist
 top = "dtu_tb"
 files = ["build/eco_src/tb/dtu_ref_pkg.sv", "build/eco_src/tb/dtu_tb.sv"]
 plusargs = ["+test=rate_envelope"]
+
+# Release 1.1 is a functional ECO on the routed top of release 1.0, which the unchanged flow rebuilds in
+# build/sirente_dtu. Its pins, their order, the outline and every start cell's place are kept.
+[frozen]
+start = "build/sirente_dtu/final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+
+# bounds set in the specification before the first layout run of the ECO
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 2000
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2000
