@@ -144,3 +144,84 @@ The channel change for R3-2 is written as a proposal in the document on the chan
      - low
      - Belongs to the channel change, which was not built. The block's rate with addresses spread over slices is not affected.
      - not run, since the change was not built
+
+
+Review of the release 1.1 change
+--------------------------------
+
+The change request for the fill watermark was reviewed against the Interface, the register block and AXI master RTL, the make files and the sign-off command's frozen, lock and equivalence rules before it was taken up, and its five findings (W-1 to W-5) were answered in the request. The watermark's specification (Interface, section Fill watermark) was then reviewed once more by a reviewer who had not written it, looking for failures at limits, errors and mode changes, and its eight findings (W-6 to W-13) were fixed in the specification or the RTL before the bench and the layout were built. The reviewer found no fault in a size change with stale pointers (a taken configuration write clears the pointers at the edge of the new size), in ``REARM`` with ``RING_RD_PTR`` behind the restart line, in a core reset with an event pending, or in ``shift`` and ``mbist`` modes beyond the scan question of W-9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 35 18
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W-1
+     - Ring of 64 lines, ``RING_WR_PTR`` 10, software writes ``RING_RD_PTR`` 20, or 11, past the acknowledged lines. The planned fill, the difference modulo 128, reads 118 or 127 and raises the watermark, while the master takes the ring as empty.
+     - medium
+     - A difference above the ring size counts as a fill of 0.
+     - ``+test=ring_watermark`` (read pointer ahead)
+   * - W-2
+     - The rise detector and ``EVENTS`` bit 3 behind the register block's bus gate, which ticks only during accesses. The fill crosses ``LEVEL`` and drains between two accesses, and the event is never set. New sinks on that gate also move the clock of ``u_registers.bus_wdata[4]``, the capture end of the top's +0.8 ps hold path.
+     - high
+     - The fill, the condition and the event run on the ungated core clock, and ``LEVEL`` and the read data on a gate of their own. Setup and hold are repaired on every end under the release's margins, old or new.
+     - ``+test=ring_watermark`` (crossing between accesses); the ECO's sign-off run
+   * - W-3
+     - Flat timing, idle power, Vt shares, outline, scan shift, the documents' tables and the hand-off all named the release 1.0 top's build folder, which is the ECO's frozen start. They would pass on 1.0 and say nothing of 1.1.
+     - high
+     - The ECO builds into its own folder, the checks take the folder, netlist, chain file and design description from make variables, and ``make signoff`` runs them on the ECO.
+     - ``make signoff``
+   * - W-4
+     - A new sign-off configuration joins the CI's list of levels, and its design check starts before the patched copy of the sources exists on a clean checkout, so it cannot run and fails.
+     - medium
+     - The target that makes the patched copy is a prerequisite of the ECO's design check.
+     - CI
+   * - W-5
+     - The release flow's routed ECO script removes every filler and legalizes with no cell locked, so every fill cell returns under a new name and other cells can move, and the ``placement`` keep fails on thousands of cells.
+     - high
+     - The ECO stage locks the start cells, removes only the fill under new cells and lists it, and fills only the sites left empty.
+     - the ECO's sign-off run (``frozen``)
+   * - W-6
+     - Ring of 64 lines, ``LEVEL`` 32, ``RING_WR_PTR`` 10 with nothing in flight. Software writes ``RING_RD_PTR`` 74, exactly the size ahead. The difference is 64, not above the size, so the fill is 64 and the condition rises, against the text that a pointer ahead never raises it. The master sees a full ring.
+     - medium
+     - Specified: a read pointer exactly the size ahead cannot be told from a full ring, and is taken as one. Only 1 to size - 1 lines ahead count as a fill of 0.
+     - ``+test=ring_watermark`` (read pointer a size ahead)
+   * - W-7
+     - ``LEVEL`` 1, ``RING_WR_PTR`` 10, a 4-line burst outstanding. Software writes ``RING_RD_PTR`` 12, so the fill is 0. The B response moves ``RING_WR_PTR`` to 14, the fill becomes 2 and the event is set, where the text said no event.
+     - low
+     - Specified: the fill is 0 until ``RING_WR_PTR`` passes ``RING_RD_PTR``, by a B response or ``REARM``, and then counts from ``RING_RD_PTR``. The formula defines the fill in every state.
+     - ``+test=ring_watermark`` (read pointer among the lines in flight, ``REARM``)
+   * - W-8
+     - ``LEVEL`` written from 8 to 12 at the edge where a B response moves the fill from 10 to 14. Stage 2 compared the new level with the older fill, so the condition fell for one edge and rose again, and the event was set although the condition held throughout.
+     - low
+     - ``LEVEL`` is loaded one edge after its bus write, from the bus data, which holds until the next access, so it meets the fill of the same edge. Both delays are 2 edges.
+     - ``+test=ring_watermark`` (level written at a pointer move)
+   * - W-9
+     - The specification said nothing of scan. Left off the chains, the 66 new flops would be unknown in capture and feed the read data, and the test pin description's chain lengths would stay true only by chance.
+     - medium
+     - The new flops are scan cells stitched into one of the top's ``clk`` chains, and the chain table is generated again from the ECO's netlist.
+     - ``make scan-shift-eco``, ``make doc-tables-eco``
+   * - W-10
+     - ``LEVEL`` equal to the ring size while the last bursts wait for their responses: ``RING_FULL`` is set and the condition is not, and after an error on the last burst it never is. A bench could have checked bit 7 against bit 4.
+     - low
+     - Specified: the level is reached when ``RING_WR_PTR`` minus ``RING_RD_PTR`` equals the size, after ``RING_FULL``, and not in the log-lost state for lines never acknowledged.
+     - ``+test=ring_watermark`` (level equal to the size)
+   * - W-11
+     - ``LEVEL`` 100 with 64 lines is unreachable, and reachable after the size is raised to 128. Nothing said whether ``LEVEL`` was clamped like ``RING_SIZE``, could be written while tracking, or could set ``CONFIG_REFUSED``.
+     - low
+     - Specified: ``LEVEL`` is stored as written and never clamped, may be written at any time, and never sets ``CONFIG_REFUSED``.
+     - ``+test=ring_watermark`` (level above the size)
+   * - W-12
+     - The delays had no reference edge, and the row for ``LEVEL`` equal to the fill held only where the condition was low before.
+     - low
+     - Specified: delays count ``clk`` edges from the edge at which the register takes its new value, and the row names the low condition.
+     - ``+test=ring_watermark`` (cycle checks against the model)
+   * - W-13
+     - The release bench's register test writes all ones to 0x0058 as an unmapped address and expects 0 back, which fails on release 1.1 or, with the model unchanged, leaves the register unchecked.
+     - low
+     - The bench of release 1.1 checks 0x0058 as a read-write register of 21 bits.
+     - ``+test=registers`` on the patched copy
