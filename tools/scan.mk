@@ -1,5 +1,5 @@
 POPPY ?= poppy
-SIMULATION_DIR = build/scan_reset
+SIMULATION_DIR ?= build/scan_reset
 SIMULATION_THREADS = 4
 
 # $(1): folder holding files.f, $(2): bench, $(3): more arguments
@@ -14,6 +14,14 @@ simulate_netlist = $(call simulate,$(1),$(2),-nospecify $(3))
 scan_simulate = $(call simulate_netlist,$(1),$(2),+stimulus=$(1)/stimulus.mem +result=$(1)/result.txt) \
 	|| { tail -n 20 $(1)/simulation.log; exit 1; }
 
+# The netlists simulated at the top, placed ones by default. A routed netlist's clock tree has no delay in simulation,
+# so SIMULATION_FLOP_DELAY (ns, no less than the models' 10 ps resolution) then puts a small delay on the flops'
+# outputs in the models.
+SIMULATION_TOP_NETLIST ?= $(TOP_BUILD)/place.v
+SIMULATION_SLICE_NETLIST ?= build/dtu_slice/place.v
+SIMULATION_FLOP_DELAY ?= 0
+SIMULATION_STEPS ?= place-slice place-top
+
 # shift through every chain
 .PHONY: scan-shift-slice scan-shift-top scan-shift-bad
 scan-shift-slice: place-slice
@@ -22,11 +30,12 @@ scan-shift-slice: place-slice
 	$(call scan_simulate,$(SIMULATION_DIR)/scan_slice,scan_slice_tb)
 	python3 scripts/scan_shift.py check --out $(SIMULATION_DIR)/scan_slice | tee $(SIMULATION_DIR)/scan_slice/report.txt
 
-# the top's netlist with the slice's placed netlist in each slice, so chains 0 to 23 run through real slice chains
-scan-shift-top: place-slice place-top
-	python3 scripts/scan_shift.py prepare --level top --netlist build/sirente_dtu/place.v \
-		--chains build/sirente_dtu/scan_chains.txt --slice-netlist build/dtu_slice/place.v \
-		--slice-chains build/dtu_slice/scan_chains.txt --out $(SIMULATION_DIR)/scan_top
+# the top's netlist with the slice's netlist in each slice, so chains 0 to 23 run through real slice chains
+scan-shift-top: $(SIMULATION_STEPS)
+	python3 scripts/scan_shift.py prepare --level top --netlist $(SIMULATION_TOP_NETLIST) \
+		--chains $(TOP_CHAINS) --slice-netlist $(SIMULATION_SLICE_NETLIST) \
+		--slice-chains build/dtu_slice/scan_chains.txt --sources $(TOP_SOURCES) \
+		--flop-delay $(SIMULATION_FLOP_DELAY) --out $(SIMULATION_DIR)/scan_top
 	$(call scan_simulate,$(SIMULATION_DIR)/scan_top,scan_top_tb)
 	python3 scripts/scan_shift.py check --out $(SIMULATION_DIR)/scan_top | tee $(SIMULATION_DIR)/scan_top/report.txt
 
@@ -34,10 +43,10 @@ scan-shift-top: place-slice place-top
 SCAN_BAD = $(SIMULATION_DIR)/scan_bad
 scan-shift-bad: place-slice
 	@mkdir -p $(SCAN_BAD)
-	python3 tests/cases/scan_bad/make_bad.py --netlist build/dtu_slice/place.v \
+	python3 tests/cases/scan_bad/make_bad.py --netlist $(SIMULATION_SLICE_NETLIST) \
 		--chains build/dtu_slice/scan_chains.txt --out $(SCAN_BAD)/dtu_slice_bad.v
 	python3 scripts/scan_shift.py prepare --level slice --netlist $(SCAN_BAD)/dtu_slice_bad.v \
-		--chains build/dtu_slice/scan_chains.txt --out $(SCAN_BAD)
+		--chains build/dtu_slice/scan_chains.txt --flop-delay $(SIMULATION_FLOP_DELAY) --out $(SCAN_BAD)
 	$(call scan_simulate,$(SCAN_BAD),scan_slice_tb)
 	! python3 scripts/scan_shift.py check --out $(SCAN_BAD) > $(SCAN_BAD)/report.txt
 	cat $(SCAN_BAD)/report.txt
@@ -48,27 +57,30 @@ scan-shift-bad: place-slice
 
 # Four-state reset simulation. The bench's own errors reach the check through the log, so the simulator's exit status
 # is not used here.
-# $(1): level, $(2): folder, $(3): bench, $(4): netlist arguments, $(5): plusargs
+# $(1): level, $(2): folder, $(3): bench, $(4): netlist or design arguments, $(5): plusargs
 reset_run = python3 scripts/reset_sim.py prepare --level $(1) $(4) --out $(2) && \
-	{ $(if $(4),$(call simulate_netlist,$(2),$(3),$(5)),$(call simulate,$(2),$(3),$(5))) || true; } && \
+	{ $(if $(findstring --netlist,$(4)),$(call simulate_netlist,$(2),$(3),$(5)),$(call simulate,$(2),$(3),$(5))) || true; } && \
 	python3 scripts/reset_sim.py check --out $(2) | tee $(2)/report.txt
 
-# both levels run, and the target fails after them if either failed
+# Each level in RESET_LEVELS runs, and the target fails after them if any failed.
+RESET_LEVELS ?= slice top
 .PHONY: reset-sim reset-sim-netlist reset-sim-bad reset-sim-scan-bad
 reset-sim:
-	@mkdir -p $(SIMULATION_DIR)/reset_slice $(SIMULATION_DIR)/reset_top
+	@mkdir -p $(foreach level,$(RESET_LEVELS),$(SIMULATION_DIR)/reset_$(level))
 	status=0; \
-	$(call reset_run,slice,$(SIMULATION_DIR)/reset_slice,reset_slice_tb) || status=1; \
-	$(call reset_run,top,$(SIMULATION_DIR)/reset_top,reset_top_tb) || status=1; \
+	$(if $(filter slice,$(RESET_LEVELS)),$(call reset_run,slice,$(SIMULATION_DIR)/reset_slice,reset_slice_tb) || status=1;) \
+	$(if $(filter top,$(RESET_LEVELS)),$(call reset_run,top,$(SIMULATION_DIR)/reset_top,reset_top_tb,\
+		--design $(TOP_DESIGN) --sources $(TOP_SOURCES)) || status=1;) \
 	exit $$status
 
-reset-sim-netlist: place-slice place-top
-	@mkdir -p $(SIMULATION_DIR)/reset_slice_netlist $(SIMULATION_DIR)/reset_top_netlist
+reset-sim-netlist: $(SIMULATION_STEPS)
+	@mkdir -p $(foreach level,$(RESET_LEVELS),$(SIMULATION_DIR)/reset_$(level)_netlist)
 	status=0; \
-	$(call reset_run,slice,$(SIMULATION_DIR)/reset_slice_netlist,reset_slice_tb,--netlist build/dtu_slice/place.v) \
-		|| status=1; \
-	$(call reset_run,top,$(SIMULATION_DIR)/reset_top_netlist,reset_top_tb,\
-		--netlist build/sirente_dtu/place.v --slice-netlist build/dtu_slice/place.v) || status=1; \
+	$(if $(filter slice,$(RESET_LEVELS)),$(call reset_run,slice,$(SIMULATION_DIR)/reset_slice_netlist,reset_slice_tb,\
+		--netlist $(SIMULATION_SLICE_NETLIST) --flop-delay $(SIMULATION_FLOP_DELAY)) || status=1;) \
+	$(if $(filter top,$(RESET_LEVELS)),$(call reset_run,top,$(SIMULATION_DIR)/reset_top_netlist,reset_top_tb,\
+		--netlist $(SIMULATION_TOP_NETLIST) --slice-netlist $(SIMULATION_SLICE_NETLIST) --sources $(TOP_SOURCES) \
+		--flop-delay $(SIMULATION_FLOP_DELAY)) || status=1;) \
 	exit $$status
 
 # the top's RTL with the core reset never asserted must show unknown control outputs
