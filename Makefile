@@ -18,6 +18,7 @@ include signoff.mk
 include handoff.mk
 include eco.mk
 include eco_netlist.mk
+include eco_checks.mk
 
 # A step runs only when the content of its inputs, or its own command, has changed since its last run.
 # $(1): step name, $(2): input files, $(3): output files, $(4): command
@@ -98,9 +99,16 @@ image: route
 	$(call step,image,$(RESULTS_DIR)/final.def flow/common/image.tcl,$(RESULTS_DIR)/route.png,\
 		$(call draw,$(RESULTS_DIR)/final.def,$(RESULTS_DIR)/route.png,0.25,image))
 
-floorplan-check: place
-	python3 scripts/check_floorplan.py --def $(RESULTS_DIR)/place.def --chains $(RESULTS_DIR)/scan_chains.txt \
-		--netlist $(RESULTS_DIR)/place.v --report $(RESULTS_DIR)/check_floorplan.txt
+# the placed level by default, or any layout of it given by FLOORPLAN_DEF and FLOORPLAN_NETLIST
+FLOORPLAN_STEP ?= place
+FLOORPLAN_DEF ?= $(RESULTS_DIR)/place.def
+FLOORPLAN_NETLIST ?= $(RESULTS_DIR)/place.v
+FLOORPLAN_CHAINS ?= $(RESULTS_DIR)/scan_chains.txt
+FLOORPLAN_REPORT ?= $(RESULTS_DIR)/check_floorplan.txt
+FLOORPLAN_LEVEL = $(if $(filter dtu_slice,$(LEVEL)),slice,top)
+floorplan-check: $(FLOORPLAN_STEP)
+	python3 scripts/check_floorplan.py --level $(FLOORPLAN_LEVEL) --def $(FLOORPLAN_DEF) --chains $(FLOORPLAN_CHAINS) \
+		--netlist $(FLOORPLAN_NETLIST) --report $(FLOORPLAN_REPORT)
 
 # the placed slice, whose clock net has no tree, must fail the clock report
 clock-report-bad: place
@@ -205,8 +213,9 @@ ci:
 
 # Tables of the integration manual and the test pin description, from the routed build of both levels as it stands.
 # Nothing is rebuilt, and a missing or unreadable file fails the target. DOC_RUNS names the runs that built it.
-DOC_TABLES = doc/generated
+DOC_TABLES ?= doc/generated
 DOC_RUNS ?= slice-4 and top-18
+TOP_SIGNOFF_REPORT ?= $(SIGNOFF_DIR)/sirente_dtu/report.json
 .PHONY: doc-tables doc-tables-bad
 doc-tables:
 	python3 scripts/scan_table.py --top $(TOP_BUILD)/final.v --slice $(SLICE_BUILD)/final.v --runs "$(DOC_RUNS)" \
@@ -215,7 +224,7 @@ doc-tables:
 		$(foreach report,final_clock_slow final_clock_fast final_clock_reg_clk_slow final_clock_reg_clk_fast,\
 			--clock top=$(TOP_BUILD)/$(report).txt) \
 		$(foreach corner,SS TT FF,--clock slice=$(SLICE_BUILD)/views/clock_$(corner).txt) \
-		--ir slice=$(SIGNOFF_DIR)/dtu_slice/report.json --ir top=$(SIGNOFF_DIR)/sirente_dtu/report.json \
+		--ir slice=$(SIGNOFF_DIR)/dtu_slice/report.json --ir top=$(TOP_SIGNOFF_REPORT) \
 		--runs "$(DOC_RUNS)" --out $(DOC_TABLES)
 
 # a slice netlist cut off in an instance, a slice whose chain 1 stops after one flop, and a netlist that is not there

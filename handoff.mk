@@ -1,13 +1,14 @@
 # hand-off views of both routed levels
 .PHONY: handoff handoff-check handoff-check-bad
-HANDOFF = build/handoff
+HANDOFF ?= build/handoff
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift mbist
 
 # The routed levels are reached with the settings of the whole sign-off, so that their steps stay up to date.
 handoff: export ALLOW_ROUTE_CONGESTION = 1
 handoff: export DETAIL_ROUTE_TIME_LIMIT = 2400
-handoff: route-top
+HANDOFF_STEPS ?= route-top
+handoff: $(HANDOFF_STEPS)
 	@$(TOP) top-handoff
 
 ifeq ($(LEVEL),sirente_dtu)
@@ -24,34 +25,34 @@ HANDOFF_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN_NAME)_$(mode).sdc)
 
 # The flat netlist is the top's routed netlist followed by the slice's, whose module serves all eight placements.
-handoff_copy = mkdir -p $(HANDOFF) && cp $(TOP_DIR)/final.gds $(HANDOFF)/$(DESIGN_NAME).gds && \
+handoff_copy = mkdir -p $(HANDOFF) && cp $(TOP_BUILD)/final.gds $(HANDOFF)/$(DESIGN_NAME).gds && \
 	cp $(SLICE_DIR)/final.gds $(HANDOFF)/$(SLICE_NAME).gds && \
-	cat $(TOP_DIR)/final.v $(SLICE_DIR)/final.v > $(HANDOFF)/$(DESIGN_NAME).v && \
-	cp $(TOP_DIR)/final_slow.spef $(HANDOFF)/$(DESIGN_NAME)_SS.spef && \
-	cp $(TOP_DIR)/final_fast.spef $(HANDOFF)/$(DESIGN_NAME)_FF.spef && \
+	cat $(TOP_BUILD)/final.v $(SLICE_DIR)/final.v > $(HANDOFF)/$(DESIGN_NAME).v && \
+	cp $(TOP_BUILD)/final_slow.spef $(HANDOFF)/$(DESIGN_NAME)_SS.spef && \
+	cp $(TOP_BUILD)/final_fast.spef $(HANDOFF)/$(DESIGN_NAME)_FF.spef && \
 	cp $(SLICE_LEF) $(SLICE_VIEW_LIBS) $(SLICE_VIEW_SPEFS) $(HANDOFF)/
 
 # Each timing view is written in a session with its corner alone, from the functional constraints less their port
 # drivers, which would count in every arc. $(1): view corner, $(2): layout corner, $(3): settings
-handoff_view = VIEW_CORNER=$(1) CORNERS=$(2) $(3) HANDOFF_DIR=$(HANDOFF) TOP_DB=$(TOP_DIR)/final.odb \
+handoff_view = VIEW_CORNER=$(1) CORNERS=$(2) $(3) HANDOFF_DIR=$(HANDOFF) TOP_DB=$(TOP_BUILD)/final.odb \
 	VIEW_SDC=$(HANDOFF_LOGS)/$(DESIGN_NAME)_view.sdc $(call layout,flow/sirente_dtu/handoff_views.tcl,views_$(1))
-handoff_views = grep -v '^ *set_driving_cell' constraints/$(DESIGN_NAME)/func.sdc > $(HANDOFF_LOGS)/$(DESIGN_NAME)_view.sdc && \
+handoff_views = grep -v '^ *set_driving_cell' $(TOP_CONSTRAINTS)/func.sdc > $(HANDOFF_LOGS)/$(DESIGN_NAME)_view.sdc && \
 	$(call handoff_view,TT,typical,TYPICAL_LIB_FILES="$(TT_LIB_FILES) $(SLICE_VIEWS)/$(SLICE_NAME)_TT.lib") && \
-	$(call handoff_view,SS,slow,VIEW_SPEF=$(TOP_DIR)/final_slow.spef) && \
-	$(call handoff_view,FF,fast,VIEW_SPEF=$(TOP_DIR)/final_fast.spef)
+	$(call handoff_view,SS,slow,VIEW_SPEF=$(TOP_BUILD)/final_slow.spef) && \
+	$(call handoff_view,FF,fast,VIEW_SPEF=$(TOP_BUILD)/final_fast.spef)
 
-handoff_sdc = CORNERS=slow HANDOFF_MODE=$(1) HANDOFF_DIR=$(HANDOFF) TOP_DB=$(TOP_DIR)/final.odb \
-	TOP_SPEF=$(TOP_DIR)/final_slow.spef $(call layout,flow/sirente_dtu/handoff_sdc.tcl,sdc_$(1))
+handoff_sdc = CORNERS=slow HANDOFF_MODE=$(1) HANDOFF_DIR=$(HANDOFF) TOP_DB=$(TOP_BUILD)/final.odb \
+	TOP_SPEF=$(TOP_BUILD)/final_slow.spef $(call layout,flow/sirente_dtu/handoff_sdc.tcl,sdc_$(1))
 
 top-handoff: RESULTS_DIR = $(HANDOFF_LOGS)
 top-handoff:
-	$(call step,handoff_copy,$(TOP_DIR)/final.gds $(SLICE_DIR)/final.gds $(TOP_DIR)/final.v $(SLICE_DIR)/final.v \
-		$(TOP_DIR)/final_slow.spef $(TOP_DIR)/final_fast.spef $(SLICE_LEF) $(SLICE_VIEW_LIBS) $(SLICE_VIEW_SPEFS),\
+	$(call step,handoff_copy,$(TOP_BUILD)/final.gds $(SLICE_DIR)/final.gds $(TOP_BUILD)/final.v $(SLICE_DIR)/final.v \
+		$(TOP_BUILD)/final_slow.spef $(TOP_BUILD)/final_fast.spef $(SLICE_LEF) $(SLICE_VIEW_LIBS) $(SLICE_VIEW_SPEFS),\
 		$(HANDOFF_COPIES),$(handoff_copy))
-	$(call step,handoff_views,$(TOP_DIR)/final.odb $(TOP_DIR)/final_slow.spef $(TOP_DIR)/final_fast.spef \
-		$(SLICE_VIEW_LIBS) constraints/$(DESIGN_NAME)/func.sdc $(LOAD_INPUTS) flow/common/extract.tcl \
+	$(call step,handoff_views,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final_slow.spef $(TOP_BUILD)/final_fast.spef \
+		$(SLICE_VIEW_LIBS) $(TOP_CONSTRAINTS)/func.sdc $(LOAD_INPUTS) flow/common/extract.tcl \
 		flow/sirente_dtu/config.mk flow/sirente_dtu/handoff_views.tcl,$(HANDOFF_VIEWS),$(handoff_views))
-	$(call step,handoff_sdc,$(TOP_DIR)/final.odb $(TOP_DIR)/final_slow.spef $(SLICE_VIEWS)/$(SLICE_NAME)_SS.lib \
+	$(call step,handoff_sdc,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final_slow.spef $(SLICE_VIEWS)/$(SLICE_NAME)_SS.lib \
 		$(foreach mode,$(HANDOFF_MODES),constraints/$(DESIGN_NAME)/$(mode).sdc) $(LOAD_INPUTS) \
 		flow/sirente_dtu/config.mk flow/sirente_dtu/handoff_sdc.tcl,$(HANDOFF_SDC),\
 		$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(mode)) &&) true)
@@ -92,12 +93,13 @@ handoff_check = rm -rf $(2) && mkdir -p $(2) && \
 	{ $(call handoff_session,$(1),$(2),model,model,VIEW_SDC=$(HANDOFF)/logs/sirente_dtu_view.sdc \
 		COMPARE_PORTS="$(HANDOFF_COMPARE_PORTS)") || true; } && \
 	$(PYTHON_EXE) scripts/handoff_check.py check --views $(1) --check-dir $(2) --top sirente_dtu --block dtu_slice \
-		--copies 8 --macros 24 --interface doc/interface.rst --power signoff/sirente_dtu.toml \
+		--copies 8 --macros 24 --interface doc/interface.rst --power $(TOP_SIGNOFF_CONFIG) \
 		--top-def $(TOP_BUILD)/final.def --block-def $(SLICE_BUILD)/final.def \
 		--view-sdc $(HANDOFF)/logs/sirente_dtu_view.sdc --block-view-sdc $(SLICE_BUILD)/views/dtu_slice_view.sdc \
 		--corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --allow-empty 'fakeram7_*' --report $(2)/report.txt
 
 PYTHON_EXE ?= python3
+TOP_SIGNOFF_CONFIG ?= signoff/sirente_dtu.toml
 handoff-check: handoff
 	@$(call handoff_check,$(HANDOFF),$(HANDOFF_CHECK))
 

@@ -6,17 +6,24 @@ kit_corner_libs = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(KIT_LIBS)/asap7s
 	$(KIT_LIBS)/fakeram7_64x256.lib
 
 # Each level's final netlist and layout. Until the top is routed its placed ones stand in, and the figures are estimates.
+# The top under check, its design description, the folder holding its rtl/ and tb/, its constraints and the steps
+# that build it are those of release 1.0 unless given, so that the same checks can run on another top.
 SLICE_BUILD = build/dtu_slice
-TOP_BUILD = build/sirente_dtu
+TOP_BUILD ?= build/sirente_dtu
+TOP_DESIGN ?= designs/sirente_dtu.json
+TOP_SOURCES ?= .
+TOP_CONSTRAINTS ?= constraints/sirente_dtu
+TOP_STEPS ?= route-slice place-top
 TOP_ROUTED = $(wildcard $(TOP_BUILD)/final.v)
-TOP_NETLIST = $(if $(TOP_ROUTED),$(TOP_BUILD)/final.v,$(TOP_BUILD)/place.v)
-TOP_DEF = $(if $(TOP_ROUTED),$(TOP_BUILD)/final.def,$(TOP_BUILD)/place.def)
+TOP_NETLIST ?= $(if $(TOP_ROUTED),$(TOP_BUILD)/final.v,$(TOP_BUILD)/place.v)
+TOP_DEF ?= $(if $(TOP_ROUTED),$(TOP_BUILD)/final.def,$(TOP_BUILD)/place.def)
+TOP_CHAINS ?= $(TOP_BUILD)/scan_chains.txt
 
 # wire estimates of the placed top, with and without its clock nets
-ESTIMATE = build/top_estimate
+ESTIMATE ?= build/top_estimate
 top_estimate = mkdir -p $(ESTIMATE) && TOP_DB=$(TOP_BUILD)/place.odb FLAT_LIBS="$(call kit_corner_libs,SS)" \
 	SLICE_VIEW=$(TOP_BUILD)/views/dtu_slice_SS.lib SET_RC_TCL=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
-	TOP_SDC=constraints/sirente_dtu/func.sdc TOP_SPEF=$(ESTIMATE)/sirente_dtu.spef \
+	TOP_SDC=$(TOP_CONSTRAINTS)/func.sdc TOP_SPEF=$(ESTIMATE)/sirente_dtu.spef \
 	TOP_SPEF_IDEAL_CLOCKS=$(ESTIMATE)/sirente_dtu_ideal_clocks.spef \
 	$(call own_session,scripts/flat_parasitics.tcl,$(ESTIMATE)/estimate)
 # the routed top's extraction of each corner; power takes the slow corner's at both corners
@@ -39,22 +46,23 @@ flat_timing = mkdir -p $(1) && $(if $(TOP_ROUTED),,$(top_estimate) &&) \
 	python3 scripts/flat_timing.py --out $(1) --modes $(3) --top-netlist $(TOP_NETLIST) --top-spef $(call timing_spef,slow) \
 		$(if $(TOP_ROUTED),,--estimate) --report $(1)/report.txt
 
-FLAT_DIR = build/flat_timing
-flat-timing: route-slice place-top
-	@$(call flat_timing,$(FLAT_DIR),constraints/sirente_dtu,func shift mbist)
+FLAT_DIR ?= build/flat_timing
+flat-timing: $(TOP_STEPS)
+	@$(call flat_timing,$(FLAT_DIR),$(TOP_CONSTRAINTS),func shift mbist)
 
 # a 900 ps clock and 150 ps of hold uncertainty, which the layout must fail at both corners
-flat-timing-bad: route-slice place-top
+flat-timing-bad: $(TOP_STEPS)
 	@! { $(call flat_timing,$(FLAT_DIR)/bad,tests/cases/flat_timing_bad,func); } > /dev/null
 	cat $(FLAT_DIR)/bad/report.txt
 	grep -q '^FAIL setup every path: -[0-9.]* ps at slow in func' $(FLAT_DIR)/bad/report.txt
 	grep -q '^FAIL hold every path: -[0-9.]* ps at fast in func' $(FLAT_DIR)/bad/report.txt
 
 # idle power: the workload run traced in RTL for its windows, then each window's activity from the netlists
-POWER_DIR = build/idle_power
+POWER_DIR ?= build/idle_power
 WORKLOAD = +test=workload
 power_prepare = mkdir -p $(POWER_DIR) && $(if $(TOP_ROUTED),,$(top_estimate) &&) \
-	python3 scripts/idle_power.py prepare --top-netlist $(TOP_NETLIST) --slice-netlist $(SLICE_BUILD)/final.v --out $(POWER_DIR)
+	python3 scripts/idle_power.py prepare --top-netlist $(TOP_NETLIST) --slice-netlist $(SLICE_BUILD)/final.v \
+		--design $(TOP_DESIGN) --sources $(TOP_SOURCES) --out $(POWER_DIR)
 # $(1): folder, $(2): window, $(3): window plan
 window_run = mkdir -p $(1)/$(2) && cp $(POWER_DIR)/netlist/files.f $(1)/$(2)/ && \
 	$(call window_activity,$(1)/$(2),dtu_tb,$(WORKLOAD),dtu_tb.dut,\
@@ -65,7 +73,8 @@ window_run = mkdir -p $(1)/$(2) && cp $(POWER_DIR)/netlist/files.f $(1)/$(2)/ &&
 # $(1): folder, $(2): kit corner, $(3): window
 power_session = NUM_CORES=$(OWN_THREADS) POWER_LIBS="$(call kit_corner_libs,$(2))" SLICE_NETLIST=$(SLICE_BUILD)/final.v \
 	TOP_NETLIST=$(TOP_NETLIST) TOP_NAME=sirente_dtu SLICE_NAME=dtu_slice TOP_SPEF=$(POWER_SPEF) \
-	SLICE_SPEF=$(SLICE_BUILD)/final.spef POWER_SCOPE=dtu_tb/dut POWER_SAIF=$(1)/$(3)/activity.saif \
+	SLICE_SPEF=$(SLICE_BUILD)/final.spef POWER_SDC=$(TOP_CONSTRAINTS)/func.sdc POWER_SCOPE=dtu_tb/dut \
+	POWER_SAIF=$(1)/$(3)/activity.saif \
 	POWER_CELL_SAIF=$(1)/$(3)/cells.saif POWER_REPORT=$(1)/$(3)/power_$(2) \
 	$(call own_session,scripts/idle_power.tcl,$(1)/$(3)/power_$(2))
 # $(1): folder, $(2): window plan, with the two windows simulated side by side
@@ -78,25 +87,26 @@ idle_power = mkdir -p $(1) && \
 		--corner TT $(1)/full/power_TT.json $(1)/idle/power_TT.json $(if $(TOP_ROUTED),,--estimate) \
 		--report $(1)/report.txt
 
-idle-power: route-slice place-top
+idle-power: $(TOP_STEPS)
 	@$(power_prepare)
 	@$(call trace_windows,$(POWER_DIR)/rtl,dtu_tb,$(WORKLOAD))
 	python3 scripts/idle_power.py windows --vcd $(POWER_DIR)/rtl/run.vcd --out $(POWER_DIR)/windows.json
 	@$(call idle_power,$(POWER_DIR),$(POWER_DIR)/windows.json)
 
 # the idle window laid inside the traffic, which must fail the limit
-idle-power-bad: route-slice place-top
+idle-power-bad: $(TOP_STEPS)
 	@$(power_prepare)
 	@! { $(call idle_power,$(POWER_DIR)/bad,tests/cases/idle_power_bad/windows.json); } > /dev/null
 	cat $(POWER_DIR)/bad/report.txt
 	grep -q '^FAIL idle power at SS' $(POWER_DIR)/bad/report.txt
 
 # the idle power check's two windows at SS, broken down by level, class, threshold voltage and top unit
-BREAKDOWN_DIR = $(POWER_DIR)/breakdown
+BREAKDOWN_DIR ?= $(POWER_DIR)/breakdown
 # $(1): window
 breakdown_session = NUM_CORES=$(OWN_THREADS) POWER_LIBS="$(call kit_corner_libs,SS)" SLICE_NETLIST=$(SLICE_BUILD)/final.v \
 	TOP_NETLIST=$(TOP_NETLIST) TOP_NAME=sirente_dtu SLICE_NAME=dtu_slice TOP_SPEF=$(POWER_SPEF) \
-	SLICE_SPEF=$(SLICE_BUILD)/final.spef POWER_SCOPE=dtu_tb/dut POWER_SAIF=$(POWER_DIR)/$(1)/activity.saif \
+	SLICE_SPEF=$(SLICE_BUILD)/final.spef POWER_SDC=$(TOP_CONSTRAINTS)/func.sdc POWER_SCOPE=dtu_tb/dut \
+	POWER_SAIF=$(POWER_DIR)/$(1)/activity.saif \
 	POWER_CELL_SAIF=$(POWER_DIR)/$(1)/cells.saif BREAKDOWN_ROWS=$(BREAKDOWN_DIR)/$(1).tsv \
 	$(call own_session,scripts/power_breakdown.tcl,$(BREAKDOWN_DIR)/$(1))
 power-breakdown: idle-power
@@ -115,10 +125,10 @@ power-breakdown-bad:
 
 # The bench's rate envelope: a full cache, every write to a new huge page, at five shares of bitmap victims. Below
 # the log path's capacity of two words a cycle the block must take one write a cycle.
-RATE_DIR = build/rate_envelope
+RATE_DIR ?= build/rate_envelope
 rate-envelope:
 	@mkdir -p $(RATE_DIR)
-	python3 scripts/rate_envelope.py prepare --out $(RATE_DIR)
+	python3 scripts/rate_envelope.py prepare --design $(TOP_DESIGN) --sources $(TOP_SOURCES) --out $(RATE_DIR)
 	$(call simulate,$(RATE_DIR),dtu_tb,+test=rate_envelope +period_ns=1) || true
 	python3 scripts/rate_envelope.py check --log $(RATE_DIR)/simulation.log --report $(RATE_DIR)/report.txt
 
@@ -131,8 +141,8 @@ rate-envelope-bad:
 	grep -q '^FAIL no figure for point half' $(RATE_DIR)/bad.txt
 	grep -q '^FAIL the bench did not end in BENCH PASS' $(RATE_DIR)/bad.txt
 
-SLVT_DIR = build/slvt_share
-slvt-share: route-slice place-top
+SLVT_DIR ?= build/slvt_share
+slvt-share: $(TOP_STEPS)
 	@mkdir -p $(SLVT_DIR)
 	python3 scripts/slvt_share.py --slice $(SLICE_BUILD)/final.v --top $(TOP_NETLIST) \
 		--liberty $(call kit_corner_libs,SS) --corner SS $(if $(TOP_ROUTED),,--estimate) --report $(SLVT_DIR)/report.txt
@@ -148,8 +158,8 @@ slvt-share-bad:
 	grep -q '^FAIL whole design (2 slices and the top): 57.1 % SLVT' $(SLVT_DIR)/bad.txt
 	grep -q '^FAIL leakage: no value at SS for 2 masters' $(SLVT_DIR)/bad.txt
 
-OUTLINE_DIR = build/outline
-outline: route-slice place-top
+OUTLINE_DIR ?= build/outline
+outline: $(TOP_STEPS)
 	@mkdir -p $(OUTLINE_DIR)
 	python3 scripts/outline.py --slice-def $(SLICE_BUILD)/final.def --top-def $(TOP_DEF) \
 		--lef $(SLICE_BUILD)/views/dtu_slice.lef --report $(OUTLINE_DIR)/report.txt
@@ -168,7 +178,7 @@ CI_EXTRA_STEPS += slvt-share-bad outline-bad power-breakdown-bad rate-envelope-b
 
 # The whole sign-off: every level rebuilt to GDS where its flow reaches it, the sign-off command on each level, and
 # the project's own checks. Every step runs, and the target fails at the end if any failed.
-SIGNOFF_DIR = build/signoff
+SIGNOFF_DIR ?= build/signoff
 SIGNOFF_STEPS ?= views-slice-routed image-slice signoff-dtu_slice groute-top image-top-placed route-top image-top \
 	signoff-sirente_dtu \
 	flat-timing idle-power power-breakdown rate-envelope slvt-share outline check-floorplan scan-shift-slice scan-shift-top reset-sim \
@@ -178,8 +188,9 @@ SIGNOFF_LEVELS = dtu_slice sirente_dtu
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	signoff run signoff/$*.toml --out $(SIGNOFF_DIR)/$*
 
+LATENCY_DIR ?= build/latency
 latency:
-	python3 tests/latency/run_latency.py
+	python3 tests/latency/run_latency.py --design $(TOP_DESIGN) --sources $(TOP_SOURCES) --out $(LATENCY_DIR)
 
 # The top's global route still leaves a few tracks over in the south margin against capacity less its layer
 # adjustments, and the detailed route closes them with no violation (run top-20), so the whole sign-off routes on.

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import fnmatch
 import os
 import re
 import sys
@@ -8,6 +9,9 @@ import sys
 TOLERANCE = 0.002
 # macros stand on the M4 track grid, up to one track below the edge or the halo they are placed against
 TRACK = 0.048
+# cells that a scan path may pass between two flops or to its port, with the routed repair's hold and slew buffers
+PASSING = ("BUF", "INV", "HB")
+PASSING_DEPTH = 32
 ORIENTATIONS = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180", "E": "R270", "W": "R90", "FE": "MXR90", "FW": "MYR90"}
 
 
@@ -51,7 +55,7 @@ def read_def(path):
     return die, components, pins
 
 
-def trace_chains(path, count):
+def trace_chains(path, count, first=0):
     text = open(path).read()
     outputs, loads = {}, collections.defaultdict(list)
     for cell, name, body in re.findall(r"^\s*(\w+)\s+(\\?\S+)\s*\((.*?)\);", text, re.M | re.S):
@@ -66,43 +70,30 @@ def trace_chains(path, count):
             if pin == "SI":
                 return name
         for cell, name, pin in loads[net]:
-            if cell.startswith(("BUF", "INV")) and depth < 8 and (found := follow(outputs[name], depth + 1)):
+            if cell.startswith(PASSING) and depth < PASSING_DEPTH and (found := follow(outputs[name], depth + 1)):
                 return found
         return None
 
     def reaches(net, port, depth=0):
-        return net == port or any(cell.startswith(("BUF", "INV")) and depth < 8 and reaches(outputs[name], port, depth + 1)
+        return net == port or any(cell.startswith(PASSING) and depth < PASSING_DEPTH and reaches(outputs[name], port, depth + 1)
                                   for cell, name, pin in loads[net])
 
-    chains = []
-    for chain in range(count):
+    chains = {}
+    for chain in range(first, count):
         net, members = f"scan_in[{chain}]", []
         while (flop := follow(net)) and len(members) <= 100000:
             members.append(flop.replace("\\", ""))
             net = outputs.get(flop, "")
-        chains.append((members, reaches(net, f"scan_out[{chain}]")))
+        chains[chain] = (members, reaches(net, f"scan_out[{chain}]"))
     return chains
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--chains", required=True)
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--report", required=True)
-    options = parser.parse_args()
-
-    settings = os.environ
-    results = []
-
-    def check(name, ok, detail):
-        results.append(("PASS" if ok else "FAIL", name, detail))
-
+def slice_checks(options, settings, check):
     for key in ("CORE_UTILIZATION", "CORE_MARGIN", "MACRO_PLACE_HALO", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
                 "IO_PLACER_H", "IO_PLACER_V", "EVICTION_PIN_BAND", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS"):
         if key not in settings:
             print(f"FAIL settings: {key} is not set")
-            return 1
+            return None
     sizes = read_lef_sizes(settings["SC_LEF"].split() + settings["ADDITIONAL_LEFS"].split())
     die, components, pins = read_def(options.def_file)
     margin = float(settings["CORE_MARGIN"])
@@ -186,27 +177,124 @@ def main():
           f"{evictions} on the east edge, {len(pins) - evictions} on the south edge" if not misplaced
           else f"{len(misplaced)} misplaced, such as {misplaced[0]}")
 
+    return components, pins
+
+
+# The top's own floorplan: every instance placed, the slices fixed with their halo clear, and the pins on the die
+# edge on the pin layers. Its scan chains follow the slices' chains.
+def top_checks(options, settings, check):
+    for key in ("SLICE_NAME", "SLICE_HALO", "IO_PLACER_H", "IO_PLACER_V", "SCAN_FIRST_CHAIN", "SC_LEF", "ADDITIONAL_LEFS"):
+        if key not in settings:
+            print(f"FAIL settings: {key} is not set")
+            return None
+    sizes = read_lef_sizes(settings["SC_LEF"].split() + settings["ADDITIONAL_LEFS"].split())
+    die, components, pins = read_def(options.def_file)
+
+    unplaced = [c[0] for c in components if c[2] == "UNPLACED"]
+    check("placed", not unplaced, f"{len(unplaced)} unplaced" + (f", such as {unplaced[0]}" if unplaced else ""))
+    unknown = sorted({c[1] for c in components if c[1] not in sizes})
+    check("masters", not unknown, "every master has a LEF size" if not unknown else f"no size for {', '.join(unknown[:5])}")
+
+    block = settings["SLICE_NAME"]
+    halo = float(settings["SLICE_HALO"])
+    blocks = [c for c in components if c[1] == block]
+    loose = [c[0] for c in blocks if c[2] != "FIXED"]
+    check("blocks", blocks and not loose, f"{len(blocks)} {block} fixed" if not loose
+          else f"{len(loose)} of {len(blocks)} {block} not fixed, such as {loose[0]}")
+    boxes = [(c[0], (c[3], c[4], c[3] + sizes[block][0], c[4] + sizes[block][1])) for c in blocks
+             if c[2] != "UNPLACED" and block in sizes]
+    inside = []
+    for c in components:
+        if c[2] == "UNPLACED" or c[1] == block or c[1] not in sizes:
+            continue
+        width, height = sizes[c[1]]
+        for name, box in boxes:
+            if c[3] < box[2] + halo - TOLERANCE and c[3] + width > box[0] - halo + TOLERANCE and \
+               c[4] < box[3] + halo - TOLERANCE and c[4] + height > box[1] - halo + TOLERANCE:
+                inside.append(f"{c[0]} by {name}")
+    check("block halos", not inside, f"{len(inside)} cells within {halo:g} um of a block" + (f", such as {inside[0]}" if inside else ""))
+
+    layers = settings["IO_PLACER_H"].split() + settings["IO_PLACER_V"].split()
+    misplaced = []
+    for name, layer, place in pins:
+        if place is None:
+            misplaced.append(f"{name} unplaced")
+        elif layer not in layers:
+            misplaced.append(f"{name} on {layer}")
+        elif min(abs(place[0] - die[0]), abs(place[0] - die[2]), abs(place[1] - die[1]), abs(place[1] - die[3])) > 1.0:
+            misplaced.append(f"{name} at ({place[0]:.2f}, {place[1]:.2f}), off the die edge")
+    check("pins", pins and not misplaced,
+          f"{len(pins)} on the die edge on {', '.join(layers)}" if not misplaced
+          else f"{len(misplaced)} misplaced, such as {misplaced[0]}")
+
+    # every flop but those that SCAN_EXCLUDE names is a scan flop
+    excluded = settings.get("SCAN_EXCLUDE", "").split()
+    flops = [c[0] for c in components if c[1].startswith(("DFF", "SDF"))]
+    plain = [c[0] for c in components if c[1].startswith("DFF") and not any(fnmatch.fnmatchcase(c[0], pattern)
+                                                                           for pattern in excluded)]
+    check("scan flops", not plain, f"{len(flops)} flops, every one outside SCAN_EXCLUDE a scan flop" if not plain
+          else f"{len(plain)} flops outside SCAN_EXCLUDE without scan, such as {plain[0]}")
+    return components, pins
+
+
+def chain_checks(options, settings, check, components, pins, top):
     # scan chains: one per scan input, at most 1,500 flops, balanced, each scan flop once
     chains = collections.defaultdict(list)
+    clocks = {}
     for line in open(options.chains):
         words = line.split()
-        if len(words) == 3 and words[0].isdigit():
+        if len(words) >= 3 and words[0].isdigit():
             chains[int(words[0])].append(words[2].replace("\\", ""))
+            clocks[int(words[0])] = words[3] if len(words) > 3 else ""
     inputs = len([p for p in pins if re.fullmatch(r"scan_in\[\d+\]", p[0])])
+    first = int(settings["SCAN_FIRST_CHAIN"]) if top else 0
+    longest = int(settings.get("SCAN_MAX_LENGTH", 1500))
     lengths = [len(chains[i]) for i in sorted(chains)]
-    check("chain count", len(chains) == inputs and inputs > 0, f"{len(chains)} chains for {inputs} scan inputs")
-    check("chain length", lengths and max(lengths) <= 1500 and max(lengths) - min(lengths) <= 1,
-          f"lengths {', '.join(map(str, lengths))}, at most 1500 and balanced")
+    check("chain count", sorted(chains) == list(range(first, inputs)) and inputs > first,
+          f"{len(chains)} chains for {inputs - first} scan inputs" + (f" from scan_in[{first}]" if first else ""))
+    # the top balances its chains on each clock, and its few reg_clk flops make a short chain of their own
+    groups = collections.defaultdict(list)
+    for i in sorted(chains):
+        groups[clocks[i] if top else ""].append(len(chains[i]))
+    balanced = all(max(group) - min(group) <= 1 for group in groups.values())
+    check("chain length", lengths and max(lengths) <= longest and balanced,
+          f"lengths {', '.join(map(str, lengths))}, at most {longest} and balanced" + (" on each clock" if top else ""))
     flops = {c[0] for c in components if c[1].startswith("SDFH")}
     stitched = [name for chain in chains.values() for name in chain]
-    check("chain members", set(stitched) == flops and len(stitched) == len(set(stitched)),
-          f"{len(stitched)} stitched of {len(flops)} scan flops")
+    unlisted, strangers = flops - set(stitched), set(stitched) - flops
+    twice = len(stitched) - len(set(stitched))
+    check("chain members", not unlisted and not strangers and not twice,
+          f"{len(stitched)} stitched of {len(flops)} scan flops" + (
+              f", {len(unlisted)} scan flops in no chain, {len(strangers)} listed but without scan, {twice} listed twice"
+              if unlisted or strangers or twice else ""))
 
-    traced = trace_chains(options.netlist, inputs)
+    traced = trace_chains(options.netlist, inputs, first)
     broken = [f"chain {i} ({len(members)} flops, {'reaching' if ends else 'not reaching'} scan_out[{i}])"
-              for i, (members, ends) in enumerate(traced) if not ends or members != chains.get(i)]
+              for i, (members, ends) in traced.items() if not ends or members != chains.get(i)]
     check("chains in the netlist", not broken,
-          f"{inputs} chains traced from scan_in to scan_out as listed" if not broken else f"{len(broken)} differ, such as {broken[0]}")
+          f"{inputs - first} chains traced from scan_in to scan_out as listed" if not broken else f"{len(broken)} differ, such as {broken[0]}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", choices=("slice", "top"), default="slice")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--report", required=True)
+    options = parser.parse_args()
+
+    settings = os.environ
+    results = []
+
+    def check(name, ok, detail):
+        results.append(("PASS" if ok else "FAIL", name, detail))
+
+    top = options.level == "top"
+    layout = (top_checks if top else slice_checks)(options, settings, check)
+    if layout is None:
+        return 1
+    chain_checks(options, settings, check, *layout, top)
 
     failed = sum(1 for r in results if r[0] == "FAIL")
     lines = [f"{state} {name}: {detail}" for state, name, detail in results]

@@ -16,15 +16,24 @@ BUSY = ["wr_valid", "axi_awvalid", "axi_wvalid"]
 LEAST_ANNOTATED = 95.0
 
 
-def design_files():
-    with open(os.path.join(ROOT, "designs", "sirente_dtu.json")) as handle:
+DESIGN = os.path.join(ROOT, "designs", "sirente_dtu.json")
+
+
+# paths in a design description are from the repository's root
+def design_files(path=DESIGN):
+    with open(os.path.join(ROOT, path)) as handle:
         design = json.load(handle)
     return design, [os.path.join(ROOT, path) for path in design["bench"]["files"]]
 
 
+def memory_models(sources=ROOT):
+    return [os.path.normpath(os.path.join(ROOT, sources, "tb", "models", name))
+            for name in ("dtu_sram_fault_pkg.sv", "fakeram7_64x256.sv")]
+
+
 def prepare(arguments):
-    design, bench = design_files()
-    memories = [os.path.join(ROOT, "tb", "models", name) for name in ("dtu_sram_fault_pkg.sv", "fakeram7_64x256.sv")]
+    design, bench = design_files(arguments.design)
+    memories = memory_models(arguments.sources)
     models = [os.path.join(FLOW_HOME, "platforms", "asap7", "verilog", "stdcell", name) for name in CELL_MODELS]
 
     # RTL, for the windows, with the cell library for the clock gate behind its wrapper
@@ -41,7 +50,8 @@ def prepare(arguments):
         target = os.path.join(netlist, f"{name}.v")
         copy_netlist(source, target)
         copies.append(target)
-    write_list(os.path.join(netlist, "files.f"), models + memories + [os.path.join(ROOT, "rtl", "dtu_pkg.sv")] + copies + bench)
+    package = os.path.normpath(os.path.join(ROOT, arguments.sources, "rtl", "dtu_pkg.sv"))
+    write_list(os.path.join(netlist, "files.f"), models + memories + [package] + copies + bench)
     print(f"simulation lists in {rtl} and {netlist}")
 
 
@@ -314,6 +324,8 @@ def main():
     command = commands.add_parser("prepare")
     command.add_argument("--top-netlist", required=True)
     command.add_argument("--slice-netlist", required=True)
+    command.add_argument("--design", default=DESIGN, help="the design description naming the RTL and the bench")
+    command.add_argument("--sources", default=ROOT, help="the folder holding rtl/ and tb/")
     command.add_argument("--out", required=True)
 
     command = commands.add_parser("windows")

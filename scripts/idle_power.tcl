@@ -16,7 +16,7 @@ read_spef $::env(TOP_SPEF)
 foreach slice $slices {
     read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
 }
-read_sdc constraints/$::env(TOP_NAME)/func.sdc
+read_sdc $::env(POWER_SDC)
 
 # the simulator's file gives ports and macro pins, the second one every cell output
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)

@@ -8,7 +8,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
-from idle_power import design_files, write_list  # noqa: E402
+from idle_power import DESIGN, design_files, memory_models, write_list  # noqa: E402
 from scan_shift import CELL_MODELS, FLOW_HOME  # noqa: E402
 
 POINTS = ["0", "eighth", "fifth", "quarter", "half"]
@@ -19,8 +19,8 @@ FULL_RATE = 0.999
 
 
 def prepare(arguments):
-    design, bench = design_files()
-    memories = [os.path.join(ROOT, "tb", "models", name) for name in ("dtu_sram_fault_pkg.sv", "fakeram7_64x256.sv")]
+    design, bench = design_files(arguments.design)
+    memories = memory_models(arguments.sources)
     models = [os.path.join(FLOW_HOME, "platforms", "asap7", "verilog", "stdcell", name) for name in CELL_MODELS]
     os.makedirs(arguments.out, exist_ok=True)
     files = [path for path in models if "SEQ" in path] + memories + [os.path.join(ROOT, path) for path in design["files"]] + bench
@@ -74,6 +74,8 @@ def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
     first = commands.add_parser("prepare")
+    first.add_argument("--design", default=DESIGN, help="the design description naming the RTL and the bench")
+    first.add_argument("--sources", default=ROOT, help="the folder holding rtl/ and tb/")
     first.add_argument("--out", required=True)
     second = commands.add_parser("check")
     second.add_argument("--log", required=True)

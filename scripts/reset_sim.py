@@ -8,7 +8,8 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
-from scan_shift import CELL_MODELS, FLOW_HOME, copy_netlist  # noqa: E402
+from idle_power import memory_models  # noqa: E402
+from scan_shift import cell_models, copy_netlist  # noqa: E402
 
 BENCHES = {"slice": "reset_slice_tb", "top": "reset_top_tb"}
 DESIGNS = {"slice": "dtu_slice", "top": "sirente_dtu"}
@@ -28,10 +29,10 @@ def prepare(arguments):
     if os.path.exists(log):
         os.remove(log)
 
-    models = [os.path.join(FLOW_HOME, "platforms", "asap7", "verilog", "stdcell", name) for name in CELL_MODELS]
-    memories = [os.path.join(ROOT, "tb", "models", name) for name in ("dtu_sram_fault_pkg.sv", "fakeram7_64x256.sv")]
+    models = cell_models(out, arguments.flop_delay)
+    memories = memory_models(arguments.sources)
     if arguments.netlist:
-        design = [os.path.join(ROOT, "rtl", "dtu_pkg.sv")]
+        design = [os.path.normpath(os.path.join(ROOT, arguments.sources, "rtl", "dtu_pkg.sv"))]
         sources = [(DESIGNS[arguments.level], arguments.netlist)]
         if arguments.level == "top":
             sources.append(("dtu_slice", arguments.slice_netlist))
@@ -42,7 +43,8 @@ def prepare(arguments):
     else:
         # the cell library is read for the clock gate behind its wrapper
         models = [path for path in models if "SEQ" in path]
-        with open(os.path.join(ROOT, "designs", f"{DESIGNS[arguments.level]}.json")) as handle:
+        description = arguments.design or os.path.join("designs", f"{DESIGNS[arguments.level]}.json")
+        with open(os.path.join(ROOT, description)) as handle:
             design = [os.path.join(ROOT, path) for path in json.load(handle)["files"]]
     files = models + memories + design + [os.path.join(ROOT, "tests", "reset", "reset_tb.sv")]
     for path in files:
@@ -53,7 +55,7 @@ def prepare(arguments):
     with open(os.path.join(out, "plan.json"), "w") as handle:
         json.dump({"level": arguments.level, "bench": BENCHES[arguments.level],
                    "netlist": bool(arguments.netlist)}, handle)
-    kind = "placed netlist" if arguments.netlist else "RTL"
+    kind = "netlist" if arguments.netlist else "RTL"
     print(f"{DESIGNS[arguments.level]} ({kind}): bench {BENCHES[arguments.level]}")
 
 
@@ -131,8 +133,11 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     setup = commands.add_parser("prepare", help="write the file list for one level")
     setup.add_argument("--level", choices=tuple(BENCHES), required=True)
-    setup.add_argument("--netlist", help="a placed netlist in place of the RTL")
+    setup.add_argument("--netlist", help="a gate-level netlist in place of the RTL")
     setup.add_argument("--slice-netlist", help="the slice netlist inside the top's netlist")
+    setup.add_argument("--design", help="the design description of the RTL, by default the level's own")
+    setup.add_argument("--sources", default=ROOT, help="the folder holding rtl/ and tb/")
+    setup.add_argument("--flop-delay", type=float, default=0.0, help="ns on every flop and latch output of a netlist")
     setup.add_argument("--out", required=True)
     review = commands.add_parser("check", help="read the simulation log")
     review.add_argument("--out", required=True)

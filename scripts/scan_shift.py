@@ -65,6 +65,31 @@ def copy_netlist(source, target):
             writer.write(pattern.sub(r"\1R\3", line))
 
 
+# The kit's flops and latches switch their outputs in the same time step as their clock pin. On a routed netlist,
+# whose clock tree cells have no delay either, a flop whose clock arrives a few events after its neighbour's could
+# then take the neighbour's new value, an order that some simulators give. A copy of the models with a small delay on
+# those outputs keeps every capture ahead of them, and leaves the clock gates' outputs undelayed.
+FLOP_OUTPUT = re.compile(r"^(\s*buf\s*)(\((?:Q|QN), int_fwire_IQN?\);)", re.M)
+
+
+def cell_models(out, flop_delay=0.0):
+    models = [os.path.join(FLOW_HOME, "platforms", "asap7", "verilog", "stdcell", name) for name in CELL_MODELS]
+    if not flop_delay:
+        return models
+    folder = os.path.join(out, "models")
+    os.makedirs(folder, exist_ok=True)
+    for index, path in enumerate(models):
+        if "SEQ" not in path or not os.path.isfile(path):
+            continue
+        text, count = FLOP_OUTPUT.subn(rf"\1#({flop_delay:g}) \2", open(path).read())
+        if count == 0:
+            sys.exit(f"{path}: no flop outputs found to delay")
+        models[index] = os.path.join(folder, os.path.basename(path))
+        with open(models[index], "w") as handle:
+            handle.write(text)
+    return models
+
+
 def pattern_of(chain, length):
     generator = random.Random(7919 * (chain + 1))
     return [generator.randint(0, 1) for _ in range(length)]
@@ -161,8 +186,9 @@ def prepare(arguments):
             handle.write(f'    $fwrite(result, "state %0d {chain} %b\\n", cycle, {{\n      {cells}}});\n')
         handle.write("  endtask\n\nendmodule\n")
 
-    models = [os.path.join(FLOW_HOME, "platforms", "asap7", "verilog", "stdcell", name) for name in CELL_MODELS]
-    memories = [os.path.join(ROOT, "tb", "models", name) for name in ("dtu_sram_fault_pkg.sv", "fakeram7_64x256.sv")]
+    models = cell_models(out, arguments.flop_delay)
+    memories = [os.path.normpath(os.path.join(ROOT, arguments.sources, "tb", "models", name))
+                for name in ("dtu_sram_fault_pkg.sv", "fakeram7_64x256.sv")]
     files = models + memories + netlists + [os.path.join(out, "scan_plan.sv"), os.path.join(out, "scan_probe.sv"),
                                             os.path.join(ROOT, "tests", "scan", "scan_tb.sv")]
     for path in files:
@@ -313,6 +339,8 @@ def main():
     setup.add_argument("--chains", required=True)
     setup.add_argument("--slice-netlist", help="the slice netlist that stands in each slice of the top")
     setup.add_argument("--slice-chains")
+    setup.add_argument("--sources", default=ROOT, help="the folder holding tb/models")
+    setup.add_argument("--flop-delay", type=float, default=0.0, help="ns on every flop and latch output")
     setup.add_argument("--out", required=True)
     review = commands.add_parser("check", help="check the simulation against the chain lists")
     review.add_argument("--out", required=True)
