@@ -18,6 +18,7 @@ include signoff.mk
 include handoff.mk
 include eco.mk
 include eco_netlist.mk
+include eco_layout.mk
 include eco_checks.mk
 
 # A step runs only when the content of its inputs, or its own command, has changed since its last run.

@@ -35,3 +35,6 @@ release-1-0-views-bad:
 	grep -q '^FAIL missing.lib: ' $(ECO_CHECKS)/release_1_0_views_bad.txt
 
 CI_EXTRA_STEPS += release-1-0-views-bad
+
+# the steps that build the ECO's top, ahead of the project's own checks on it
+ECO_TOP_STEPS = eco-sources eco-top
