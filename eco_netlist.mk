@@ -4,12 +4,12 @@ ECO_DIR = build/sirente_dtu_eco
 ECO_EDIT = eco/ring_watermark.tcl
 ECO_TOP = $(MAKE) --no-print-directory LEVEL=sirente_dtu RESULTS_DIR=$(ECO_DIR) NUM_CORES=4
 
-.PHONY: eco-synth eco-netlist eco-equivalence eco-equivalence-bad
+.PHONY: eco-synth eco-edit eco-equivalence eco-equivalence-bad
 eco-synth: eco-sources
 	@$(ECO_TOP) eco-top-synth
 
-eco-netlist: eco-synth
-	@$(ECO_TOP) eco-top-netlist
+eco-edit: eco-synth
+	@$(ECO_TOP) eco-top-edit
 
 eco-equivalence: eco-synth
 	@$(ECO_TOP) eco-top-equivalence
@@ -19,7 +19,7 @@ eco-equivalence-bad: eco-synth
 	@$(ECO_TOP) eco-top-equivalence-bad
 
 ifeq ($(LEVEL),sirente_dtu)
-.PHONY: eco-top-synth eco-top-netlist eco-top-equivalence eco-top-equivalence-bad
+.PHONY: eco-top-synth eco-top-edit eco-top-equivalence eco-top-equivalence-bad
 
 # the release's file list, with the patched copies of the changed files and the new module ahead of the top
 ECO_CHANGED = rtl/dtu_axi_master.sv rtl/dtu_registers.sv rtl/sirente_dtu.sv
@@ -34,12 +34,12 @@ eco-top-synth:
 		flow/$(LEVEL)/config.mk $(ADDITIONAL_LIBS),$(RESULTS_DIR)/synth.v,\
 		VERILOG_FILES="$(ECO_VERILOG_FILES)" $(call synthesize,synth))
 
-eco-top-netlist:
-	$(call step,netlist,$(RELEASE_DIR)/final.v $(RESULTS_DIR)/synth.v scripts/eco_netlist.py $(LIB_FILES),\
+eco-top-edit:
+	$(call step,edit,$(RELEASE_DIR)/final.v $(RESULTS_DIR)/synth.v scripts/eco_netlist.py $(LIB_FILES),\
 		$(RESULTS_DIR)/ring_watermark.tcl $(RESULTS_DIR)/ring_watermark.txt,\
 		python3 scripts/eco_netlist.py --release $(RELEASE_DIR)/final.v --resynthesized $(RESULTS_DIR)/synth.v \
-		--liberty $(LIB_FILES) --target eco-netlist --output $(RESULTS_DIR)/ring_watermark.tcl \
-		--summary $(RESULTS_DIR)/ring_watermark.txt > $(RESULTS_DIR)/netlist.log 2>&1)
+		--liberty $(LIB_FILES) --target eco-edit --output $(RESULTS_DIR)/ring_watermark.tcl \
+		--summary $(RESULTS_DIR)/ring_watermark.txt > $(RESULTS_DIR)/edit.log 2>&1)
 	@if cmp -s $(RESULTS_DIR)/ring_watermark.tcl $(ECO_EDIT); then \
 		echo "PASS $(ECO_EDIT) is the generated edit"; \
 	else \

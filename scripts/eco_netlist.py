@@ -521,7 +521,8 @@ class Eco:
             flop = find_register(release, library, READ_DATA_FLOP.format(bit=bit))
             source = self.read_data[bit]
             old = flop.pins["D"]
-            term = f"{CELL_PREFIX}access_rdata_{bit}_read"
+            # nets are named apart from the cells that drive them, which the sign-off's netlist reader needs
+            term = f"{CELL_PREFIX}access_rdata_{bit}_read_net"
             data = f"{CELL_PREFIX}access_rdata_{bit}_d"
             for net in (term, data):
                 if net in release.drivers or net in release.loads:
