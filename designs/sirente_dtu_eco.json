@@ -72,9 +72,9 @@
       "+test=reset_reg",
       "+test=ring_full",
       "+test=axi_error",
-      "+test=mbist",
-      "+test=mbist_fault",
-      "+test=axi_error +seed=2"
+      "+test=mbist+mbist_fault",
+      "+test=axi_error +seed=2",
+      "+test=ring_watermark"
     ]
   },
   "spec": "doc/plan.rst",

@@ -60,7 +60,7 @@ lib = { slow = "$views/dtu_slice_SS.lib", typical = "$views/dtu_slice_TT.lib", f
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["tb/models/dtu_sram_fault_pkg.sv", "tb/models/fakeram7_64x256.sv"]
+model = ["build/eco_src/tb/models/dtu_sram_fault_pkg.sv", "build/eco_src/tb/models/fakeram7_64x256.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -104,7 +104,8 @@ what = "unread_input"
 names = ["axi_bresp[0]", "reg_addr[0]", "reg_addr[1]"]
 reason = "bresp bit 1 alone tells SLVERR and DECERR from OKAY and EXOKAY; registers are 32-bit words at word addresses"
 
-# The bench list holds its limit of twelve runs, so the rate envelope runs as a second bench, which coverage and
+# The bench list holds its limit of twelve runs (the two BIST runs share one, so that the watermark's run fits), so
+# the rate envelope runs as a second bench, which coverage and
 # mutants take but the bench check and its figures do not.
 [[extra_bench]]
 top = "dtu_tb"
@@ -129,3 +130,26 @@ max = 2000
 [[goal]]
 figure = "nets_rerouted"
 max = 2000
+
+# Release 1.0's surviving mutants, each planted in the released RTL, which the bench of release 1.1 must catch. The
+# slice FIFO's busy stuck at 0 is left out: it feeds only the slice's entry gate, whose other terms hold it open in
+# every state that the bench reaches.
+[[fault]]
+patch = "tests/cases/survivors/entry_gate_open.patch"
+build = "make eco-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/survivors/token_summary_read.patch"
+build = "make eco-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/survivors/dispatch_second_entry.patch"
+build = "make eco-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/survivors/merge_first_choice.patch"
+build = "make eco-sources"
+fails = "bench"
