@@ -176,14 +176,18 @@ outline-bad:
 
 CI_EXTRA_STEPS += slvt-share-bad outline-bad power-breakdown-bad rate-envelope-bad
 
-# The whole sign-off: every level rebuilt to GDS where its flow reaches it, the sign-off command on each level, and
-# the project's own checks. Every step runs, and the target fails at the end if any failed.
+# The whole sign-off of release 1.1: the slice and the release 1.0 top rebuilt to GDS and held to the release's files,
+# the ECO's edit generated again and proved, the ECO layout, the sign-off command on the slice and on the ECO's top,
+# and the project's own checks on the ECO's top. Every step runs, and the target fails at the end if any failed.
 SIGNOFF_DIR ?= build/signoff
-SIGNOFF_STEPS ?= views-slice-routed image-slice signoff-dtu_slice groute-top image-top-placed route-top image-top \
-	signoff-sirente_dtu \
-	flat-timing idle-power power-breakdown rate-envelope slvt-share outline check-floorplan scan-shift-slice scan-shift-top reset-sim \
-	reset-sim-netlist latency
-SIGNOFF_LEVELS = dtu_slice sirente_dtu
+SIGNOFF_STEPS ?= views-slice-routed image-slice signoff-dtu_slice check-floorplan scan-shift-slice reset-sim \
+	release-1-0-views eco-edit eco-equivalence eco-top signoff-sirente_dtu_eco $(ECO_SIGNOFF_STEPS)
+
+# release 1.0's own sign-off of its top, which the release run passed and release 1.1 no longer runs
+RELEASE_1_0_SIGNOFF_STEPS = views-slice-routed image-slice signoff-dtu_slice groute-top image-top-placed route-top \
+	image-top signoff-sirente_dtu flat-timing idle-power power-breakdown rate-envelope slvt-share outline check-floorplan \
+	scan-shift-slice scan-shift-top reset-sim reset-sim-netlist latency
+SIGNOFF_LEVELS = dtu_slice sirente_dtu sirente_dtu_eco
 .PHONY: signoff latency $(addprefix signoff-,$(SIGNOFF_LEVELS))
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	signoff run signoff/$*.toml --out $(SIGNOFF_DIR)/$*
