@@ -106,10 +106,11 @@ FLOORPLAN_DEF ?= $(RESULTS_DIR)/place.def
 FLOORPLAN_NETLIST ?= $(RESULTS_DIR)/place.v
 FLOORPLAN_CHAINS ?= $(RESULTS_DIR)/scan_chains.txt
 FLOORPLAN_REPORT ?= $(RESULTS_DIR)/check_floorplan.txt
+FLOORPLAN_CHAIN_SPREAD ?= 1
 FLOORPLAN_LEVEL = $(if $(filter dtu_slice,$(LEVEL)),slice,top)
 floorplan-check: $(FLOORPLAN_STEP)
 	python3 scripts/check_floorplan.py --level $(FLOORPLAN_LEVEL) --def $(FLOORPLAN_DEF) --chains $(FLOORPLAN_CHAINS) \
-		--netlist $(FLOORPLAN_NETLIST) --report $(FLOORPLAN_REPORT)
+		--netlist $(FLOORPLAN_NETLIST) --chain-spread $(FLOORPLAN_CHAIN_SPREAD) --report $(FLOORPLAN_REPORT)
 
 # the placed slice, whose clock net has no tree, must fail the clock report
 clock-report-bad: place

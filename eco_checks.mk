@@ -49,7 +49,12 @@ outline-eco:
 	@$(ECO_MAKE) OUTLINE_DIR=$(ECO_CHECKS)/outline outline
 
 # The top's floorplan and chains, read from the routed layout and netlist, because the ECO has no placed ones.
-ECO_FLOORPLAN = $(MAKE) --no-print-directory LEVEL=sirente_dtu FLOORPLAN_STEP= FLOORPLAN_NETLIST=$(ECO_BUILD)/final.v
+# The watermark's 66 flops are stitched into one chain, so that one chain link of the release changes. That chain
+# stays shorter than the slices' chains of 1,012 cells, which set the shift time, so the top's clk chains may differ
+# by those flops.
+ECO_CHAIN_SPREAD = 67
+ECO_FLOORPLAN = $(MAKE) --no-print-directory LEVEL=sirente_dtu FLOORPLAN_STEP= FLOORPLAN_NETLIST=$(ECO_BUILD)/final.v \
+	FLOORPLAN_CHAIN_SPREAD=$(ECO_CHAIN_SPREAD)
 check-floorplan-eco: $(ECO_STEPS)
 	@mkdir -p $(ECO_CHECKS)
 	@$(ECO_FLOORPLAN) FLOORPLAN_DEF=$(ECO_BUILD)/final.def FLOORPLAN_CHAINS=$(ECO_BUILD)/scan_chains.txt \

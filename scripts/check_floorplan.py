@@ -256,9 +256,11 @@ def chain_checks(options, settings, check, components, pins, top):
     groups = collections.defaultdict(list)
     for i in sorted(chains):
         groups[clocks[i] if top else ""].append(len(chains[i]))
-    balanced = all(max(group) - min(group) <= 1 for group in groups.values())
+    spread = options.chain_spread
+    balanced = all(max(group) - min(group) <= spread for group in groups.values())
     check("chain length", lengths and max(lengths) <= longest and balanced,
-          f"lengths {', '.join(map(str, lengths))}, at most {longest} and balanced" + (" on each clock" if top else ""))
+          f"lengths {', '.join(map(str, lengths))}, at most {longest} and within {spread} of each other"
+          + (" on each clock" if top else ""))
     flops = {c[0] for c in components if c[1].startswith("SDFH")}
     stitched = [name for chain in chains.values() for name in chain]
     unlisted, strangers = flops - set(stitched), set(stitched) - flops
@@ -282,6 +284,8 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--chain-spread", type=int, default=1,
+                        help="how many flops the chains of one clock may differ by")
     options = parser.parse_args()
 
     settings = os.environ
