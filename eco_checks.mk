@@ -7,7 +7,7 @@ ECO_CONSTRAINTS ?= constraints/sirente_dtu
 ECO_SIGNOFF_CONFIG ?= signoff/sirente_dtu_eco.toml
 ECO_SIGNOFF_REPORT ?= $(SIGNOFF_DIR)/sirente_dtu_eco/report.json
 ECO_CHECKS ?= build/eco
-ECO_DOC_RUNS ?=
+ECO_DOC_RUNS ?= slice-7 and eco-1
 
 # The steps that build the ECO top and its sources come before these checks. Nothing here builds them, and a check
 # whose input is missing fails.
@@ -72,10 +72,11 @@ reset-sim-netlist-eco:
 latency-eco:
 	@$(ECO_MAKE) LATENCY_DIR=$(ECO_CHECKS)/latency latency
 
-# The tables are written under ECO_CHECKS, and the integration manual keeps those of release 1.0.
+# The integration manual and the test pin description give the tables of the release 1.1 top.
+ECO_DOC_TABLES ?= doc/generated
 doc-tables-eco: $(ECO_STEPS)
-	@mkdir -p $(ECO_CHECKS)/doc_tables
-	@$(ECO_MAKE) DOC_TABLES=$(ECO_CHECKS)/doc_tables TOP_SIGNOFF_REPORT=$(ECO_SIGNOFF_REPORT) 'DOC_RUNS=$(ECO_DOC_RUNS)' \
+	@mkdir -p $(ECO_DOC_TABLES)
+	@$(ECO_MAKE) DOC_TABLES=$(ECO_DOC_TABLES) TOP_SIGNOFF_REPORT=$(ECO_SIGNOFF_REPORT) 'DOC_RUNS=$(ECO_DOC_RUNS)' \
 		doc-tables
 
 ECO_HANDOFF = $(ECO_MAKE) HANDOFF=$(ECO_CHECKS)/handoff 'HANDOFF_STEPS=$(ECO_STEPS)' TOP_SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG)

@@ -397,13 +397,13 @@ Flops are swapped for ``SDFHx1`` of the same threshold voltage after the floorpl
    * - 20 in the top
      - ``clk``
      - bits 24 to 43
-     - 657 or 658
+     - 657 or 658, and 723 in chain 24 from release 1.1
    * - 1 in the top
      - ``reg_clk``
      - bit 44
      - 85
 
-That is 45 chains in all (``dtu_pkg::SCAN_CHAINS``). The lengths are those of the placement of the slice and the placement of the top after the size revision. The top's ``clk`` chains were counted from the first top's 20,240 flops, for about 1,000 flops a chain, and were kept at 20 when the revision made them shorter. A slice's chains are vertical strips of equal count with both ends near its port edge. The top's ``clk`` chains are strips walked in rows. The chains are tied low in the RTL and stitched by the flow.
+That is 45 chains in all (``dtu_pkg::SCAN_CHAINS``). The lengths are those of the placement of the slice and the placement of the top after the size revision. The top's ``clk`` chains were counted from the first top's 20,240 flops, for about 1,000 flops a chain, and were kept at 20 when the revision made them shorter. A slice's chains are vertical strips of equal count with both ends near its port edge. The top's ``clk`` chains are strips walked in rows. The chains are tied low in the RTL and stitched by the flow. Release 1.1 stitches the watermark's 66 flops into chain 24 by its ECO, between two of its cells beside the new logic, so that one chain link of release 1.0 changes.
 
 Resets and mode changes
 -----------------------
