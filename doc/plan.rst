@@ -715,7 +715,7 @@ The fill and the condition run on the ungated core clock, so that a fill that cr
 
 The ECO netlist is the released routed netlist with the cells of the resynthesized patched RTL that lie in the fan-in of the new registers and their clock gate, traced back to registers and ports that both netlists share by name, and an OR term on each of the 21 read data inputs. It is written as a list of network edits by a generator, and the equivalence checker proves the patched netlist equal to the resynthesized one. New flip-flops are scan cells stitched into one of the top's ``clk`` chains, which stays under 1,500 cells. In the layout every start cell is locked. The new cells take free sites beside the cells they connect to, only the fill cells in those sites are removed, and they are listed. New clock sinks join the nearest leaf of the ungated ``clk`` tree. The touched nets are routed incrementally, setup and hold are repaired on every end below the release's repair margins (10 ps setup, 6 ps hold) with buffers and new cells only, and only the sites left empty are filled.
 
-The ECO's sign-off configuration freezes the release 1.0 layout's pins, pin order, outline and placement, and bounds the change beforehand as goals. The synthesized module alone is 319 cells and the first ECO netlist 443, and repair was estimated at up to 250 buffers. Every new cell takes a filler's sites and leaves gaps, which take new fill cells, about three for every two new cells. About 460 new nets come with the new cells, and about 160 existing nets gain a pin (the pointers, size and mask, the register bus, the 21 read data inputs, reset, clock leaves, the scan enable and one chain link), so the router reroutes about 620 nets and some neighbours.
+The ECO's sign-off configuration freezes the release 1.0 layout's pins, pin order, outline and placement, and bounds the change beforehand as goals. The synthesized module alone is 319 cells and the first ECO netlist 443, and repair was estimated at up to 250 buffers. Every new cell takes a filler's sites and leaves gaps, which take new fill cells, about three for every two new cells. About 460 new nets come with the new cells, and about 160 existing nets gain a pin (the pointers, size and mask, the register bus, the 21 read data inputs, reset, clock leaves, the scan enable and one chain link), so the router reroutes about 620 nets and some neighbours. The sign-off command's ``frozen`` check counts no fill cell, neither added nor removed, so its ``cells_added`` holds the logic and repair cells alone and lies well inside the bound, and the fill that the ECO removes is listed by the ECO stage in its own report.
 
 .. list-table:: Bounds of the ECO, set before its first layout run
    :header-rows: 1

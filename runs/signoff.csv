@@ -30,3 +30,19 @@ sirente_dtu,setup_slack_ns,0.064257
 sirente_dtu,synth_cells,33463
 sirente_dtu,timed_endpoints,87244
 sirente_dtu,wire_length_um,678272
+sirente_dtu_eco,bench_bist_cycles,1433
+sirente_dtu_eco,bench_writes_per_cycle,1
+sirente_dtu_eco,bench_writes_per_cycle_bitmap_quarter,0.943
+sirente_dtu_eco,cell_area_um2,9164.81
+sirente_dtu_eco,core_area_um2,141746
+sirente_dtu_eco,die_area_um2,143477
+sirente_dtu_eco,excepted_endpoints,506
+sirente_dtu_eco,exceptions,25
+sirente_dtu_eco,hold_slack_ns,0.001821
+sirente_dtu_eco,max_delays_ns,1
+sirente_dtu_eco,period_ns,1
+sirente_dtu_eco,power_mw,130.921
+sirente_dtu_eco,setup_slack_ns,0.035663
+sirente_dtu_eco,synth_cells,33251
+sirente_dtu_eco,timed_endpoints,87645
+sirente_dtu_eco,wire_length_um,686673
