@@ -103,4 +103,4 @@ reset-sim-scan-bad: place-slice
 	grep -q '^FAIL scan_out reset: unknown in 8 of 8 samples' $(RESET_SCAN_BAD)/report.txt
 	grep -q '^PASS rec_credit reset:' $(RESET_SCAN_BAD)/report.txt
 
-CI_EXTRA_STEPS += scan-shift-slice scan-shift-top scan-shift-bad reset-sim reset-sim-bad
+CI_EXTRA_STEPS += scan-shift-slice scan-shift-top scan-shift-bad reset-sim reset-sim-bad reset-sim-scan-bad
