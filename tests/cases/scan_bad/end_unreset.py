@@ -3,8 +3,8 @@ import argparse
 import re
 import sys
 
-# scan_out[0] of a copy of the slice netlist reads an ev_data flop, which has no reset, in place of its chain's last flop
-CHAIN = 0
+# scan_out[2] of a copy of the slice netlist reads an ev_data flop, which has no reset, in place of its chain's last flop
+CHAIN = 2
 
 
 def read_chain(path, chain):
