@@ -63,7 +63,8 @@ eco-top-equivalence:
 ECO_BAD = tests/cases/eco_netlist_bad
 eco-top-equivalence-bad:
 	@rm -rf $(RESULTS_DIR)/faults && mkdir -p $(RESULTS_DIR)/faults
-	status=0; $(call eco_proof,$(ECO_BAD)/ring_watermark.tcl,$(RESULTS_DIR)/faults,faults/equivalence) || status=$$?; \
+	python3 $(ECO_BAD)/cross_bits.py $(ECO_EDIT) $(RESULTS_DIR)/faults/ring_watermark.tcl
+	status=0; $(call eco_proof,$(RESULTS_DIR)/faults/ring_watermark.tcl,$(RESULTS_DIR)/faults,faults/equivalence) || status=$$?; \
 	if [ $$status -eq 1 ] && grep -q '"verdict": *"NOT-EQUIVALENT"' $(RESULTS_DIR)/faults/proof/report.json; then \
 		echo "PASS the crossed read data fails the proof: $$(grep -o 'the designs differ at [^;"]*' $(RESULTS_DIR)/faults/proof/report.json)"; \
 	else \
