@@ -1,7 +1,7 @@
 Integration
 ===========
 
-Sirente-DTU is delivered as one hard block, ``sirente_dtu``, in ASAP7. It is 535.680 x 267.840 um and holds eight placements of the hardened slice ``dtu_slice``, each with three ``fakeram7_64x256`` macros. Its signals are routed on M2 to M7, its supply is brought up to M9, and it runs at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). Figures in this manual come from runs slice-7 and top-23, the release run of version 1.0. The tables marked as generated are written from the routed build by ``make doc-tables``, and each names the files that it was read from.
+Sirente-DTU is delivered as one hard block, ``sirente_dtu``, in ASAP7. It is 535.680 x 267.840 um and holds eight placements of the hardened slice ``dtu_slice``, each with three ``fakeram7_64x256`` macros. Its signals are routed on M2 to M7, its supply is brought up to M9, and it runs at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). Figures in this manual come from runs slice-7 and eco-1, the release run of version 1.1, unless they name another run. The tables marked as generated are written from the routed build of release 1.1 by ``make doc-tables-eco``, and each names the files that it was read from.
 
 Outline
 -------
@@ -238,7 +238,7 @@ The ``wr_`` and ``axi_`` budgets hold in ``shift`` too, where ``clk`` runs at 10
 
 Paths between ``clk`` and ``reg_clk`` are bounded to 1.0 ns without clock latency and have no hold check. They are the register port's handshake, whose request and acknowledge levels each pass a two-flop synchronizer and whose fields are held while the level is high (Plan, section Registers and the register port crossing).
 
-The binding budget is that of ``axi_wready``, whose worst path into the AXI master meets setup by 64.3 ps at SS (run top-23). Every other port has more margin.
+The binding budget is that of ``axi_wready``, whose worst path into the AXI master met setup by 64.3 ps at SS in release 1.0 (run top-23). In release 1.1 the top's worst path is internal, into the watermark's fill register (+35.7 ps, run eco-1), and every port keeps more margin.
 
 Slice
 ~~~~~
@@ -264,7 +264,7 @@ One set of budgets holds for all eight placements. Every signal across the slice
      - 0
      - the top's capture register needs no hold beyond the clock's mean arrival
 
-The budgets are the same in every mode and are given against the mean clock arrival at the slice's port registers. The slice's constraints use ``BUFx4_ASAP7_75t_R`` on every input and a load of 5 fF. Flat timing of both levels on the routed layout meets every boundary (``make flat-timing``, run top-23).
+The budgets are the same in every mode and are given against the mean clock arrival at the slice's port registers. The slice's constraints use ``BUFx4_ASAP7_75t_R`` on every input and a load of 5 fF. Flat timing of both levels on the routed layout meets every boundary (``make flat-timing-eco``, run eco-1).
 
 .. list-table::
    :header-rows: 1
@@ -337,4 +337,4 @@ The spare cells would cost about 1 % of the top's cell area, and leakage of abou
 Open items
 ----------
 
-Both levels are signed off (runs slice-7 and top-23): each sign-off run ends in SIGNOFF PASS and every project check of ``make signoff`` passes. One item of the flow stays open. The top's global route reports 5 tracks of overflow in 5 gcells, one track over in each, four in the south margin beside the ingest and the dispatch queues and one in the central channel. The detailed route closes them with no violation, but the route step's overflow guard runs with ``ALLOW_ROUTE_CONGESTION=1``.
+Both levels are signed off at release 1.1 (runs slice-7 and eco-1): the slice's and the ECO top's sign-off runs end in SIGNOFF PASS and every project check of ``make signoff`` passes. One item of the flow stays open, from the release 1.0 top on which the ECO stands. Its global route reports 5 tracks of overflow in 5 gcells, one track over in each, four in the south margin beside the ingest and the dispatch queues and one in the central channel. The detailed route closes them with no violation, but the route step's overflow guard runs with ``ALLOW_ROUTE_CONGESTION=1``.
