@@ -196,3 +196,13 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0 router, 0 beyond stock blocks
      - 33,463 synthesized, die 535.680 x 267.840 um
      - ``release_1_0.rst``
+   * - eco-1
+     - ``sirente_dtu`` (ECO)
+     - functional ECO of release 1.1 on top-23's routed database, GDS and whole sign-off from a clean checkout, SIGNOFF PASS with ``frozen`` applying
+     - +35.7 (extracted)
+     - 0
+     - +1.8 ps
+     - incremental route on top-23's layout
+     - 0 router, 0 beyond stock blocks
+     - 605 added (463 of the edit, 6 clock buffers, 136 repair buffers; fill not counted), 0 moved, 1,593 nets rerouted
+     - ``release_1_1.rst``

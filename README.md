@@ -4,38 +4,45 @@ Sirente-DTU is the DMA dirty-page tracker of a DPU's host interface. It takes on
 
 ![routed top level](doc/images/sirente_dtu_routed.png)
 
-The picture is the routed top with its eight slices (run top-23), drawn by OpenROAD from the final DEF. The routed slice (run slice-7) is in `doc/images/dtu_slice_routed.png`, and the placed top in `doc/images/sirente_dtu_placed.png`.
+The picture is the routed top of release 1.1 with its eight slices (run eco-1), drawn by OpenROAD from the final DEF. The routed slice (run slice-7) is in `doc/images/dtu_slice_routed.png`, release 1.0's routed top (run top-23) in `doc/images/sirente_dtu_routed_1_0.png`, and its placed top in `doc/images/sirente_dtu_placed.png`.
 
-**Status: signed off at release 1.0** (commit 9a96917, tag `v1.0`), with one flow item open, the top's global-route overflow (see Release 1.0 below).
+**Status: signed off at release 1.1** (commit 2ced867, tag `v1.1`), with one flow item open, the global-route overflow of the release 1.0 top on which it stands (see Release 1.1 below). The top of release 1.1 carries a functional ECO on the routed layout of release 1.0: the fill watermark of the log ring was added in free sites, and every cell of release 1.0 stands where it stood. The slice is that of release 1.0.
 
 ## Targets
 
-Figures are from the release run (runs slice-7 and top-23) at the slow corner with 5 % OCV, unless named. Every path through an SRAM rests on the macro's typical-only timing view, derated by 10 %, so such figures are estimates.
+Figures are from the release run of 1.1 (runs slice-7 and eco-1) at the slow corner with 5 % OCV, unless named. Release 1.0's figures (runs slice-7 and top-23) are kept in `runs/release_1_0.rst`, and the two releases are compared in `runs/release_1_1.rst`. Every path through an SRAM rests on the macro's typical-only timing view, derated by 10 %, so such figures are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | setup, every mode, slice | 0 ps | +51.4 ps SS, extracted | slice-7 |
 | hold, every mode, slice | 0 ps | +10.2 ps FF, extracted | slice-7 |
-| setup, every mode, top | 0 ps | +64.3 ps SS, extracted, slices by their views | top-23 |
-| hold, every mode, top | 0 ps | +0.8 ps FF, extracted (a scan hop between clock gates) | top-23 |
-| setup and hold flat across both levels | 0 ps | setup +36.5 ps SS, hold +3.7 ps FF, every boundary and slice clock gate met | `make flat-timing`, top-23 |
+| setup, every mode, top | 0 ps | +35.7 ps SS, extracted, slices by their views (the watermark's fill, a new path) | eco-1 |
+| hold, every mode, top | 0 ps | +1.8 ps FF, extracted | eco-1 |
+| setup and hold flat across both levels | 0 ps | setup +12.1 ps SS (the watermark's compare), hold +5.2 ps FF, every boundary and slice clock gate met | `make flat-timing-eco`, eco-1 |
 | slice utilization | 52 % | 52.2 % of the core | slice-7 |
 | channels and margins | 12 um at most | 11.664 um vertical, 11.880 um central, margins 10.368 to 11.664 um | `make outline` |
-| die area | 143,480 um2 top, 14,025 um2 slice | 143,477 um2 and 14,022 um2 | top-23, slice-7 |
-| SLVT share | 28 % of cells at most | 0.0 % slice, 7.7 % top, 2.3 % whole (41 % of the leakage at SS) | `make slvt-share`, top-23 |
-| static IR drop | 1.0 % slice, 2.0 % top | 0.21 % slice; 1.29 % VDD and 1.35 % VSS top | slice-7, top-23 |
-| idle standard-cell power | 15 % of full load at most | 12.2 % at SS (3.41 of 28.00 mW) | `make idle-power`, top-23 |
+| die area | 143,480 um2 top, 14,025 um2 slice | 143,477 um2 and 14,022 um2 | eco-1, slice-7 |
+| SLVT share | 28 % of cells at most | 0.0 % slice, 7.6 % top, 2.3 % whole (41.5 % of the leakage at SS) | `make slvt-share-eco`, eco-1 |
+| static IR drop | 1.0 % slice, 2.0 % top | 0.21 % slice; 1.29 % VDD and 1.35 % VSS top | slice-7, eco-1 |
+| idle standard-cell power | 15 % of full load at most | 12.4 % at SS (3.48 of 28.10 mW) | `make idle-power-eco`, eco-1 |
 | page record to summary write | 8 cycles at most | 7 (summary write at 6, sub-bitmap write at 7) | `tests/latency` |
 | March test | 5,000 cycles, names a faulty macro | 1,433 cycles; the injected fault is named | bench `mbist`, `mbist_fault`, on RTL and netlists |
 | sustained writes | 1.0 per cycle | 1.000; at least 0.999 up to a fifth of bitmap victims, 0.944 at a quarter, where the log is at capacity | bench `workload`, `make rate-envelope` (run rate-1) |
-| scan chain length | 1,500 flops at most | 1,012 slice; 657 or 658 top `clk`; 85 `reg_clk` | `make check-floorplan`, `make doc-tables` |
-| coverage | 90 % of lines and branches | 100 % and 100 % at both levels | top-23, slice-7 |
-| global route overflow (flow guard, not a specification target) | none | 5 tracks in 5 gcells; detailed route clean | top-23 |
-| cells | 44,000 slice, 32,000 top (1.5 times at synthesis) | 13,508 slice, 33,463 top | slice-7, top-23 |
+| scan chain length | 1,500 flops at most | 1,012 slice; 657 or 658 top `clk`, 723 in chain 24 with the watermark; 85 `reg_clk` | `make check-floorplan-eco`, `make doc-tables-eco` |
+| coverage | 90 % of lines and branches | 100 % and 100 % at both levels | eco-1, slice-7 |
+| global route overflow (flow guard, not a specification target) | none | 5 tracks in 5 gcells in release 1.0's top; detailed route clean | top-23 |
+| cells | 44,000 slice, 32,000 top (1.5 times at synthesis) | 13,508 slice, 33,251 top (the patched RTL synthesized again) | slice-7, eco-1 |
+| ECO bounds (the ECO's own goals) | no cell moved, at most 2,000 cells added and 2,000 nets rerouted | 0 moved, 605 added (fill not counted), 1,593 rerouted | eco-1 |
+
+## Release 1.1
+
+Release 1.1 is commit 2ced867 (tag `v1.1`). It adds the log ring's fill watermark (`RING_WATERMARK` at 0x0058, `STATUS` bit 7, `EVENTS` bit 3; Interface, section Fill watermark) as a functional ECO on the routed top of release 1.0, as a block owner would take a change request after release. The released RTL, bench and scripts are unchanged, so `make` still rebuilds the release 1.0 database. The change is a set of patches in `eco/` that `make eco-sources` applies to a copy of the sources, an edit of the routed netlist derived from the resynthesized patched RTL and proved equal to it (`make eco-edit`, `make eco-equivalence`), and a scripted ECO stage on the routed database (`make eco-top`, in `build/sirente_dtu_eco`) that places the 463 new cells in free sites with every start cell locked, removes only the fill under them, stitches the 66 new flops into chain 24, routes the touched nets and repairs setup and hold with new cells only. The ECO has its own sign-off configuration, `signoff/sirente_dtu_eco.toml`, with the top's locked limits, a `[frozen]` table that keeps the pins, their order, the outline and the place of every start cell of release 1.0, and its own bounds as goals. No pin, budget or mode changed for the integrator (Integration, section Release 1.1).
+
+From a clean checkout of 2ced867, `make signoff` rebuilt the slice and the release 1.0 top, found the slice's layout and views and the routed top equal to the release 1.0 run's files, generated and proved the ECO edit, ran the ECO stage, and ended in SIGNOFF PASS for the slice (run slice-7) and for the ECO's configuration of the top (run eco-1), with the `frozen` check applying, the ECO's goals met (no cell moved, 605 cells added, 1,593 nets rerouted), the die-area goals and the locked limits compared. All 22 steps passed, every project check on the ECO's top among them: flat timing, idle power and its breakdown, the threshold-voltage shares, the outline, the floorplan and chains, scan shift through all 45 chains, the reset simulations, latency and the rate envelope. `make handoff-eco` built the views of release 1.1 and `make handoff-check-eco` passed. `signoff run --release` ended in SIGNOFF PASS for the slice and for the ECO's configuration. The release run and the comparison with release 1.0 are recorded in `runs/release_1_1.rst`. The top's setup margin fell from +64.3 to +35.7 ps, now set by the watermark's fill register, and its hold margin rose from +0.8 to +1.8 ps. The item open is that of release 1.0, the top's global-route overflow (5 tracks in 5 gcells, `signoff/pending`), on which the ECO routes incrementally with no violation. One of release 1.0's five surviving mutants, the slice FIFO's `busy` stuck at 0, is still not caught; the record gives the reason.
 
 ## Release 1.0
 
-Release 1.0 is commit 9a96917 (tag `v1.0`). From a clean checkout of that commit, `make signoff` rebuilt both levels to GDS, and each level's whole sign-off run ended in SIGNOFF PASS (runs slice-7 and top-23, with the outline's die-area goals and the locked limits compared). Every project check in that run passed: flat timing across both levels, idle power, the threshold-voltage shares, the outline, the floorplan and chain lengths, scan shift at both levels, the reset simulations, latency and the rate envelope. Every target of the specification is met. The one item open is the top's global route, which still reports 5 tracks of overflow in 5 gcells (one track over in each). The detailed route closes it with no violation, but the route step's own guard then needs `ALLOW_ROUTE_CONGESTION=1`, which `make signoff` sets. It stands in `signoff/pending` with its figure and cause. In the same run `make handoff` built every view and `make handoff-check` read them back with no failure, and `signoff run --release` ended in SIGNOFF PASS at both levels. BIST was measured there on the routed netlists (1,433 cycles, the injected fault named) and idle power at 12.2 %. The release run is recorded in `runs/release_1_0.rst`. Commits after 9a96917 change only records and documents.
+Release 1.0 is commit 9a96917 (tag `v1.0`). From a clean checkout of that commit, `make signoff` rebuilt both levels to GDS, and each level's whole sign-off run ended in SIGNOFF PASS (runs slice-7 and top-23, with the outline's die-area goals and the locked limits compared). Every project check in that run passed: flat timing across both levels, idle power, the threshold-voltage shares, the outline, the floorplan and chain lengths, scan shift at both levels, the reset simulations, latency and the rate envelope. Every target of the specification is met. The one item open is the top's global route, which still reports 5 tracks of overflow in 5 gcells (one track over in each). The detailed route closes it with no violation, but the route step's own guard then needs `ALLOW_ROUTE_CONGESTION=1`, which `make signoff` sets. It stands in `signoff/pending` with its figure and cause. In the same run `make handoff` built every view and `make handoff-check` read them back with no failure, and `signoff run --release` ended in SIGNOFF PASS at both levels. BIST was measured there on the routed netlists (1,433 cycles, the injected fault named) and idle power at 12.2 %. The release run is recorded in `runs/release_1_0.rst`. Its top figures, kept here as a record: setup +64.3 ps and hold +0.8 ps, flat timing +36.5 ps and +3.7 ps, idle power 12.2 % at SS, SLVT 7.7 % of the top's cells, 33,463 synthesized cells. A checkout of tag `v1.0` rebuilds release 1.0 with its own `make signoff`, and release 1.1's `make signoff` rebuilds the same routed top and holds it to the release run's files.
 
 **RTL freeze.** The RTL was frozen at commit 4f4002b. Three changes have come since, each for a reason from a report or a review: f55795e takes the late `axi_bvalid` out of the AXI master's clock-gate enable (the top's slack report), 3103840 gives the slices four eviction credits spent in the cycle they return and starts a bitmap record in the packer with three words at the centre (review finding R3-6, the rate envelope), and 883d78c declares the eviction buffer's state ahead of its use (the review of that change).
 
@@ -45,13 +52,13 @@ Release 1.0 is commit 9a96917 (tag `v1.0`). From a clean checkout of that commit
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the sign-off command's lock, design, bench, mutant and coverage checks on both levels, the slice flow through placement with its equivalence proof and early sign-off, the top flow through placement with its early sign-off, the floorplan check, and the failure cases of the project's own checks. `make signoff` rebuilds both levels and runs the sign-off command on each and the project's own checks. Other targets: `make place-slice`, `make views-slice-routed` (the slice to GDS and its views), `make place-top`, `make cts-top`, `make groute-top`, `make route-top` (which stops before detailed routing while the global route reports overflow, unless `ALLOW_ROUTE_CONGESTION=1` lets it through), `make channel-cuts` (a reported figure), the project's own checks `make flat-timing`, `make idle-power` with `make power-breakdown`, `make rate-envelope`, `make slvt-share`, `make outline`, `make scan-shift-slice scan-shift-top` and `make reset-sim-netlist`, `make handoff` with `make handoff-check` (below), `make doc-tables` (the generated tables of the integration manual and the test pin description), `make model` (the protocol models, outside CI), and `python3 tests/latency/run_latency.py`.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the sign-off command's lock, design, bench, mutant and coverage checks on both levels and on the ECO's configuration (on the patched copy of the sources, which it makes first), the slice flow through placement with its equivalence proof and early sign-off, the top flow through placement with its early sign-off, the floorplan check, and the failure cases of the project's own checks. `make signoff` rebuilds the slice and the release 1.0 top, holds them to the release's files (`make release-1-0-views`), makes and proves the ECO edit, runs the ECO stage, and runs the sign-off command on the slice and on the ECO's top and the project's own checks on the ECO's top (the `-eco` targets of `eco_checks.mk`, which pass the top's build folder, netlist, chain file, design description and sources to each check). Release 1.0's own sign-off of its top is `make signoff SIGNOFF_STEPS='$(RELEASE_1_0_SIGNOFF_STEPS)'`. Other targets: `make place-slice`, `make views-slice-routed` (the slice to GDS and its views), `make place-top`, `make cts-top`, `make groute-top`, `make route-top` (which stops before detailed routing while the global route reports overflow, unless `ALLOW_ROUTE_CONGESTION=1` lets it through), `make channel-cuts` (a reported figure), the project's own checks `make flat-timing`, `make idle-power` with `make power-breakdown`, `make rate-envelope`, `make slvt-share`, `make outline`, `make scan-shift-slice scan-shift-top` and `make reset-sim-netlist`, `make handoff` with `make handoff-check` (below), `make doc-tables` (the generated tables of the integration manual and the test pin description), `make model` (the protocol models, outside CI), and `python3 tests/latency/run_latency.py`.
 
 The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Python 3 and the synthesis, layout, simulation and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst). Only a `signoff run` that ends in SIGNOFF PASS signs a level off.
 
 ## Hand-off
 
-`make handoff` writes the views of the routed design into `build/handoff/` from the final databases of both levels, once `make signoff` has built them. Its steps are stamped by content like the flow's, so it reruns only what a changed input touches, and it took about half a minute from an empty folder. `make handoff-check` reads every view back as an integrator would and writes `build/handoff/check/report.txt`, and `make handoff-check-bad` runs the same read-back on a spoiled copy of the views, which must fail.
+`make handoff-eco` writes the views of release 1.1 into `build/eco/handoff/` from the final databases of the slice and the ECO's top, once `make signoff` has built them, and `make handoff-check-eco` reads them back. `make handoff` and `make handoff-check` do the same for release 1.0's top into `build/handoff/`. Its steps are stamped by content like the flow's, so it reruns only what a changed input touches, and it took about half a minute from an empty folder. `make handoff-check` reads every view back as an integrator would and writes `build/handoff/check/report.txt`, and `make handoff-check-bad` runs the same read-back on a spoiled copy of the views, which must fail.
 
 | file | contents |
 |---|---|
@@ -74,9 +81,10 @@ One set of extraction rules serves every corner, so the three extractions of a l
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the top bench, its reference model and the SRAM model with its fault hook |
+| `eco/` | the release 1.1 change: the RTL and bench patches and the generated netlist edit |
 | `model/` | the Murphi models of the harvest protocol and the slice pipeline |
 | `constraints/` | SDC of each level by mode (`func`, `shift`, `mbist`) |
-| `flow/` | floorplan, power grid, pins, scan and placement scripts of each level |
+| `flow/` | floorplan, power grid, pins, scan and placement scripts of each level, and the ECO stages of release 1.1 (`flow/sirente_dtu_eco/`) |
 | `tools/` | everything that names the tools, with their versions |
 | `signoff/` | sign-off configuration, the specification's locked limits, and the pending list |
 | `designs/` | the design description of each level for the sign-off command |
