@@ -69,6 +69,9 @@ export IO_PLACER_V = M7
 # The AXI master stands in the north margin, so its pins spread along it and each bit climbs straight up.
 export AXI_PIN_BAND = 300
 export WR_PIN_BAND = 100
+# the skid buffer's function registers, kept beside the function mask that they select in
+export MASK_REGISTERS = u_ingest.func_mask*
+export MASK_SELECT_REGISTERS = u_ingest.entry_func*
 export TAPCELL_TCL = flow/sirente_dtu/taps.tcl
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 25

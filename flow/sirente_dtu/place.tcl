@@ -44,6 +44,38 @@ foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
 }
 
+# The skid buffer's function registers select in the function mask, and stand beside it. The placer drew one of
+# them half way back to the write record pins, into the central channel, where its gate's branch reached it 50 ps
+# after the port registers' mean. Each is brought into the mask's box ahead of legalization.
+set mask {}
+set selects {}
+foreach inst [$block getInsts] {
+    if {[string match $::env(MASK_REGISTERS) [$inst getName]]} {
+        lappend mask [$inst getBBox]
+    } elseif {[string match $::env(MASK_SELECT_REGISTERS) [$inst getName]]} {
+        lappend selects $inst
+    }
+}
+if {![llength $mask] || ![llength $selects]} {
+    error "no $::env(MASK_REGISTERS) or $::env(MASK_SELECT_REGISTERS)"
+}
+set mask_west [tcl::mathfunc::min {*}[lmap box $mask {$box xMin}]]
+set mask_east [tcl::mathfunc::max {*}[lmap box $mask {$box xMax}]]
+set mask_south [tcl::mathfunc::min {*}[lmap box $mask {$box yMin}]]
+set mask_north [tcl::mathfunc::max {*}[lmap box $mask {$box yMax}]]
+set moved 0
+foreach inst $selects {
+    lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    set to_x [expr {min(max($x, $mask_west), $mask_east - [$master getWidth])}]
+    set to_y [expr {min(max($y, $mask_south), $mask_north - [$master getHeight])}]
+    if {$to_x != $x || $to_y != $y} {
+        $inst setLocation $to_x $to_y
+        incr moved
+    }
+}
+puts "mask select registers: $moved of [llength $selects] moved beside the mask"
+
 # chains by location, the spare cells, then buffers on every port, the scan ports among them
 source $::env(POST_GLOBAL_PLACE_TCL)
 source $::env(SPARE_TCL)
