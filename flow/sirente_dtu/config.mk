@@ -126,6 +126,9 @@ export SLICE_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
 # most by which its extracted hold slack read above the sign-off slack at any end under 10 ps.
 export HOLD_SLACK_MARGIN = 0
 export ECO_HOLD_SLACK_MARGIN = 6
+# The hold pass keeps the size of every cell on a path with less setup slack at SS than this. The ECO's own timing
+# read such paths up to 20 ps better than sign-off and flat timing do, and a delay cell swapped in cost 45 ps.
+export ECO_HOLD_KEEP_SLACK = 80
 export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export CLOCK_PORT_SKEW_LIMIT = 50
 export CLOCK_SLEW_LIMIT = 60

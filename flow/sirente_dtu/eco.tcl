@@ -26,13 +26,48 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# The hold pass sees no setup at the slow corner, and swapped the buffer of axi_wready for a delay cell that took
+# 45 ps from a path of the AXI master. Cells on paths with less setup slack at SS than ECO_HOLD_KEEP_SLACK stay as
+# they are in that pass, which then pads the hold ends behind them on their own branches.
+set keep_file $results/eco_setup_keep.txt
 if {$corner eq "fast"} {
+    set kept {}
+    set in [open $keep_file]
+    foreach name [split [string trim [read $in]] \n] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend kept $inst
+        }
+    }
+    close $in
+    puts "hold pass: [llength $kept] cells on setup paths kept"
     unset_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
     set hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
     source $::env(HOLD_REPAIR_TCL)
     set_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
+    foreach inst $kept {
+        $inst setDoNotTouch 0
+    }
 } else {
     source $::env(ECO_REPAIR_TCL)
+    with_output_to_variable paths {
+        report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max $::env(ECO_HOLD_KEEP_SLACK) -digits 1
+    }
+    set keep [dict create]
+    foreach line [split $paths \n] {
+        if {[regexp {^\s*-?[0-9.]+\s+-?[0-9.]+\s+[v^]\s+(\S+)/[^/\s]+\s+\(} $line -> name]} {
+            set inst [$block findInst $name]
+            if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+                dict set keep $name 1
+            }
+        }
+    }
+    set out [open $keep_file w]
+    puts $out [join [dict keys $keep] \n]
+    close $out
+    puts "setup pass: [dict size $keep] cells on paths under $::env(ECO_HOLD_KEEP_SLACK) ps of slack"
 }
 
 # the changed cells are legalized, and every net that touches a new, resized or moved cell is routed again
