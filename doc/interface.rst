@@ -312,7 +312,7 @@ Register port (west edge)
    * - ``reg_ack``
      - out
      - 1
-     - high for exactly one ``reg_clk`` cycle when the access is complete
+     - high for exactly one ``reg_clk`` cycle when the access is complete, and low from the second ``reg_clk`` edge after ``reg_rst_n`` falls until the second edge after it rises
    * - ``reg_rdata``
      - out
      - 32

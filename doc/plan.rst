@@ -408,7 +408,7 @@ That is 45 chains in all (``dtu_pkg::SCAN_CHAINS``). The lengths are those of th
 Resets and mode changes
 -----------------------
 
-``rst_n`` and ``reg_rst_n`` are asynchronous at the pins and are synchronized into their domains by ``dtu_reset_sync``. ASAP7 has no scan flop with an asynchronous reset, so the synchronizer is two plain flops that sample the pin, and every other flop has a synchronous reset or, for wide data that is never read before it is written, none. Assertion is therefore synchronous too, and the clock must run while the reset is held. In ``shift`` mode a test multiplexer replaces the synchronized reset by the pin. The top registers the core reset and sends it to each slice as ``rst_n``, synchronous and active low, and the slice registers it again.
+``rst_n`` and ``reg_rst_n`` are asynchronous at the pins and are synchronized into their domains by ``dtu_reset_sync``. ASAP7 has no scan flop with an asynchronous reset, so the synchronizer is two plain flops that sample the pin, and every other flop has a synchronous reset or, for wide data that is never read before it is written, none. Assertion is therefore synchronous too, and the clock must run while the reset is held. In ``shift`` mode a test multiplexer replaces the synchronized reset by the pin. The register port's flops see a reset two ``reg_clk`` edges after the pin falls, so a reset of two edges ends before they see it. ``reg_ack`` is therefore the acknowledge flop ANDed with the synchronizer's output, taken ahead of the test multiplexer, and no flop state from before a reset can show as an acknowledge. The top registers the core reset and sends it to each slice as ``rst_n``, synchronous and active low, and the slice registers it again.
 
 After a core reset each slice's clear controller, which resets into its clearing state, writes zeros into the 64 summary rows, one a cycle, and raises ``ctl_init_done`` one cycle after the last (66 cycles after the release of the core reset in the testbench). The top ignores ``ctl_init_done`` for 8 cycles after the core reset, and ``wr_ready`` stays low until every slice is done. The sub-bitmaps need no clear, because a split writes both rows whole.
 

@@ -1,6 +1,7 @@
 module dtu_reg_port (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        reg_rst_sync_n,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [15:0] reg_addr,
@@ -33,6 +34,7 @@ module dtu_reg_port (
   logic [13:0] hold_addr;
   logic [31:0] hold_wdata;
   logic ack_seen;
+  logic ack_pulse;
 
   logic ack_level;
   logic [31:0] read_hold;
@@ -91,10 +93,10 @@ module dtu_reg_port (
     if (!reg_rst_n) begin
       state <= PORT_IDLE;
       request_level <= 1'b0;
-      reg_ack <= 1'b0;
+      ack_pulse <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack <= 1'b0;
+      ack_pulse <= 1'b0;
       case (state)
         PORT_IDLE: begin
           if (request_in && !ack_seen) begin
@@ -104,7 +106,7 @@ module dtu_reg_port (
         end
         PORT_REQUEST: begin
           if (ack_seen) begin
-            reg_ack <= 1'b1;
+            ack_pulse <= 1'b1;
             reg_rdata <= read_hold;
             request_level <= 1'b0;
             state <= PORT_RELEASE;
@@ -117,6 +119,12 @@ module dtu_reg_port (
       endcase
     end
   end
+
+  // The synchronized reset reaches these flops two edges after the pin falls, and a reset of two edges, as at
+  // power-up, ends before they see it. The acknowledge is therefore held low by the synchronizer's output itself,
+  // taken ahead of the shift-mode bypass so that no path runs from the pin to reg_ack, so that a flop state from
+  // before the reset never shows as an acknowledge.
+  assign reg_ack = ack_pulse && reg_rst_sync_n;
 
   // core clock side
   always_ff @(posedge core_clk) begin

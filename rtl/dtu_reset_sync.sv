@@ -2,7 +2,8 @@ module dtu_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic rst_sync_n
 );
 
   logic sync_meta;
@@ -17,5 +18,6 @@ module dtu_reset_sync (
 
   // pin in shift mode
   assign rst_out_n = test_mode ? rst_in_n : sync_out;
+  assign rst_sync_n = sync_out;
 
 endmodule

@@ -41,22 +41,25 @@ module sirente_dtu
   // resets
   logic core_rst_n;
   logic port_rst_n;
+  logic port_rst_sync_n;
   logic init_done;
   logic [NUM_SLICES-1:0] slice_rst_n;
   logic [NUM_SLICES-1:0] ctl_init_done;
 
   dtu_reset_sync u_core_reset_sync (
-    .clk      (clk),
-    .rst_in_n (rst_n),
-    .test_mode(test_mode),
-    .rst_out_n(core_rst_n)
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_rst_n),
+    .rst_sync_n()
   );
 
   dtu_reset_sync u_port_reset_sync (
-    .clk      (reg_clk),
-    .rst_in_n (reg_rst_n),
-    .test_mode(test_mode),
-    .rst_out_n(port_rst_n)
+    .clk       (reg_clk),
+    .rst_in_n  (reg_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (port_rst_n),
+    .rst_sync_n(port_rst_sync_n)
   );
 
   dtu_reset_control u_reset_control (
@@ -84,24 +87,25 @@ module sirente_dtu
   logic [LINE_PTR_BITS-1:0] watermark_data;
 
   dtu_reg_port u_reg_port (
-    .reg_clk     (reg_clk),
-    .reg_rst_n   (port_rst_n),
-    .reg_req     (reg_req),
-    .reg_we      (reg_we),
-    .reg_addr    (reg_addr),
-    .reg_wdata   (reg_wdata),
-    .reg_ack     (reg_ack),
-    .reg_rdata   (reg_rdata),
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .test_mode   (test_mode),
-    .ready       (init_done),
-    .access      (access),
-    .access_write(access_write),
-    .access_addr (access_addr),
-    .access_wdata(access_wdata),
-    .access_done (access_done),
-    .access_rdata(access_rdata)
+    .reg_clk        (reg_clk),
+    .reg_rst_n      (port_rst_n),
+    .reg_rst_sync_n (port_rst_sync_n),
+    .reg_req        (reg_req),
+    .reg_we         (reg_we),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .test_mode      (test_mode),
+    .ready          (init_done),
+    .access         (access),
+    .access_write   (access_write),
+    .access_addr    (access_addr),
+    .access_wdata   (access_wdata),
+    .access_done    (access_done),
+    .access_rdata   (access_rdata)
   );
 
   logic harvest_request;
