@@ -259,7 +259,7 @@ The change request for the power recovery of release 1.2 was reviewed against th
      - The paths from ``test_mode``, ``scan_en`` and ``bist_mode`` into ``reg_clk`` have a fixed maximum delay of 1 ns, which every picosecond of the top's insertion eats. The RVT trees of run top-21 added up to 120 ps of insertion and missed those paths by 92 to 279 ps.
      - high
      - The top's tree stays on LVT cells, sized by load, and the top's ``clk`` insertion at SS is held at or below release 1.1's 539 ps. The clock report gives insertion and skew at SS and FF before and after.
-     - the clock report of the routed top (``final_clock_slow.txt``) and the sign-off slack of those paths, run top-25
+     - the clock report of the routed top (``final_clock_slow.txt``) and the sign-off slack of those paths, run top-27
    * - P-5
      - Once the bench of release 1.1 is locked, a rebuild of commit 9a96917 or 2ced867 fails the slice's lock check on ``tb/``, the top's levels check with it, and ``--release`` at both levels, so a rebuilt release can no longer show its verdicts.
      - medium

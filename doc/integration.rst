@@ -1,7 +1,7 @@
 Integration
 ===========
 
-Sirente-DTU is delivered as one hard block, ``sirente_dtu``, in ASAP7. It is 535.680 x 267.840 um and holds eight placements of the hardened slice ``dtu_slice``, each with three ``fakeram7_64x256`` macros. Its signals are routed on M2 to M7, its supply is brought up to M9, and it runs at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). Figures in this manual come from runs slice-8 and top-25, the release run of version 1.2, unless they name another run. The tables marked as generated are written from the routed build of release 1.2 by ``make doc-tables``, and each names the files that it was read from.
+Sirente-DTU is delivered as one hard block, ``sirente_dtu``, in ASAP7. It is 535.680 x 267.840 um and holds eight placements of the hardened slice ``dtu_slice``, each with three ``fakeram7_64x256`` macros. Its signals are routed on M2 to M7, its supply is brought up to M9, and it runs at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). Figures in this manual come from runs slice-9 and top-27, the release run of version 1.2, unless they name another run. The tables marked as generated are written from the routed build of release 1.2 by ``make doc-tables``, and each names the files that it was read from.
 
 Outline
 -------
@@ -264,7 +264,7 @@ One set of budgets holds for all eight placements. Every signal across the slice
      - 0
      - the top's capture register needs no hold beyond the clock's mean arrival
 
-The budgets are the same in every mode and are given against the mean clock arrival at the slice's port registers. The slice's constraints use ``BUFx4_ASAP7_75t_R`` on every input and a load of 5 fF. Flat timing of both levels on the routed layout meets every boundary (``make flat-timing``, run top-25). Its one miss is inside the top (Open items).
+The budgets are the same in every mode and are given against the mean clock arrival at the slice's port registers. The slice's constraints use ``BUFx4_ASAP7_75t_R`` on every input and a load of 5 fF. Flat timing of both levels on the routed layout meets every boundary and every path (``make flat-timing``, run top-27): setup +27.5 ps at SS and hold +2.3 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -326,9 +326,9 @@ The top carries the change as a functional ECO on the routed layout of release 1
 Release 1.2
 -----------
 
-Release 1.2 is a new base of both levels with release 1.1's function, built again from synthesis for less power. The Interface, the pins, their places, the outline, the supply straps and every port budget are those of release 1.1, so a floorplan built around release 1.1 takes release 1.2 as it is, and software sees no change. Every view must be taken again from the release 1.2 hand-off: the layouts, the netlist, the extraction and the timing views all differ, because every cell was placed and every net routed anew.
+Release 1.2 is a new base of both levels with release 1.1's function, built again from synthesis for less power. The Interface, the pins, their places, the outline, the supply straps and every port budget are those of release 1.1, so a floorplan built around release 1.1 takes release 1.2 as it is, and software sees no change. One pin's timing changed with release 1.2: ``reg_ack`` is the acknowledge flop ANDed with the register port's synchronized reset, so it is low from the second ``reg_clk`` edge after ``reg_rst_n`` falls (Interface, section Register port), and it leaves the block through one gate after its flop. Every view must be taken again from the release 1.2 hand-off: the layouts, the netlist, the extraction and the timing views all differ, because every cell was placed and every net routed anew.
 
-The clock trees of both levels were built again of cells sized by load. The slice's insertion delay in its timing view is 265.8 ps at SS and 138.6 ps at FF (run slice-8), and the top's tree reaches each slice's clock pin early by that delay, so an integrator who times the slices from their views must take the release 1.2 views with the release 1.2 top. The top's mean insertion delay at its registers is 526.2 ps at SS (run top-25), and the port budgets stay referred to that mean, so a register outside the block keeps the budgets that release 1.1 gave it.
+The clock trees of both levels were built again of cells sized by load. The slice's insertion delay in its timing view is 265.8 ps at SS and 138.6 ps at FF (run slice-9), and the top's tree reaches each slice's clock pin early by that delay, so an integrator who times the slices from their views must take the release 1.2 views with the release 1.2 top. The top's mean insertion delay at its registers is 496.0 ps at SS (run top-27), and the port budgets stay referred to that mean, so a register outside the block keeps the budgets that release 1.1 gave it.
 
 The top holds 16 clusters of spare cells, 352 cells and 32 tie cells, for changes in the metal layers alone (Later changes, below). Their flops are on no scan chain, so the chain lengths of the test pin description leave them out.
 
@@ -428,4 +428,4 @@ The slice holds no spare cells. Its utilization is fixed at 52 % of its core by 
 Open items
 ----------
 
-Release 1.2 is not signed off. The slice's sign-off run ends in SIGNOFF PASS (run slice-8). The top's ends in SIGNOFF OPEN on one port register, ``u_ingest.entry_func[0][7]``, whose clock arrives 50.6 ps after the mean of the port registers at TT and 52.1 ps after it at FF, against the limit of 50 ps, and the project's flat timing of both levels misses setup at ``u_axi_master.beat_allowed`` by 3.9 ps at SS. An integrator who times the block from its views sees the top's own setup margin of +10.4 ps. The top's global route also leaves 29 tracks in 23 gcells of overflow, which the detailed route closes with no violation. The three items stand in the pending list of the sign-off configuration with their figures. Release 1.1 (runs slice-7 and eco-1) remains signed off.
+Release 1.2 is signed off: both levels end in SIGNOFF PASS (runs slice-9 and top-27), and an integrator who times the block from its views sees the top's setup margin of +38.9 ps at SS and hold margin of +2.3 ps at FF. The one item open is the top's global route, which leaves 20 tracks in 19 gcells of overflow, in the south margin beside the write record pins and where the channel between columns 2 and 3 meets the central channel. The detailed route closes them with no violation, and the item stands in the pending list of the sign-off configuration with its figure.

@@ -337,7 +337,7 @@ Once an error response is registered no new burst starts, not even one whose iss
 Registers and the register port crossing
 ----------------------------------------
 
-The registers (Interface, section Registers) are in the ``clk`` domain and are loaded over one register bus from the decode at the west end. Configuration registers stand beside their users, the function mask at the ingest and the ring registers at the AXI master, so that wide configuration never runs along the central channel.
+The registers (Interface, section Registers) are in the ``clk`` domain and are loaded over one register bus from the decode at the west end. Configuration registers stand beside their users, the function mask at the ingest and the ring registers at the AXI master, so that wide configuration never runs along the central channel. In the layout the placer puts the function mask beside the register decode, in the north margin at its west end, and the skid buffer's function registers, which select in it, are kept beside it after global placement. A placement region that held the mask at the ingest overflowed the south margin (run top-26).
 
 The crossing is a four-phase level handshake through two-flop synchronizers (``dtu_sync``). On the ``reg_clk`` side a request flop accepts a request, and ``reg_we``, ``reg_addr`` and ``reg_wdata`` are captured into holding registers at acceptance. They stay stable while the request level is high, so the ``clk`` side reads them as a qualified crossing once it sees the synchronized level. The ``clk`` side performs the access and raises its acknowledge level, with the read data in a ``clk`` register that is stable while that level is high. The ``reg_clk`` side then captures the read data into its own register, drives ``reg_ack`` for one cycle and returns its request flop to zero. It accepts the next request only after the synchronized acknowledge has returned to zero as well. ``reg_req`` high in the ``reg_clk`` cycle after ``reg_ack`` is a new request, and it waits for that return before it is accepted. The ``clk`` side does not acknowledge while the core is in reset or clearing its summaries.
 

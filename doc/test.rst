@@ -1,7 +1,7 @@
 Test pins, scan and memory BIST
 ===============================
 
-Sirente-DTU is tested through scan chains, which hold every flop but a few in the synchronizers, and through a memory BIST controller in the top that runs a March test on all 24 SRAM macros at once. Both are reached from pins on the west edge. Figures come from runs slice-8 and top-25 (release 1.2) unless they name another run, and the chain table is generated from the routed netlists of release 1.2 by ``make doc-tables``.
+Sirente-DTU is tested through scan chains, which hold every flop but a few in the synchronizers, and through a memory BIST controller in the top that runs a March test on all 24 SRAM macros at once. Both are reached from pins on the west edge. Figures come from runs slice-9 and top-27 (release 1.2) unless they name another run, and the chain table is generated from the routed netlists of release 1.2 by ``make doc-tables``.
 
 Test pins
 ---------

@@ -256,3 +256,33 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0 router, 0 beyond stock blocks
      - 53,989 placed (384 spare), 32,753 synthesized, die 535.680 x 267.840 um
      - ``release_1_2.rst``
+   * - top-26
+     - ``sirente_dtu``
+     - routed, the top's sign-off and the project's checks in a working build: the skid buffer's function registers beside the function mask, the hold ECO keeping the cells of setup paths, ``reg_ack`` held low by the reset synchronizer; port skew passed at every corner; two wider placement moves and a synchronizer cleared by the pin were dropped
+     - +38.9 (extracted)
+     - 0
+     - +2.3 ps
+     - 20 in 19 gcells, closed by the detailed route
+     - 0 router, 0 beyond stock blocks
+     - 54,539 placed (384 spare), 32,521 synthesized
+     - ``release_1_2.rst``
+   * - slice-9
+     - ``dtu_slice``
+     - routed, GDS and whole sign-off from a clean checkout of 83c0862, SIGNOFF PASS, and ``--release`` PASS; layout and views those of slice-8
+     - +55.3 (extracted)
+     - 0
+     - +9.5 ps
+     - none at global route
+     - 0 router, 0 beyond stock blocks
+     - 13,407 synthesized, 16,112 placed, all RVT
+     - ``release_1_2.rst``
+   * - top-27
+     - ``sirente_dtu``
+     - routed, GDS and whole sign-off in the release run of 1.2 (83c0862), SIGNOFF PASS, 0 of 24 steps failed, ``--release`` PASS; flat timing +27.5 ps setup and +2.3 ps hold (power 21.80 mW full load, 2.61 mW idle at SS, 26.50 mW at TT)
+     - +38.9 (extracted)
+     - 0
+     - +2.3 ps
+     - 20 in 19 gcells, closed by the detailed route
+     - 0 router, 0 beyond stock blocks
+     - 54,539 placed (384 spare), 32,521 synthesized, die 535.680 x 267.840 um
+     - ``release_1_2.rst``

@@ -4,45 +4,47 @@ Sirente-DTU is the DMA dirty-page tracker of a DPU's host interface. It takes on
 
 ![routed top level](doc/images/sirente_dtu_routed.png)
 
-The picture is the routed top of release 1.2 with its eight slices (run top-25), drawn by OpenROAD from the final DEF. The routed slice (run slice-8) is in `doc/images/dtu_slice_routed.png`, release 1.1's routed top (run eco-1) in `doc/images/sirente_dtu_routed_1_1.png`, release 1.0's (run top-23) in `doc/images/sirente_dtu_routed_1_0.png`, and the placed top of release 1.2 in `doc/images/sirente_dtu_placed.png`.
+The picture is the routed top of release 1.2 with its eight slices (run top-27), drawn by OpenROAD from the final DEF. The routed slice (run slice-9) is in `doc/images/dtu_slice_routed.png`, release 1.1's routed top (run eco-1) in `doc/images/sirente_dtu_routed_1_1.png`, release 1.0's (run top-23) in `doc/images/sirente_dtu_routed_1_0.png`, and the placed top of release 1.2 in `doc/images/sirente_dtu_placed.png`.
 
-**Status: release 1.2 (commit cadf33f) meets every power bound of its specification and is not signed off.** The slice ends in SIGNOFF PASS. The top ends in SIGNOFF OPEN on one port register whose clock arrives 0.6 ps (TT) and 2.1 ps (FF) beyond the 50 ps port-skew limit, and the project's flat timing of both levels misses setup by 3.9 ps on one AXI master path; both stand in `signoff/pending` with the top's global-route overflow (29 tracks in 23 gcells). Release 1.1 (commit 2ced867, tag `v1.1`) remains the signed-off release, and release 1.0 (commit 9a96917) is kept as a record. Each is built from its own commit (Release 1.0 below).
+**Status: release 1.2 (commit 83c0862, tag `v1.2`) is signed off.** From one clean-checkout `make signoff`, both levels end in SIGNOFF PASS and all 24 steps pass, every project check among them, and `signoff run --release` ends in SIGNOFF PASS at both levels. Every power bound of release 1.2 is met. The one item open is the top's global-route overflow (20 tracks in 19 gcells, `signoff/pending`), which the detailed route closes with no violation. Releases 1.1 (commit 2ced867, tag `v1.1`) and 1.0 (commit 9a96917, tag `v1.0`) are kept as records, each built from its own commit (Release 1.0 below).
 
 ## Targets
 
-Figures are from the release run of 1.2 (runs slice-8 and top-25) at the slow corner with 5 % OCV, unless named. Release 1.1's figures are in `runs/release_1_1.rst` and release 1.0's in `runs/release_1_0.rst`, and `runs/release_1_2.rst` compares release 1.2 with release 1.1. Every path through an SRAM rests on the macro's typical-only timing view, derated by 10 %, so such figures are estimates.
+Figures are from the release run of 1.2 (runs slice-9 and top-27) at the slow corner with 5 % OCV, unless named. Release 1.1's figures are in `runs/release_1_1.rst` and release 1.0's in `runs/release_1_0.rst`, and `runs/release_1_2.rst` compares release 1.2 with release 1.1. Every path through an SRAM rests on the macro's typical-only timing view, derated by 10 %, so such figures are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, every mode, slice | 0 ps | +55.3 ps SS, extracted | slice-8 |
-| hold, every mode, slice | 0 ps | +9.5 ps FF, extracted | slice-8 |
-| setup, every mode, top | 0 ps | +10.4 ps SS, extracted, slices by their views | top-25 |
-| hold, every mode, top | 0 ps | +0.4 ps FF, extracted | top-25 |
-| setup and hold flat across both levels | 0 ps | setup -3.9 (missed, pending) ps SS, hold +2.6 ps FF, every boundary and slice clock gate met | `make flat-timing`, top-25 |
-| standard-cell power at full load (release 1.2's bound) | 23.9 mW SS, 28.9 mW TT | 21.70 mW SS, 26.30 mW TT (release 1.1: 28.10 and 34.00) | `make idle-power`, top-25 |
-| idle standard-cell power | 2.78 mW SS (release 1.2's bound), 15 % of full load | 2.53 mW, 11.7 % at SS (release 1.1: 3.48 mW, 12.4 %) | `make idle-power`, top-25 |
-| power of the top on the workload at TT, macros included (release 1.2's goal) | 125.8 mW | 124.24 mW (release 1.1: 130.92) | top-25 |
-| top `clk` insertion at SS (release 1.2's bound) | 539 ps | 526.2 ps mean, skew 73.4 ps | top-25 |
-| slice utilization | 52 % | 52.2 % of the core | slice-8 |
+| setup, every mode, slice | 0 ps | +55.3 ps SS, extracted | slice-9 |
+| hold, every mode, slice | 0 ps | +9.5 ps FF, extracted | slice-9 |
+| setup, every mode, top | 0 ps | +38.9 ps SS, extracted, slices by their views | top-27 |
+| hold, every mode, top | 0 ps | +2.3 ps FF, extracted | top-27 |
+| setup and hold flat across both levels | 0 ps | setup +27.5 ps SS, hold +2.3 ps FF, every boundary and slice clock gate met | `make flat-timing`, top-27 |
+| standard-cell power at full load (release 1.2's bound) | 23.9 mW SS, 28.9 mW TT | 21.80 mW SS, 26.50 mW TT (release 1.1: 28.10 and 34.00) | `make idle-power`, top-27 |
+| idle standard-cell power | 2.78 mW SS (release 1.2's bound), 15 % of full load | 2.61 mW, 12.0 % at SS (release 1.1: 3.48 mW, 12.4 %) | `make idle-power`, top-27 |
+| power of the top on the workload at TT, macros included (release 1.2's goal) | 125.8 mW | 124.34 mW (release 1.1: 130.92) | top-27 |
+| top `clk` insertion at SS (release 1.2's bound) | 539 ps | 496.0 ps mean, skew 65.3 ps | top-27 |
+| slice utilization | 52 % | 52.2 % of the core | slice-9 |
 | channels and margins | 12 um at most | 11.664 um vertical, 11.880 um central, margins 10.368 to 11.664 um | `make outline` |
-| die area | 143,480 um2 top, 14,025 um2 slice | 143,477 um2 and 14,022 um2 | top-25, slice-8 |
-| SLVT share | 28 % of cells at most | 0.0 % slice, 7.3 % top, 2.2 % whole | `make slvt-share`, top-25 |
-| static IR drop | 1.0 % slice, 2.0 % top | 0.20 % slice; 1.24 % top, worst rail | slice-8, top-25 |
+| die area | 143,480 um2 top, 14,025 um2 slice | 143,477 um2 and 14,022 um2 | top-27, slice-9 |
+| SLVT share | 28 % of cells at most | 0.0 % slice, 6.0 % top, 1.8 % whole | `make slvt-share`, top-27 |
+| static IR drop | 1.0 % slice, 2.0 % top | 0.20 % slice; 1.24 % top, worst rail | slice-9, top-27 |
 | page record to summary write | 8 cycles at most | 7 (summary write at 6, sub-bitmap write at 7) | `tests/latency` |
 | March test | 5,000 cycles, names a faulty macro | 1,433 cycles; the injected fault is named | bench `mbist+mbist_fault`, on RTL and netlists |
 | sustained writes | 1.0 per cycle | 1.000; 0.943 at a quarter of bitmap victims, where the log is at capacity | bench `workload`, `make rate-envelope` |
 | scan chain length | 1,500 flops at most | 1,012 slice; 660 or 661 top `clk`, 85 `reg_clk`; spare flops on none | `make check-floorplan-top`, `make doc-tables` |
-| coverage and mutants | 90 % of lines and branches; mutants not below release 1.1 | 100 % and 100 % at both levels; mutants 96.7 % slice (1 survivor) and 100 % top, control 100 % at both | top-25, slice-8 |
-| global route overflow (flow guard, not a specification target) | none | 29 tracks in 23 gcells; detailed route clean | top-25 |
-| cells | 44,000 slice, 32,000 top (1.5 times at synthesis) | 13,407 slice, 32,753 top synthesized; 384 spare cells in the top | slice-8, top-25 |
+| coverage and mutants | 90 % of lines and branches; mutants not below release 1.1 | 100 % and 100 % at both levels; mutants 96.7 % slice (1 survivor) and 100 % top, control 100 % at both | top-27, slice-9 |
+| global route overflow (flow guard, not a specification target) | none | 20 tracks in 19 gcells; detailed route clean | top-27 |
+| cells | 44,000 slice, 32,000 top (1.5 times at synthesis) | 13,407 slice, 32,521 top synthesized; 384 spare cells in the top | slice-9, top-27 |
 
 ## Release 1.2
 
-Release 1.2 is commit cadf33f. It is a new base of both levels, synthesized, placed and clocked again from RTL that holds release 1.1's function, for the DPU's power budget. The Interface, the pins, the outline and every budget are release 1.1's, the bench is release 1.1's and is locked, and the top holds 16 clusters of spare cells for metal-only changes (Integration, sections Release 1.2 and Later changes). Three changes carry the power recovery: both clock trees built of cells sized by load, where every clock gate's net had a `BUFx12` of its own; clock gating where the power breakdown showed flops clocked while they hold their value (a gate of its own for the slice's victim pointers and sub-bitmap pool, gates that synthesis shares when it weighs power on the slice's workload, and gates for the top's registers with a synchronous reset); and the top's tree kept on LVT within release 1.1's insertion delay. Full-load power fell from 28.10 to 21.70 mW at SS and idle from 3.48 to 2.53 mW. The record, with its before-and-after table and what each change gained, is `runs/release_1_2.rst`.
+Release 1.2 is commit 83c0862 (tag `v1.2`). It is a new base of both levels, synthesized, placed and clocked again from RTL that holds release 1.1's function, for the DPU's power budget. The Interface, the pins, the outline and every budget are release 1.1's, the bench is release 1.1's and is locked, and the top holds 16 clusters of spare cells for metal-only changes (Integration, sections Release 1.2 and Later changes). Three changes carry the power recovery: both clock trees built of cells sized by load, where every clock gate's net had a `BUFx12` of its own; clock gating where the power breakdown showed flops clocked while they hold their value (a gate of its own for the slice's victim pointers and sub-bitmap pool, gates that synthesis shares when it weighs power on the slice's workload, and gates for the top's registers with a synchronous reset); and the top's tree kept on LVT within release 1.1's insertion delay. Full-load power fell from 28.10 to 21.80 mW at SS and idle from 3.48 to 2.61 mW. The record, with its before-and-after table and what each change gained, is `runs/release_1_2.rst`.
 
-The release run is three passes of `make signoff` in one checkout, begun from an empty folder. The first, at commit 7dc5cb9 (run top-25a), failed on the record of figures, which still held release 1.1's, on the port register's skew and on flat setup (-4.2 ps). The second, with a clock step in the routed ECO, was stopped when the step broke hold, and the step was taken out again. The third, at cadf33f (runs slice-8 and top-25), rebuilt the top from placement and ran every check: the slice ended in SIGNOFF PASS and the top in SIGNOFF OPEN on the port register alone, and 23 of the 24 steps passed, flat timing (-3.9 ps) failing. `make handoff` built the views of release 1.2 and `make handoff-check` read them back (49 items, no failure). `signoff run --release` was not run, because the top has items open.
+The first release candidate, commit cadf33f (run top-25), did not sign off: one ingest port register stood 50.6 ps (TT) and 52.1 ps (FF) from the port registers' mean clock arrival, and flat timing missed setup by 3.9 ps. The register had been placed in the central channel, half way to the function mask that it selects in, and the routed ECO's hold pass had swapped an AXI input's buffer for a delay cell on a critical path. Three changes followed (run top-26): the skid buffer's function registers are kept beside the mask after global placement, the hold pass keeps the size of every cell on a path with less than 80 ps of setup slack, and `reg_ack` is held low by the register port's reset synchronizer, because the bench's two-edge `reg_rst_n` at bring-up ends before the port's flops see it, and one random start of the netlist simulation showed an acknowledge after the release.
 
-Also open: the slice's new clock gate is proved equal only to the changed RTL (a proof against release 1.1's RTL ended without a verdict), and the slice FIFO's `busy` stuck at 0 still survives as a mutant, as in release 1.1.
+The release run cloned the repository into an empty folder, checked out 83c0862 and ran `make signoff` (runs slice-9 and top-27): both levels ended in SIGNOFF PASS and 0 of 24 steps failed. `make doc-tables` wrote the generated tables, `make handoff` built the views of release 1.2, `make handoff-check` read them back (49 items, no failure), and `signoff run --release` ended in SIGNOFF PASS at both levels.
+
+Also open: the slice's new clock gate is proved equal only to the changed RTL (a proof against release 1.1's RTL ended without a verdict), and the slice FIFO's `busy` stuck at 0 still survives as a mutant, as in release 1.1. The function mask stands beside the register decode in the north margin, not at the ingest as the specification's floorplan places it, because a region at the ingest overflowed the south margin.
 
 ## Release 1.1
 
