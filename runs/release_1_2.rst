@@ -66,11 +66,11 @@ The top's sign-off run of the layout with these two changes failed on gate-level
 
    fail final/test=ring_watermark: fails from seed3: BENCH FAIL ring_watermark: reg_ack with no request outstanding (at 14000 ps)
 
-The bench's bring-up holds ``reg_rst_n`` low for about 11 ns, two ``reg_clk`` edges, where the Interface asks for four cycles. The reset synchronizer's output reaches the register port's flops at the third edge, after the release, so a start state of those flops can show as an acknowledge in the first cycle after it. The release runs before had passed by the start values they drew. Each netlist takes other start values, and the simulation of the synthesized netlist of the same layout passed. A synchronizer that the pin clears at once (``DFFASRHQNx1``, off the chains) made the reset act from the first edge and passed every gate-level run, but the sign-off command's crossing check then found the raw reset reaching 1,698 ends that are no flip-flop through the flops' clear arcs::
+The bench's bring-up holds ``reg_rst_n`` low until 13.9 ns, two or three ``reg_clk`` edges, where the Interface asks for four cycles. The reset synchronizer's output reaches the register port's flops at the third edge after the pin falls, which can come after the release, so a start state of those flops can show as an acknowledge in the first cycle after it. The release runs before had passed by the start values they drew. Each netlist takes other start values, and the simulation of the synthesized netlist of the same layout passed. A synchronizer that the pin clears at once (``DFFASRHQNx1``, off the chains) made the reset act from the first edge and passed every gate-level run, but the sign-off command's crossing check then found the raw reset reaching 1,698 ends that are no flip-flop through the flops' clear arcs::
 
    fail reset/rst_n: rst_n reaches clockgate$_31.ENA, which is no flip-flop, ... and 1695 more
 
-so that structure was dropped. Commit dcfdfc4 ANDs the acknowledge flop with the synchronizer's output, taken ahead of the shift-mode multiplexer, so that ``reg_ack`` is low from the second edge after ``reg_rst_n`` falls whatever the port's flops hold. A first version took the multiplexed reset, and opened a path from the ``reg_rst_n`` pin to ``reg_ack`` under the flow's constraints, which leave ``test_mode`` free: the flow read it 1,766 ps beyond its 1 ns maximum delay. With the synchronizer's own output, all 24 gate-level runs passed, and the top's sign-off run of top-26 failed only where its build had no slice run of its own (``levels``, and the slices' power missing from ``power_mw``), where the record still held run top-25's setup slack (+10.4 ps against +38.9 ps), and on the pending row of the port skew, which nothing failed under any more. Commits dc90282 and 83c0862 took those rows and figures in.
+so that structure was dropped. Commit dcfdfc4 ANDs the acknowledge flop with the synchronizer's output, taken ahead of the shift-mode multiplexer, so that ``reg_ack`` is low from the second edge after ``reg_rst_n`` falls whatever the port's flops hold. A first version took the multiplexed reset, and opened a path from the ``reg_rst_n`` pin to ``reg_ack`` under the flow's constraints, which leave ``test_mode`` free: the flow read a slack of -1,766 ps on it. With the synchronizer's own output, all 24 gate-level runs passed, and the top's sign-off run of top-26 failed only where its build had no slice run of its own (``levels``, and the slices' power missing from ``power_mw``), where the record still held run top-25's setup slack (+10.4 ps against +38.9 ps), and on the pending row of the port skew, which nothing failed under any more. Commits dc90282 and 83c0862 took those rows and figures in.
 
 The global route of top-26 leaves 20 tracks over in 19 gcells, nine horizontal in the south margin at x 233 to 243 um beside the write record pins and ten vertical in the channel between columns 2 and 3 at y about 107 um, where it meets the central channel. The overflow in the north margin's west end is gone. The detailed route closes every one with no violation.
 
@@ -350,7 +350,7 @@ Not checked, and weaknesses
 - The top's global route overflows by 20 tracks in 19 gcells, more than release 1.1's 5 in 5: horizontal tracks in the south margin beside the write record pins and vertical ones where the channel between columns 2 and 3 meets the central channel. The detailed route closes them.
 - The function mask stands in the north margin at its west end, beside the register decode, and not at the ingest as the floorplan plan has it. A region that held the mask at the ingest overflowed the south margin (run top-26). The skid buffer's function registers are kept beside the mask by a step after global placement, so their input paths from the south pins are long; they meet timing with the rest.
 - The routed hold ECO's list of kept cells rests on a setup threshold (80 ps) above the largest gap seen between the ECO's own timing and sign-off's (about 20 ps) plus one delay cell (45 ps). A path above it can still lose a delay cell's delay at SS, which flat timing and sign-off would show.
-- The bench's bring-up holds ``reg_rst_n`` for two ``reg_clk`` edges where the Interface asks for four cycles. ``reg_ack`` is now held low by the synchronizer's output; other outputs of the ``reg_clk`` domain (``reg_rdata``) can still show a start value until the third edge, which no check reads. A synchronizer cleared by the pin at once is refused by the sign-off command's crossing check.
+- The bench's bring-up holds ``reg_rst_n`` for two or three ``reg_clk`` edges where the Interface asks for four cycles. ``reg_ack`` is now held low by the synchronizer's output; other outputs of the ``reg_clk`` domain (``reg_rdata``) can still show a start value until the third edge, which no check reads. A synchronizer cleared by the pin at once is refused by the sign-off command's crossing check.
 - The slice FIFO's ``busy`` stuck at 0 still survives as a mutant, as in releases 1.0 and 1.1.
 - Buffer trees planned for the eviction and BIST buses were not tried; the top's repair buffers, 4.5 mW at full load, are the largest class that this release leaves as it was.
 - Layout runs of the same settings differed by about 0.7 mW at the top between two placements of an unchanged top, so single differences below that are not told apart.

@@ -40,7 +40,7 @@ Figures are from the release run of 1.2 (runs slice-9 and top-27) at the slow co
 
 Release 1.2 is commit 83c0862 (tag `v1.2`). It is a new base of both levels, synthesized, placed and clocked again from RTL that holds release 1.1's function, for the DPU's power budget. The Interface, the pins, the outline and every budget are release 1.1's, the bench is release 1.1's and is locked, and the top holds 16 clusters of spare cells for metal-only changes (Integration, sections Release 1.2 and Later changes). Three changes carry the power recovery: both clock trees built of cells sized by load, where every clock gate's net had a `BUFx12` of its own; clock gating where the power breakdown showed flops clocked while they hold their value (a gate of its own for the slice's victim pointers and sub-bitmap pool, gates that synthesis shares when it weighs power on the slice's workload, and gates for the top's registers with a synchronous reset); and the top's tree kept on LVT within release 1.1's insertion delay. Full-load power fell from 28.10 to 21.80 mW at SS and idle from 3.48 to 2.61 mW. The record, with its before-and-after table and what each change gained, is `runs/release_1_2.rst`.
 
-The first release candidate, commit cadf33f (run top-25), did not sign off: one ingest port register stood 50.6 ps (TT) and 52.1 ps (FF) from the port registers' mean clock arrival, and flat timing missed setup by 3.9 ps. The register had been placed in the central channel, half way to the function mask that it selects in, and the routed ECO's hold pass had swapped an AXI input's buffer for a delay cell on a critical path. Three changes followed (run top-26): the skid buffer's function registers are kept beside the mask after global placement, the hold pass keeps the size of every cell on a path with less than 80 ps of setup slack, and `reg_ack` is held low by the register port's reset synchronizer, because the bench's two-edge `reg_rst_n` at bring-up ends before the port's flops see it, and one random start of the netlist simulation showed an acknowledge after the release.
+The first release candidate, commit cadf33f (run top-25), did not sign off: one ingest port register stood 50.6 ps (TT) and 52.1 ps (FF) from the port registers' mean clock arrival, and flat timing missed setup by 3.9 ps. The register had been placed in the central channel, half way to the function mask that it selects in, and the routed ECO's hold pass had swapped an AXI input's buffer for a delay cell on a critical path. Three changes followed (run top-26): the skid buffer's function registers are kept beside the mask after global placement, the hold pass keeps the size of every cell on a path with less than 80 ps of setup slack, and `reg_ack` is held low by the register port's reset synchronizer, because the bench's `reg_rst_n` at bring-up (two or three edges, where the Interface asks for four cycles) can end before the port's flops see it, and one random start of the netlist simulation showed an acknowledge after the release.
 
 The release run cloned the repository into an empty folder, checked out 83c0862 and ran `make signoff` (runs slice-9 and top-27): both levels ended in SIGNOFF PASS and 0 of 24 steps failed. `make doc-tables` wrote the generated tables, `make handoff` built the views of release 1.2, `make handoff-check` read them back (49 items, no failure), and `signoff run --release` ended in SIGNOFF PASS at both levels.
 
