@@ -228,6 +228,37 @@ This formula defines the fill in every state, after a ``REARM`` too. A differenc
 
 Release 1.0 has no watermark. There ``RING_WATERMARK`` is an unmapped address, which reads 0 and ignores writes, and ``STATUS`` bit 7 and ``EVENTS`` bit 3 read 0.
 
+Ring-full event
+---------------
+
+``STATUS.RING_FULL`` is not sticky, so a ring that fills, holds back the log path and drains again between two reads of ``STATUS`` cannot be seen there. ``EVENTS.RING_FULL`` (bit 4) records it. The bit is set at the ``clk`` edge at which ``STATUS.RING_FULL`` rises, and so follows the ring-full condition with the delay of ``RING_FULL`` itself: ``RING_FULL`` changes 3 edges after the edge at which the master's internal fill pointer or ``RING_RD_PTR`` takes a value that leaves no free line or frees one, and the event is set at the edge of the rise. It is not set again while ``RING_FULL`` holds, only after ``RING_FULL`` has fallen and risen again. A write of 1 to ``EVENTS`` bit 4 clears it, and a rise at the same edge as that write wins, so the bit stays set. A write of 0 to bit 4 leaves it. The event flop is clocked by the core clock on every edge, so a rise between two register accesses is kept.
+
+``RING_FULL`` also rises for one cycle just after every core reset, while the summaries are being cleared and before ``INIT_DONE`` is set, because the ring room leaves its reset value one edge after the flag samples it. No register access is answered in that time, and that rise sets no event, because the event takes rises only while ``INIT_DONE`` is 1.
+
+.. list-table:: Ring-full event at the limits
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``RING_FULL`` rises at the edge of a write of 1 to ``EVENTS`` bit 4
+     - the rise wins and the bit stays set
+   * - ``RING_FULL`` falls at one edge and rises at the next
+     - the second rise sets the bit, or it stays set if it was not cleared
+   * - ``RING_FULL`` rises while a write of 1 to ``EVENTS`` bits 0 to 3 alone is taken
+     - the bit is set, and the other bits clear as written
+   * - ``RING_FULL`` rises in the log-lost state
+     - the bit is set as in any other state; the rise comes from lines issued before the error or from a ``RING_RD_PTR`` write, since ``RING_WR_PTR`` stands still
+   * - ``RING_FULL`` rises during a harvest
+     - the bit is set, and the harvest continues when the ring has room again
+   * - ring configuration write that is taken while the bit is set
+     - the pointers become 0, ``RING_FULL`` falls or stays low, and the bit keeps its value until it is cleared
+   * - ``rst_n``
+     - the bit returns to 0, and the rise of ``RING_FULL`` after the reset sets no event
+   * - ``reg_rst_n`` alone
+     - no effect on the bit
+
+Releases 1.2 and earlier have no ring-full event, and there ``EVENTS`` bit 4 reads 0.
+
 Log words
 ---------
 
@@ -357,7 +388,7 @@ All registers are 32 bits in the ``clk`` domain. Bits not listed read 0.
      - EVENTS
      - W1C
      - 0
-     - [0] HARVEST_DONE, [1] HARVEST_REFUSED, [2] CONFIG_REFUSED, [3] RING_WATERMARK
+     - [0] HARVEST_DONE, [1] HARVEST_REFUSED, [2] CONFIG_REFUSED, [3] RING_WATERMARK, [4] RING_FULL
    * - 0x0014
      - HARVEST
      - WO
@@ -488,6 +519,8 @@ Where requests meet
    * - ``rst_n`` alone during traffic
      - tracking state and the ring pointers are lost; the register port keeps any held request and answers it after the clear
    * - write of 1 to ``EVENTS.RING_WATERMARK`` at the edge where ``RING_ABOVE_WATERMARK`` rises
+     - the event stays set
+   * - write of 1 to ``EVENTS.RING_FULL`` at the edge where ``STATUS.RING_FULL`` rises
      - the event stays set
    * - ``BIST_CONTROL.START`` outside ``mbist`` mode
      - ignored
