@@ -21,6 +21,7 @@ OPENROAD ?= openroad
 include model/model.mk
 include signoff.mk
 include handoff.mk
+include eco.mk
 include eco_netlist.mk
 
 # A step runs only when the content of its inputs, or its own command, has changed since its last run.

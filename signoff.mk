@@ -248,24 +248,40 @@ signoff:
 
 # Releases 1.0 and 1.1 are built from their own commits, each in a checkout of its own. The final files of such a
 # build are compared with the digests that the release run recorded, given the release and the build folder.
+# Release 1.2 is the base of later changes, so its digests cover the slice's views as the top reads them and the
+# top's spare cell list as well.
 RELEASE ?= 1.1
 RELEASE_DIGESTS = runs/release_$(subst .,_,$(RELEASE))_digests.txt
 RELEASE_BUILD ?= build
 RELEASE_CHECKS = build/release_digests
-.PHONY: release-digests release-digests-bad
+.PHONY: release-digests release-digests-bad release-digests-record
 release-digests:
 	@mkdir -p $(RELEASE_CHECKS)
 	python3 scripts/release_digest.py --release $(RELEASE) --reference $(RELEASE_DIGESTS) --root $(RELEASE_BUILD) \
 		--report $(RELEASE_CHECKS)/release_$(RELEASE).txt
 
-# a GDS cut short, a changed file and a missing one
+# written once, from the release run's build of a clean checkout of RELEASE_COMMIT
+RELEASE_FILES = dtu_slice/final.def dtu_slice/final.v dtu_slice/views/dtu_slice.lef \
+	$(foreach corner,SS TT FF,dtu_slice/views/dtu_slice_$(corner).lib) dtu_slice/final.gds \
+	sirente_dtu/final.def sirente_dtu/final.v sirente_dtu/final.gds sirente_dtu/spares.txt
+RELEASE_ORIGIN = the build of the release run (clean checkout of commit $(RELEASE_COMMIT), tag v$(RELEASE), \
+	run record Release $(RELEASE))
+release-digests-record:
+	test -n "$(RELEASE_COMMIT)"
+	python3 scripts/release_digest.py --write --release $(RELEASE) --reference $(RELEASE_DIGESTS) --root $(RELEASE_BUILD) \
+		--origin "$(strip $(RELEASE_ORIGIN))" $(RELEASE_FILES)
+
+# Release 1.2's digests on a folder that holds its spare cell list with one cluster moved, its slice GDS cut off
+# after the header, and nothing else.
+RELEASE_BAD = tests/cases/release_digest_bad
 release-digests-bad:
 	@mkdir -p $(RELEASE_CHECKS)
-	! python3 scripts/release_digest.py --release 1.0 --reference tests/cases/release_digest_bad/digests.txt \
-		--root tests/cases/release_digest_bad --report $(RELEASE_CHECKS)/bad.txt > /dev/null
+	! python3 scripts/release_digest.py --release 1.2 --reference runs/release_1_2_digests.txt \
+		--root $(RELEASE_BAD) --report $(RELEASE_CHECKS)/bad.txt > /dev/null
 	cat $(RELEASE_CHECKS)/bad.txt
-	grep -q '^FAIL cut.gds: .*no end of library' $(RELEASE_CHECKS)/bad.txt
-	grep -q '^FAIL digests.txt: differs from release 1.0' $(RELEASE_CHECKS)/bad.txt
-	grep -q '^FAIL missing.lib: ' $(RELEASE_CHECKS)/bad.txt
+	grep -q '^FAIL dtu_slice/final.gds: .*no end of library' $(RELEASE_CHECKS)/bad.txt
+	grep -q '^FAIL sirente_dtu/spares.txt: differs from release 1.2' $(RELEASE_CHECKS)/bad.txt
+	grep -q '^FAIL dtu_slice/views/dtu_slice_FF.lib: .*No such file' $(RELEASE_CHECKS)/bad.txt
+	grep -q '^0 of 11 files equal to release 1.2$$' $(RELEASE_CHECKS)/bad.txt
 
 CI_EXTRA_STEPS += release-digests-bad
