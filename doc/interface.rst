@@ -233,7 +233,7 @@ Ring-full event
 
 ``STATUS.RING_FULL`` is not sticky, so a ring that fills, holds back the log path and drains again between two reads of ``STATUS`` cannot be seen there. ``EVENTS.RING_FULL`` (bit 4) records it. The bit is set at the ``clk`` edge at which ``STATUS.RING_FULL`` rises, and so follows the ring-full condition with the delay of ``RING_FULL`` itself: ``RING_FULL`` changes 3 edges after the edge at which the master's internal fill pointer or ``RING_RD_PTR`` takes a value that leaves no free line or frees one, and the event is set at the edge of the rise. It is not set again while ``RING_FULL`` holds, only after ``RING_FULL`` has fallen and risen again. A write of 1 to ``EVENTS`` bit 4 clears it, and a rise at the same edge as that write wins, so the bit stays set. A write of 0 to bit 4 leaves it. The event flop is clocked by the core clock on every edge, so a rise between two register accesses is kept.
 
-``RING_FULL`` also rises for one cycle just after every core reset, while the summaries are being cleared and before ``INIT_DONE`` is set, because the ring room leaves its reset value one edge after the flag samples it. No register access is answered in that time, and that rise sets no event, because the event takes rises only while ``INIT_DONE`` is 1.
+``RING_FULL`` also rises for one cycle in two cases where the ring is not full, and neither sets the event. The first is just after every core reset, while the summaries are being cleared and before ``INIT_DONE`` is set, because the ring room leaves its reset value one edge after the flag samples it. No register access is answered in that time, and the event takes rises only while ``INIT_DONE`` is 1. The second is 2 edges after a ring configuration write that is taken where the lines in use before the write equal the new ring size, because for one edge the ring room is taken from the old pointers against the new size. The event takes no rise in the cycle after the master reloads its pointers.
 
 .. list-table:: Ring-full event at the limits
    :header-rows: 1
@@ -252,6 +252,8 @@ Ring-full event
      - the bit is set, and the harvest continues when the ring has room again
    * - ring configuration write that is taken while the bit is set
      - the pointers become 0, ``RING_FULL`` falls or stays low, and the bit keeps its value until it is cleared
+   * - ring configuration write that is taken where the lines in use before it equal the new size
+     - ``RING_FULL`` reads 1 for one cycle 2 edges after the write, and the event is not set
    * - ``rst_n``
      - the bit returns to 0, and the rise of ``RING_FULL`` after the reset sets no event
    * - ``reg_rst_n`` alone

@@ -20,7 +20,6 @@ from collections import defaultdict
 SCAN_FLOP = "SDFHx1_ASAP7_75t_R"
 NET_PREFIX = "eco_"
 CLOCK_PORT = "clk"
-UNGATED_LEAF = re.compile(r"^clknet_leaf_\d+_clk$")
 VECTORS = 4096
 MASK = (1 << VECTORS) - 1
 BIASES = (0.5, 0.1, 0.9, 0.03, 0.97)
@@ -468,9 +467,15 @@ class Cut:
             raise EcoError("the resynthesized netlist adds no register")
         if missing:
             raise EcoError(f"registers of the release missing from the resynthesized netlist: {' '.join(missing)}")
+        # each new register's clock, as the registers that share it in the resynthesized netlist
+        self.clock_peers = {}
         for name in added:
-            if new_registers[name].pins.get("CLK") != CLOCK_PORT:
-                raise EcoError(f"new register {name} is not clocked by {CLOCK_PORT} itself")
+            clock = new_registers[name].pins.get("CLK")
+            peers = sorted(other for other, instance in new_registers.items()
+                           if instance.pins.get("CLK") == clock and other not in added and other in release_registers)
+            if not peers:
+                raise EcoError(f"new register {name} shares its clock {clock} with no register of the release")
+            self.clock_peers[name] = peers
 
         # registers whose next state reads a new register
         readers = {}
@@ -771,6 +776,7 @@ def write_cut(arguments, library):
         if entry["new"]:
             instance = resynthesized.registers(library)[entry["register"]]
             entry["instance"] = instance.name
+            entry["clock_peers"] = cut.clock_peers[entry["register"]]
     with open(arguments.description, "w") as output:
         json.dump(description, output, indent=1)
     print(f"cut: {len(cut.added)} new registers ({' '.join(sorted(cut.added))}), {len(cut.changed)} registers "
@@ -1041,13 +1047,15 @@ class Binding:
             else:
                 self.move(release_registers[entry["register"]].name, "D", net)
 
+        peers = {entry["register"]: entry["clock_peers"] for entry in description["outputs"] if entry["new"]}
         for register, flop in sorted(flops.items()):
-            self.hook_flop(register, flop, resolve_qn=[net for port, net in new_net_names.items()
-                                                      if port in port_nets and port_nets[port][1] == register])
+            self.hook_flop(register, flop, peers[register],
+                           resolve_qn=[net for port, net in new_net_names.items()
+                                       if port in port_nets and port_nets[port][1] == register])
         self.bound = bound
         self.flops = flops
 
-    def hook_flop(self, register, flop, resolve_qn):
+    def hook_flop(self, register, flop, peers, resolve_qn):
         """Clock, scan enable and chain of a used spare flop."""
         release = self.release
         place = self.places[flop]
@@ -1057,13 +1065,17 @@ class Binding:
             output = self.net(f"{NET_PREFIX}{register.split('.')[-1]}_qn")
         self.move(flop, "QN", output)
 
-        # the ungated clock's leaf whose driver stands nearest
-        leaves = []
-        for net, (driver, pin) in release.drivers.items():
-            if driver != "port" and UNGATED_LEAF.match(net) and driver in self.places:
-                leaves.append((distance(self.places[driver], place), net, driver))
+        # Of the leaves that the release gives the registers sharing the new one's clock in the resynthesized
+        # netlist, the one whose driver stands nearest.
+        registers = release.registers(self.library)
+        leaves = set()
+        for peer in peers:
+            net = registers[peer].pins.get("CLK") if peer in registers else None
+            driver = release.drivers.get(net) if net else None
+            if driver and driver[0] != "port" and driver[0] in self.places:
+                leaves.add((distance(self.places[driver[0]], place), net, driver[0]))
         if not leaves:
-            raise EcoError("no leaf of the ungated clock tree")
+            raise EcoError(f"no clock leaf of the release reaches the registers beside {register}")
         leaf = min(leaves)
         sinks = len(release.loads[leaf[1]])
         self.notes.append(f"clock {flop}/CLK on {leaf[1]} ({sinks} sinks before), driver {leaf[2]} {leaf[0]:.1f} um away")
@@ -1072,8 +1084,11 @@ class Binding:
         self.move(flop, "CLK", leaf[1])
 
         # a place in a chain of the clock with the fewest flops, between the two neighbours that lengthen it least
-        lengths = {chain: len(members) for chain, members in self.chains.items()
-                   if all(member[2] == CLOCK_PORT for member in members)}
+        if not hasattr(self, "lengths"):
+            self.lengths = {chain: len(members) for chain, members in self.chains.items()
+                            if all(member[2] == CLOCK_PORT for member in members)}
+            self.chain_places = []
+        lengths = self.lengths
         shortest = min(lengths.values())
         best = None
         for chain, members in self.chains.items():
@@ -1098,7 +1113,8 @@ class Binding:
         enable = second_instance.pins.get("SE")
         self.notes.append(f"chain {chain} ({shortest} flops) between positions {position} ({first}) and "
                           f"{position + 1} ({second}), {cost:.1f} um longer; scan enable {enable}")
-        self.chain_place = (chain, position, first, second)
+        self.chain_places.append((chain, position, first, second))
+        lengths[chain] += 1
         self.move(flop, "SE", enable)
         self.move(flop, "SI", link)
         self.move(second, "SI", output)
@@ -1147,8 +1163,7 @@ def write_bind(arguments, library):
             summary.write(f"used\t{spare}\t{use}\n")
         for note in binding.notes:
             summary.write(f"note\t{note}\n")
-        if hasattr(binding, "chain_place"):
-            chain, position, first, second = binding.chain_place
+        for chain, position, first, second in getattr(binding, "chain_places", []):
             summary.write(f"chain\t{chain}\t{position}\t{first}\t{second}\n")
     kinds = defaultdict(int)
     for spare in binding.used:
