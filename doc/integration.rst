@@ -385,34 +385,28 @@ The spares stand in clusters. Every cell of a cluster is RVT, and each input is 
 
 The kit has no 2-input multiplexer, so the two ``AO22x1`` cells stand in for the two that a cluster would otherwise hold. The NOR and OAI inputs are tied high and all others low, so that every spare gate holds a series stack off and leaks least.
 
-The flow makes one cluster for every 2,000 cells of the top's own logic, counted after global placement without the buffers that the placement adds. The release 1.2 base holds 17 clusters for its 33,250 cells, which is 374 spare cells and 34 tie cells. They take 47.6 um2, 0.5 % of the top's standard-cell area, and their leakage at SS is 0.5 uW in the idle window, against 2.9 mW for the whole design. The power breakdown (``make power-breakdown``) gives them a class of their own, ``spare``.
+The flow makes one cluster for every 2,000 cells of the top's own logic, counted after global placement without the buffers that the placement adds. The release 1.2 base (run top-27, the release run's ``spares.txt``) holds 16 clusters for its 32,520 cells, which is 352 spare cells and 32 tie cells. They take 44.8 um2, 0.5 % of the top's standard-cell area, and their leakage at SS is 0.46 uW in the idle window, against 2.60 mW for the whole design. The power breakdown (``make power-breakdown``) gives them a class of their own, ``spare``.
 
 The clusters are placed after the scan chains are stitched. The top's logic is cut into parts of equal count, one a cluster, and each cluster stands on the cell of its part nearest the part's centre where a trial global route leaves room on every routing layer in every gcell within 2.5 um, at least 20 um from the other clusters. Detailed placement then legalizes the cluster's cells around that point. Every cluster of the release 1.2 base found such a place. The clusters therefore follow the logic that they serve.
 
-.. list-table::
+.. list-table:: Spare clusters of the release 1.2 base (run top-27)
    :header-rows: 1
 
    * - region
      - clusters
      - logic beside them
    * - south margin
-     - 2
+     - 4 (``spare_00``, ``02``, ``08``, ``12``)
      - the dispatch queues
-   * - vertical channels
-     - 7
-     - the dispatch queues at their south ends, the eviction buffers, and the column merges and the AXI master at their north ends
    * - central channel
-     - 2
+     - 3 (``spare_01``, ``03``, ``13``)
      - the eviction buffers
+   * - vertical channels
+     - 5 (``spare_06``, ``07``, ``09``, ``11``, ``14``)
+     - the AXI master and the column merges at their north ends, the eviction buffers in the middle
    * - north margin
-     - 4
-     - the AXI master
-   * - west margin
-     - 1
-     - the ingest's function mask, the register block and the fill watermark
-   * - east margin
-     - 1
-     - the eviction buffers
+     - 4 (``spare_04``, ``05``, ``10``, ``15``)
+     - the register block, the AXI master's ring registers and the ingest's function mask at the west end, the AXI master elsewhere
 
 Each cluster's place is written by the placement to ``build/sirente_dtu/spares.txt``. The spare cells are named ``spare_NN_*``, where NN is the cluster, and every step of the flow after their placement keeps them from sizing, buffering and removal. The clock pin of each spare flop is tied low, so the clock tree builder leaves it alone, and its scan input and scan enable are tied low too. The scan stitch, the floorplan check, the shift simulation and the chain table of the test pin description all leave out cells of that name, and the floorplan check fails if a chain holds a spare flop. The equivalence proof of the placed top pairs its registers with those of the synthesized netlist by name, and the spare flops, which have no partner and drive nothing, take no part in it.
 
