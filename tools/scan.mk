@@ -25,8 +25,8 @@ SIMULATION_STEPS ?= place-slice place-top
 # shift through every chain
 .PHONY: scan-shift-slice scan-shift-top scan-shift-bad
 scan-shift-slice: place-slice
-	python3 scripts/scan_shift.py prepare --level slice --netlist build/dtu_slice/place.v \
-		--chains build/dtu_slice/scan_chains.txt --out $(SIMULATION_DIR)/scan_slice
+	python3 scripts/scan_shift.py prepare --level slice --netlist $(SIMULATION_SLICE_NETLIST) \
+		--chains build/dtu_slice/scan_chains.txt --flop-delay $(SIMULATION_FLOP_DELAY) --out $(SIMULATION_DIR)/scan_slice
 	$(call scan_simulate,$(SIMULATION_DIR)/scan_slice,scan_slice_tb)
 	python3 scripts/scan_shift.py check --out $(SIMULATION_DIR)/scan_slice | tee $(SIMULATION_DIR)/scan_slice/report.txt
 
@@ -55,6 +55,32 @@ scan-shift-bad: place-slice
 	grep -q '^PASS chain 2:' $(SCAN_BAD)/report.txt
 	grep -q '^1 passed, 2 failed$$' $(SCAN_BAD)/report.txt
 
+# Copies of the routed top with free spare flops put to use, as the floorplan check's spare cases make them. The one
+# stitched into a chain must shift through it, and the one on no chain must fail as a scan cell in no chain. Both
+# read the routed netlists, so the flops' outputs get a small delay.
+ROUTED_FLOP_DELAY = 0.01
+SPARE_SCAN = $(SIMULATION_DIR)/scan_spare
+SPARE_SCAN_STEPS ?= route-top
+# $(1): case
+spare_scan_prepare = python3 scripts/scan_shift.py prepare --level top --netlist $(SPARE_SCAN)/$(1)/final.v \
+	--chains $(SPARE_SCAN)/$(1)/scan_chains.txt --slice-netlist $(SLICE_BUILD)/final.v \
+	--slice-chains build/dtu_slice/scan_chains.txt --sources $(TOP_SOURCES) --flop-delay $(ROUTED_FLOP_DELAY) \
+	--spares '$(SPARE_CELLS)' --out $(SPARE_SCAN)/$(1)/scan
+.PHONY: scan-shift-spare-bad
+scan-shift-spare-bad: $(SPARE_SCAN_STEPS)
+	@rm -rf $(SPARE_SCAN) && mkdir -p $(SPARE_SCAN)
+	python3 tests/cases/spare_chain_bad/make_cases.py --netlist $(TOP_BUILD)/final.v --chains $(TOP_CHAINS) \
+		--spares '$(SPARE_CELLS)' --out $(SPARE_SCAN)
+	$(call spare_scan_prepare,stitched)
+	$(call scan_simulate,$(SPARE_SCAN)/stitched/scan,scan_top_tb)
+	python3 scripts/scan_shift.py check --out $(SPARE_SCAN)/stitched/scan > $(SPARE_SCAN)/stitched/scan/report.txt
+	$(call spare_scan_prepare,off_chain)
+	$(call scan_simulate,$(SPARE_SCAN)/off_chain/scan,scan_top_tb)
+	! python3 scripts/scan_shift.py check --out $(SPARE_SCAN)/off_chain/scan > $(SPARE_SCAN)/off_chain/scan/report.txt
+	grep -v '^PASS chain' $(SPARE_SCAN)/*/scan/report.txt
+	grep -q '^[0-9]* passed, 0 failed$$' $(SPARE_SCAN)/stitched/scan/report.txt
+	grep -q '^FAIL sirente_dtu: 1 scan cells in no chain, first $(SPARE_CELLS:*=)' $(SPARE_SCAN)/off_chain/scan/report.txt
+
 # Four-state reset simulation. The bench's own errors reach the check through the log, so the simulator's exit status
 # is not used here.
 # $(1): level, $(2): folder, $(3): bench, $(4): netlist or design arguments, $(5): plusargs
@@ -81,6 +107,22 @@ reset-sim-netlist: $(SIMULATION_STEPS)
 	$(if $(filter top,$(RESET_LEVELS)),$(call reset_run,top,$(SIMULATION_DIR)/reset_top_netlist,reset_top_tb,\
 		--netlist $(SIMULATION_TOP_NETLIST) --slice-netlist $(SIMULATION_SLICE_NETLIST) --sources $(TOP_SOURCES) \
 		--flop-delay $(SIMULATION_FLOP_DELAY)) || status=1;) \
+	exit $$status
+
+# The netlists again from random start states of their flops and latches, a run for each seed, because a start from
+# X hides a state that the reset leaves as it was.
+RESET_SEEDS ?= 1 2 3
+.PHONY: reset-sim-netlist-random
+reset-sim-netlist-random: $(SIMULATION_STEPS)
+	status=0; \
+	for seed in $(RESET_SEEDS); do \
+		$(if $(filter slice,$(RESET_LEVELS)),$(call reset_run,slice,$(SIMULATION_DIR)/reset_slice_netlist_random_$$seed,\
+			reset_slice_tb,--netlist $(SIMULATION_SLICE_NETLIST) --flop-delay $(SIMULATION_FLOP_DELAY),\
+			-initreg random:$$seed) || status=1;) \
+		$(if $(filter top,$(RESET_LEVELS)),$(call reset_run,top,$(SIMULATION_DIR)/reset_top_netlist_random_$$seed,\
+			reset_top_tb,--netlist $(SIMULATION_TOP_NETLIST) --slice-netlist $(SIMULATION_SLICE_NETLIST) \
+			--sources $(TOP_SOURCES) --flop-delay $(SIMULATION_FLOP_DELAY),-initreg random:$$seed) || status=1;) \
+	done; \
 	exit $$status
 
 # the top's RTL with the core reset never asserted must show unknown control outputs
