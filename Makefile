@@ -23,6 +23,8 @@ include signoff.mk
 include handoff.mk
 include eco.mk
 include eco_netlist.mk
+include eco_layout.mk
+include eco_checks.mk
 
 # A step runs only when the content of its inputs, or its own command, has changed since its last run.
 # $(1): step name, $(2): input files, $(3): output files, $(4): command
@@ -131,42 +133,74 @@ floorplan-check-bad:
 	grep -q '^FAIL chain length' $(RESULTS_DIR)/check_floorplan_bad.txt
 	grep -q '^FAIL chains in the netlist' $(RESULTS_DIR)/check_floorplan_bad.txt
 
-# The routed top's floorplan and chains, read from its final layout and netlist.
-TOP_FLOORPLAN = $(MAKE) --no-print-directory LEVEL=sirente_dtu FLOORPLAN_STEP= FLOORPLAN_DEF=build/sirente_dtu/final.def \
-	FLOORPLAN_NETLIST=build/sirente_dtu/final.v
-.PHONY: check-floorplan-top check-floorplan-top-bad
+# The routed top's floorplan and chains, read from its final layout and netlist. $(1): folder of the routed top
+routed_floorplan = $(MAKE) --no-print-directory LEVEL=sirente_dtu FLOORPLAN_STEP= FLOORPLAN_DEF=$(1)/final.def \
+	FLOORPLAN_NETLIST=$(1)/final.v FLOORPLAN_CHAINS=$(1)/scan_chains.txt
+TOP_FLOORPLAN = $(call routed_floorplan,build/sirente_dtu)
+.PHONY: check-floorplan-top check-floorplan-top-bad check-floorplan-top-spare-bad check-floorplan-top-spare-used-bad
 check-floorplan-top: route-top
 	@$(TOP_FLOORPLAN) floorplan-check
 
 # A copy of the routed top with its first scan flop turned into a flop without scan, and a copy of its chain list
 # without the last flop of its last chain and with the first two flops of its first chain exchanged.
+# $(1): folder of the routed top, $(2): folder of the case
+define floorplan_bad
+	@mkdir -p $(2)
+	sed '0,/ SDFHx1_ASAP7_75t_R /s// DFFHQNx1_ASAP7_75t_R /' $(1)/final.def > $(2)/final.def
+	sed '$$d' $(1)/scan_chains.txt | awk -F '\t' -v OFS='\t' \
+		'NR == 2 { held = $$3; next } NR == 3 { print $$1, 1, $$3, $$4; $$3 = held } { print }' \
+		> $(2)/scan_chains.txt
+	! $(call routed_floorplan,$(1)) FLOORPLAN_DEF=$(2)/final.def FLOORPLAN_CHAINS=$(2)/scan_chains.txt \
+		FLOORPLAN_REPORT=$(2)/report.txt floorplan-check > /dev/null
+	cat $(2)/report.txt
+	grep -q '^FAIL scan flops: 1 flops outside SCAN_EXCLUDE without scan' $(2)/report.txt
+	grep -q '^FAIL chain members: [0-9]* stitched of [0-9]* scan flops' $(2)/report.txt
+	grep -q '^FAIL chains in the netlist: 2 differ' $(2)/report.txt
+endef
 TOP_FLOORPLAN_BAD = build/sirente_dtu/check_floorplan_bad
 check-floorplan-top-bad: route-top
-	@mkdir -p $(TOP_FLOORPLAN_BAD)
-	sed '0,/ SDFHx1_ASAP7_75t_R /s// DFFHQNx1_ASAP7_75t_R /' build/sirente_dtu/final.def > $(TOP_FLOORPLAN_BAD)/final.def
-	sed '$$d' build/sirente_dtu/scan_chains.txt | awk -F '\t' -v OFS='\t' \
-		'NR == 2 { held = $$3; next } NR == 3 { print $$1, 1, $$3, $$4; $$3 = held } { print }' \
-		> $(TOP_FLOORPLAN_BAD)/scan_chains.txt
-	! $(TOP_FLOORPLAN) FLOORPLAN_DEF=$(TOP_FLOORPLAN_BAD)/final.def FLOORPLAN_CHAINS=$(TOP_FLOORPLAN_BAD)/scan_chains.txt \
-		FLOORPLAN_REPORT=$(TOP_FLOORPLAN_BAD)/report.txt floorplan-check > /dev/null
-	cat $(TOP_FLOORPLAN_BAD)/report.txt
-	grep -q '^FAIL scan flops: 1 flops outside SCAN_EXCLUDE without scan' $(TOP_FLOORPLAN_BAD)/report.txt
-	grep -q '^FAIL chain members: [0-9]* stitched of [0-9]* scan flops' $(TOP_FLOORPLAN_BAD)/report.txt
-	grep -q '^FAIL chains in the netlist: 2 differ' $(TOP_FLOORPLAN_BAD)/report.txt
+	$(call floorplan_bad,build/sirente_dtu,$(TOP_FLOORPLAN_BAD))
 
-# a copy of the routed top's chain list with a spare flop stitched at the head of its first chain
-TOP_SPARE_BAD = build/sirente_dtu/check_floorplan_spare_bad
-.PHONY: check-floorplan-top-spare-bad
-check-floorplan-top-spare-bad: route-top
-	@mkdir -p $(TOP_SPARE_BAD)
-	spare=$$(grep -m1 -o '^ *- $(SPARE_CELLS:*=)[^ ]* SDFH' build/sirente_dtu/final.def | awk '{ print $$2 }'); \
+# a copy of the routed top's chain list with a free spare flop stitched at the head of its first chain
+define floorplan_spare_bad
+	@mkdir -p $(2)
+	spare=$$(python3 scripts/spare_cells.py --netlist $(1)/final.v --spares '$(SPARE_CELLS)' --free \
+		| awk '$$2 ~ /^SDFH/ && !name { name = $$1 } END { print name }'); \
 	test -n "$$spare"; \
 	awk -F '\t' -v OFS='\t' -v spare="$$spare" 'NR == 2 { first = $$1; print first, 1, spare, $$4 } \
-		NR > 1 && $$1 == first { $$2++ } { print }' build/sirente_dtu/scan_chains.txt > $(TOP_SPARE_BAD)/scan_chains.txt
-	! $(TOP_FLOORPLAN) FLOORPLAN_CHAINS=$(TOP_SPARE_BAD)/scan_chains.txt FLOORPLAN_REPORT=$(TOP_SPARE_BAD)/report.txt \
+		NR > 1 && $$1 == first { $$2++ } { print }' $(1)/scan_chains.txt > $(2)/scan_chains.txt
+	! $(call routed_floorplan,$(1)) FLOORPLAN_CHAINS=$(2)/scan_chains.txt FLOORPLAN_REPORT=$(2)/report.txt \
 		floorplan-check > /dev/null
-	cat $(TOP_SPARE_BAD)/report.txt
-	grep -q '^FAIL spare flops: 1 on a chain of [0-9]* spare flops, such as $(SPARE_CELLS:*=)' $(TOP_SPARE_BAD)/report.txt
+	cat $(2)/report.txt
+	grep -q '^FAIL spare flops: 1 on a chain of [0-9]* spare flops, such as $(SPARE_CELLS:*=)' $(2)/report.txt
+endef
+TOP_SPARE_BAD = build/sirente_dtu/check_floorplan_spare_bad
+check-floorplan-top-spare-bad: route-top
+	$(call floorplan_spare_bad,build/sirente_dtu,$(TOP_SPARE_BAD))
+
+# Copies of the routed top's netlist and chain list with free spare flops put to use: one on no chain, which must
+# fail as a scan flop in no chain, one stitched into the shortest clk chain, which must pass, and the longest clk
+# chain made two flops longer than the shortest, which must fail the chain length.
+SPARE_CASES = tests/cases/spare_chain_bad/make_cases.py
+# $(1): folder of the routed top, $(2): folder of the cases, $(3): case
+spare_case = $(call routed_floorplan,$(1)) FLOORPLAN_NETLIST=$(2)/$(3)/final.v \
+	FLOORPLAN_CHAINS=$(2)/$(3)/scan_chains.txt FLOORPLAN_REPORT=$(2)/$(3)/report.txt floorplan-check > /dev/null
+define floorplan_spare_used_bad
+	@rm -rf $(2) && mkdir -p $(2)
+	python3 $(SPARE_CASES) --netlist $(1)/final.v --chains $(1)/scan_chains.txt --spares '$(SPARE_CELLS)' --out $(2)
+	$(call spare_case,$(1),$(2),stitched)
+	! $(call spare_case,$(1),$(2),off_chain)
+	! $(call spare_case,$(1),$(2),spread)
+	grep 'chain members\|chain length\|spare flops' $(2)/*/report.txt
+	grep -q '^PASS chain members: [0-9]* stitched of [0-9]* scan flops with [0-9]* spare flops in use$$' \
+		$(2)/stitched/report.txt
+	grep -q '^PASS chain length: ' $(2)/stitched/report.txt
+	grep -q '^FAIL chain members: .* 1 scan flops in no chain (such as $(SPARE_CELLS:*=)' $(2)/off_chain/report.txt
+	grep -q '^FAIL chain length: ' $(2)/spread/report.txt
+endef
+TOP_SPARE_USED_BAD = build/sirente_dtu/check_floorplan_spare_used_bad
+check-floorplan-top-spare-used-bad: route-top
+	$(call floorplan_spare_used_bad,build/sirente_dtu,$(TOP_SPARE_USED_BAD))
 
 # slice
 SLICE = $(MAKE) --no-print-directory LEVEL=dtu_slice

@@ -13,6 +13,9 @@ eco-sources:
 		patch -p1 -s -d $(ECO_SOURCES) --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 
+# CI's design check of the change reads the patched copy, so the copy is made first
+design-sirente_dtu_eco: eco-sources
+
 # The base is release 1.2's slice and top as make rebuilds them from main, ahead of the change. Its final files,
 # the slice's views that the top reads and the top's spare cell list must equal those of release 1.2's release run.
 ECO_BASE_DIGESTS = runs/release_1_2_digests.txt

@@ -140,17 +140,21 @@ breakdown_session = NUM_CORES=$(OWN_THREADS) POWER_LIBS="$(call kit_corner_libs,
 	SLICE_SPEF=$(SLICE_BUILD)/final.spef POWER_SDC=$(TOP_CONSTRAINTS)/func.sdc POWER_SCOPE=dtu_tb/dut \
 	POWER_SAIF=$(POWER_DIR)/$(1)/activity.saif \
 	POWER_CELL_SAIF=$(POWER_DIR)/$(1)/cells.saif BREAKDOWN_ROWS=$(BREAKDOWN_DIR)/$(1)_$(2).tsv SPARE_CELLS='$(SPARE_CELLS)' \
+	SPARE_USED=$(SPARES_USED) \
 	$(call own_session,scripts/power_breakdown.tcl,$(BREAKDOWN_DIR)/$(1)_$(2))
 # $(1): kit corner, $(2): report
 breakdown = { $(call breakdown_session,full,$(1)); } & full=$$!; { $(call breakdown_session,idle,$(1)); } & idle=$$!; \
 	status=0; wait $$full || status=1; wait $$idle || status=1; [ $$status = 0 ] && \
 	python3 scripts/power_breakdown.py --full $(BREAKDOWN_DIR)/full_$(1).tsv --idle $(BREAKDOWN_DIR)/idle_$(1).tsv \
-		--corner $(1) --report $(2)
+		--spares-used $(SPARES_USED) --corner $(1) --report $(2)
 # It reads the activity that idle-power leaves, whether or not that check passed, and fails where there is none.
+# The spare cells that the top's netlist has put to use are classed with its own cells.
+SPARES_USED = $(BREAKDOWN_DIR)/spares_used.txt
 power-breakdown:
-	@mkdir -p $(BREAKDOWN_DIR) && rm -f $(BREAKDOWN_DIR)/*.tsv
+	@mkdir -p $(BREAKDOWN_DIR) && rm -f $(BREAKDOWN_DIR)/*.tsv $(SPARES_USED)
 	@ls $(POWER_DIR)/full/activity.saif $(POWER_DIR)/full/cells.saif $(POWER_DIR)/idle/activity.saif \
 		$(POWER_DIR)/idle/cells.saif > /dev/null
+	@python3 scripts/spare_cells.py --netlist $(TOP_NETLIST) --spares '$(SPARE_CELLS)' --used $(SPARES_USED)
 	@$(call breakdown,SS,$(BREAKDOWN_DIR)/report.txt)
 	@$(call breakdown,TT,$(BREAKDOWN_DIR)/report_TT.txt)
 
@@ -217,10 +221,16 @@ CI_EXTRA_STEPS += slvt-share-bad outline-bad power-breakdown-bad rate-envelope-b
 # The whole sign-off: both levels rebuilt to GDS, the sign-off command on each, and the project's own checks. Every
 # step runs, and the target fails at the end if any failed.
 SIGNOFF_DIR ?= build/signoff
-SIGNOFF_STEPS ?= views-slice-routed image-slice signoff-dtu_slice groute-top image-top-placed route-top image-top \
-	signoff-sirente_dtu flat-timing idle-power power-breakdown rate-envelope slvt-share outline check-floorplan \
-	check-floorplan-top check-floorplan-top-bad check-floorplan-top-spare-bad equivalence-top scan-shift-slice scan-shift-top reset-sim reset-sim-netlist latency
-SIGNOFF_LEVELS = dtu_slice sirente_dtu
+# Release 1.3 is a metal-only change on the release 1.2 base: the base is rebuilt and held to its release run's
+# digests, the change is generated, proved and laid out on it, and the sign-off command and the project's own checks
+# run on the changed top. The slice is release 1.2's.
+SIGNOFF_STEPS ?= views-slice-routed image-slice signoff-dtu_slice check-floorplan groute-top route-top eco-base \
+	eco-base-bad eco-sources eco-windows eco-port-activity eco-stimulus-bad eco-edit eco-equivalence \
+	eco-equivalence-bad eco-layout eco-layout-bad signoff-sirente_dtu_eco flat-timing-eco idle-power-eco \
+	power-breakdown-eco rate-envelope-eco slvt-share-eco outline-eco check-floorplan-eco check-floorplan-eco-bad \
+	check-floorplan-eco-spare-bad check-floorplan-eco-spare-used-bad scan-shift-slice-eco scan-shift-eco \
+	scan-shift-spare-eco-bad reset-sim-eco reset-sim-netlist-eco reset-sim-netlist-random-eco latency-eco
+SIGNOFF_LEVELS = dtu_slice sirente_dtu sirente_dtu_eco
 .PHONY: signoff latency $(addprefix signoff-,$(SIGNOFF_LEVELS))
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	signoff run signoff/$*.toml --out $(SIGNOFF_DIR)/$*

@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+from spare_cells import netlist_usage
+
 TOLERANCE = 0.002
 # macros stand on the M4 track grid, up to one track below the edge or the halo they are placed against
 TRACK = 0.048
@@ -261,25 +263,30 @@ def chain_checks(options, settings, check, components, pins, top):
     check("chain length", lengths and max(lengths) <= longest and balanced,
           f"lengths {', '.join(map(str, lengths))}, at most {longest} and within {spread} of each other"
           + (" on each clock" if top else ""))
-    # spare flops, named by SPARE_CELLS, stay out of every chain until a change stitches one
+    # Spare flops, named by SPARE_CELLS, stay out of every chain while they are free. One that the netlist puts to
+    # use is a scan flop like any other.
     patterns = settings.get("SPARE_CELLS", "").split()
-    spares = {c[0] for c in components if c[1].startswith("SDFH") and
-              any(fnmatch.fnmatchcase(c[0], pattern) for pattern in patterns)}
+    free, used = netlist_usage(options.netlist, patterns) if patterns else ({}, {})
+    spares = {c[0] for c in components if c[1].startswith("SDFH") and c[0] in free}
+    used_flops = sorted(c[0] for c in components if c[1].startswith("SDFH") and c[0] in used)
     flops = {c[0] for c in components if c[1].startswith("SDFH")} - spares
     stitched = [name for chain in chains.values() for name in chain]
     unlisted, strangers = flops - set(stitched), set(stitched) - flops - spares
     twice = len(stitched) - len(set(stitched))
     check("chain members", not unlisted and not strangers and not twice,
-          f"{len(stitched)} stitched of {len(flops)} scan flops" + (
-              f", {len(unlisted)} scan flops in no chain, {len(strangers)} listed but without scan, {twice} listed twice"
+          f"{len(stitched)} stitched of {len(flops)} scan flops" +
+          (f" with {len(used_flops)} spare flops in use" if used_flops else "") + (
+              f", {len(unlisted)} scan flops in no chain" + (f" (such as {min(unlisted)})" if unlisted else "") +
+              f", {len(strangers)} listed but without scan, {twice} listed twice"
               if unlisted or strangers or twice else ""))
 
     traced = trace_chains(options.netlist, inputs, first)
     if patterns:
         found = sorted({(name, i) for i, chain in chains.items() for name in chain if name in spares} |
                        {(name, i) for i, (members, _) in traced.items() for name in members if name in spares})
+        in_use = f", and {len(used_flops)} in use ({', '.join(used_flops)})" if used_flops else ""
         check("spare flops", not found,
-              f"{len(spares)} spare flops ({' '.join(patterns)}), none on a chain" if not found
+              f"{len(spares)} spare flops ({' '.join(patterns)}), none on a chain{in_use}" if not found
               else f"{len(found)} on a chain of {len(spares)} spare flops, such as {found[0][0]} in chain {found[0][1]}")
     broken = [f"chain {i} ({len(members)} flops, {'reaching' if ends else 'not reaching'} scan_out[{i}])"
               for i, (members, ends) in traced.items() if not ends or members != chains.get(i)]

@@ -949,55 +949,202 @@ class Binding:
         centre = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
         self.notes.append(f"centre of the change ({centre[0]:.1f}, {centre[1]:.1f}) um from {len(points)} cells")
 
-        # spares: each cell of the mapped module takes the free spare of its kind nearest the centre
-        free = self.free_spares()
-        taken = set()
-
-        def take(cell):
-            options = []
-            for (cluster, kind), names in free.items():
-                if kind != cell:
-                    continue
-                for name in names:
-                    if name not in taken:
-                        options.append((distance(self.places[name], centre), name))
-            if not options:
-                raise EcoError(f"no free spare {cell} is left")
-            choice = min(options)[1]
-            taken.add(choice)
-            return choice
-
         port_nets = {}
         for entry in description["inputs"]:
             if entry["kind"] == "release":
-                # of equal nets, the one whose driver is nearest the centre
-                nets = sorted(entry["nets"], key=lambda net: (distance(self.place_of_net(net) or (1e9, 1e9), centre), net))
-                port_nets[entry["port"]] = ("release", nets[0], entry["inverted"])
+                port_nets[entry["port"]] = ("release", entry["nets"], entry["inverted"])
             else:
                 port_nets[entry["port"]] = ("new", entry["register"], entry["pin"])
-
-        # the new registers first, each on a spare flop
-        flops = {}
-        for entry in description["outputs"]:
-            if entry["new"]:
-                flop = take(SCAN_FLOP)
-                flops[entry["register"]] = flop
-                self.used[flop] = entry["register"]
         for port, (kind, register, pin) in [(port, value) for port, value in port_nets.items() if value[0] == "new"]:
             if pin != "QN":
                 raise EcoError(f"the cut reads new register {register} at {pin}, and the spare flop has QN alone")
-
-        # nets of the mapped module: ports become release nets or new flop outputs, the rest new nets
-        module_nets = {}
+            if register not in [entry["register"] for entry in description["outputs"] if entry["new"]]:
+                raise EcoError(f"the cut reads new register {register}, which it does not make")
         for port, value in port_nets.items():
-            if value[0] == "release":
-                if value[2]:
-                    raise EcoError(f"input {port} is inverted, which the module takes on itself")
-                module_nets[port] = value[1]
+            if value[0] == "release" and value[2]:
+                raise EcoError(f"input {port} is inverted, which the module takes on itself")
+
+        # Where each cell would stand: every mapped cell and new flop at the mean of the pins that share its nets,
+        # the release's drivers and changed registers held where they are, in rounds. Of equal release nets, each
+        # input takes the one whose driver stands nearest the cells that read it.
+        nodes = {instance.name: centre for instance in cells}
+        nodes.update({("flop", register): centre for register in
+                      [entry["register"] for entry in description["outputs"] if entry["new"]]})
+        outputs_of = {entry["port"]: entry for entry in description["outputs"]}
+        nets = defaultdict(list)
+        for instance in cells:
+            for pin, net in instance.pins.items():
+                nets[net].append(instance.name)
+        for port, value in port_nets.items():
+            if value[0] == "new":
+                nets[port].append(("flop", value[1]))
+        for port, entry in outputs_of.items():
+            nets[port].append(("flop", entry["register"]) if entry["new"]
+                              else ("fixed", self.places[release_registers[entry["register"]].name]))
+        chosen = {port: value[1][0] for port, value in port_nets.items() if value[0] == "release"}
+
+        def position(member):
+            if isinstance(member, tuple) and member[0] == "fixed":
+                return member[1]
+            return nodes[member]
+
+        for round_ in range(4):
+            for port, value in port_nets.items():
+                if value[0] == "release":
+                    readers = [position(member) for member in nets[port]]
+                    middle = (sum(point[0] for point in readers) / len(readers),
+                              sum(point[1] for point in readers) / len(readers))
+                    chosen[port] = min(value[1], key=lambda net: (
+                        distance(self.place_of_net(net) or (1e9, 1e9), middle), net))
+            fixed_members = {port: ("fixed", self.place_of_net(net) or centre) for port, net in chosen.items()}
+            for _ in range(50):
+                for node in nodes:
+                    points = []
+                    for net, members in nets.items():
+                        if node not in members:
+                            continue
+                        others = [position(member) for member in members if member != node]
+                        if net in fixed_members:
+                            others.append(fixed_members[net][1])
+                        points += others
+                    if points:
+                        nodes[node] = (sum(point[0] for point in points) / len(points),
+                                       sum(point[1] for point in points) / len(points))
+
+        # Each cell and new flop goes into a cluster, chosen together for the least half-perimeter wire over every
+        # net within each cluster's free spares: a start at the cluster nearest where each would stand, then single
+        # moves and swaps while any shortens the wire.
+        free = self.free_spares()
+        clusters = sorted({cluster for cluster, kind in free})
+        spots = {}
+        for cluster in clusters:
+            members = [self.places[name] for (other, kind), names in free.items() if other == cluster for name in names]
+            spots[cluster] = (sum(point[0] for point in members) / len(members),
+                              sum(point[1] for point in members) / len(members))
+        kinds = {instance.name: instance.cell for instance in cells}
+        kinds.update({node: SCAN_FLOP for node in nodes if isinstance(node, tuple)})
+        near = sorted(clusters, key=lambda cluster: distance(spots[cluster], centre))[:6]
+        room = {(cluster, kind): len(names) for (cluster, kind), names in free.items() if cluster in near}
+        drivers = {}
+        for instance in cells:
+            for pin, net in instance.pins.items():
+                if pin in library.outputs[instance.cell]:
+                    drivers[net] = instance
+        feeding_release = set()
+        for port, entry in outputs_of.items():
+            if entry["new"]:
+                continue
+            pending = [port]
+            while pending:
+                instance = drivers.get(pending.pop())
+                if instance is None or instance.name in feeding_release:
+                    continue
+                feeding_release.add(instance.name)
+                pending += [pin_net for pin, pin_net in instance.pins.items()
+                            if pin not in library.outputs[instance.cell]]
+        assignment = {}
+
+        def start(node, cluster):
+            assignment[node] = cluster
+            room[cluster, kinds[node]] -= 1
+
+        # the cells that feed a release register first, together in the nearest cluster that holds them all
+        group = sorted(feeding_release)
+        if group:
+            need = defaultdict(int)
+            for node in group:
+                need[kinds[node]] += 1
+            middle = (sum(nodes[node][0] for node in group) / len(group), sum(nodes[node][1] for node in group) / len(group))
+            holding = [cluster for cluster in near if all(room.get((cluster, kind), 0) >= number
+                                                          for kind, number in need.items())]
+            if holding:
+                cluster = min(holding, key=lambda cluster: (distance(spots[cluster], middle), cluster))
+                for node in group:
+                    start(node, cluster)
+        for node in sorted(nodes, key=str):
+            if node in assignment:
+                continue
+            options = [cluster for cluster in near if room.get((cluster, kinds[node]), 0) > 0]
+            if not options:
+                raise EcoError(f"no free spare {kinds[node]} in the six nearest clusters")
+            start(node, min(options, key=lambda cluster: (distance(spots[cluster], nodes[node]), cluster)))
+
+        # A net between two spare cells counts four times, because an x1 gate that drives a wire from one cluster
+        # to another is slow, and the nets that leave a cluster are driven by release cells or end at a flop. The
+        # cells that feed a release register alone count twenty times, because that register's other inputs already
+        # arrive late in its cycle, and they stay in one cluster where it can hold them.
+        weights = {}
+        for net, members in nets.items():
+            movable = [member for member in members if not (isinstance(member, tuple) and member[0] == "fixed")]
+            if len(movable) > 1 and all(member in feeding_release for member in movable):
+                weights[net] = 20
+            else:
+                weights[net] = 4 if len(movable) > 1 else 1
+
+        def wire():
+            total = 0.0
+            for net, members in nets.items():
+                points = [member[1] if isinstance(member, tuple) and member[0] == "fixed" else spots[assignment[member]]
+                          for member in members]
+                if net in chosen:
+                    points.append(self.place_of_net(chosen[net]) or centre)
+                xs = [point[0] for point in points]
+                ys = [point[1] for point in points]
+                total += weights[net] * (max(xs) - min(xs) + max(ys) - min(ys))
+            return total
+
+        length = wire()
+        improved = True
+        while improved:
+            improved = False
+            for node in sorted(nodes, key=str):
+                for cluster in near:
+                    old = assignment[node]
+                    if cluster == old or room.get((cluster, kinds[node]), 0) == 0:
+                        continue
+                    assignment[node] = cluster
+                    trial = wire()
+                    if trial < length - 1e-6:
+                        room[cluster, kinds[node]] -= 1
+                        room[old, kinds[node]] += 1
+                        length = trial
+                        improved = True
+                    else:
+                        assignment[node] = old
+            # swaps of two cells of one kind in two clusters, which a full cluster needs
+            ordered = sorted(nodes, key=str)
+            for first, second in itertools.combinations(ordered, 2):
+                if kinds[first] != kinds[second] or assignment[first] == assignment[second]:
+                    continue
+                assignment[first], assignment[second] = assignment[second], assignment[first]
+                trial = wire()
+                if trial < length - 1e-6:
+                    length = trial
+                    improved = True
+                else:
+                    assignment[first], assignment[second] = assignment[second], assignment[first]
+        self.notes.append(f"{length:.1f} um of weighted half-perimeter wire over the change's nets")
+
+        taken = set()
+
+        def take(cell, cluster):
+            for name in sorted(free.get((cluster, cell), [])):
+                if name not in taken:
+                    taken.add(name)
+                    return name
+            raise EcoError(f"no free spare {cell} is left in {cluster}")
+
+        flops = {}
         bound = {}
-        for instance in sorted(cells, key=lambda instance: instance.name):
-            bound[instance.name] = take(instance.cell)
-            self.used[bound[instance.name]] = f"{instance.cell} {instance.name} of the mapped module"
+        for node in sorted(nodes, key=str):
+            if isinstance(node, tuple):
+                flop = take(SCAN_FLOP, assignment[node])
+                flops[node[1]] = flop
+                self.used[flop] = node[1]
+            else:
+                bound[node] = take(kinds[node], assignment[node])
+                self.used[bound[node]] = f"{kinds[node]} {node} of the mapped module"
+        module_nets = dict(chosen)
 
         new_net_names = {}
 
@@ -1065,25 +1212,19 @@ class Binding:
             output = self.net(f"{NET_PREFIX}{register.split('.')[-1]}_qn")
         self.move(flop, "QN", output)
 
-        # Of the leaves that the release gives the registers sharing the new one's clock in the resynthesized
-        # netlist, the one whose driver stands nearest.
+        # The leaves that the release gives the registers sharing the new one's clock in the resynthesized netlist
         registers = release.registers(self.library)
-        leaves = set()
+        leaf_nets = set()
         for peer in peers:
             net = registers[peer].pins.get("CLK") if peer in registers else None
             driver = release.drivers.get(net) if net else None
             if driver and driver[0] != "port" and driver[0] in self.places:
-                leaves.add((distance(self.places[driver[0]], place), net, driver[0]))
-        if not leaves:
+                leaf_nets.add(net)
+        if not leaf_nets:
             raise EcoError(f"no clock leaf of the release reaches the registers beside {register}")
-        leaf = min(leaves)
-        sinks = len(release.loads[leaf[1]])
-        self.notes.append(f"clock {flop}/CLK on {leaf[1]} ({sinks} sinks before), driver {leaf[2]} {leaf[0]:.1f} um away")
-        self.commands.append("")
-        self.commands.append(f"# {flop} holds {register}: clock, scan enable and chain")
-        self.move(flop, "CLK", leaf[1])
 
-        # a place in a chain of the clock with the fewest flops, between the two neighbours that lengthen it least
+        # A place in a chain of the clock with the fewest flops, between two neighbours on one of those leaves, so
+        # that the scan hops into and out of the flop see no skew, and of those the pair that lengthens it least.
         if not hasattr(self, "lengths"):
             self.lengths = {chain: len(members) for chain, members in self.chains.items()
                             if all(member[2] == CLOCK_PORT for member in members)}
@@ -1097,12 +1238,25 @@ class Binding:
             for (position, first, clock), (position_next, second, clock_next) in zip(members, members[1:]):
                 if first not in self.places or second not in self.places:
                     continue
+                second_clock = release.instances[second].pins.get("CLK")
+                first_clock = release.instances[first].pins.get("CLK")
+                if second_clock not in leaf_nets:
+                    continue
                 cost = distance(self.places[first], place) + distance(place, self.places[second]) \
-                    - distance(self.places[first], self.places[second])
+                    - distance(self.places[first], self.places[second]) + (0 if first_clock == second_clock else 100)
                 if best is None or cost < best[0]:
                     best = (cost, chain, position, first, second)
         if best is None:
-            raise EcoError(f"no chain of {CLOCK_PORT} to take {flop}")
+            raise EcoError(f"no chain of {CLOCK_PORT} has two neighbours on the clock of {register}")
+        leaf_net = release.instances[best[4]].pins["CLK"]
+        leaf_driver = release.drivers[leaf_net][0]
+        leaf = (distance(self.places[leaf_driver], place), leaf_net, leaf_driver)
+        sinks = len(release.loads[leaf[1]])
+        self.notes.append(f"clock {flop}/CLK on {leaf[1]} ({sinks} sinks before), driver {leaf[2]} {leaf[0]:.1f} um away")
+        self.commands.append("")
+        self.commands.append(f"# {flop} holds {register}: clock, scan enable and chain")
+        self.move(flop, "CLK", leaf[1])
+
         cost, chain, position, first, second = best
         second_instance = release.instances[second]
         link = second_instance.pins.get("SI")

@@ -60,11 +60,13 @@ def main():
     parser.add_argument("--idle", required=True)
     parser.add_argument("--corner", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--spares-used", help="spare cells in use, which the rows class with the design's cells")
     args = parser.parse_args()
 
     try:
         full = load(args.full)
         idle = load(args.idle)
+        used = [line.split("\t")[0] for line in open(args.spares_used) if line.strip()] if args.spares_used else None
     except (OSError, ValueError) as error:
         with open(args.report, "w") as handle:
             handle.write(f"FAIL power breakdown: {error}\n")
@@ -76,6 +78,9 @@ def main():
     lines = [f"Standard-cell power at {args.corner} in mW, by group, from the idle power check's two windows.",
              f"full load {full_total * 1e3:.3f} mW, idle {idle_total * 1e3:.3f} mW, "
              f"idle share {100.0 * idle_total / full_total:.1f} %"]
+    if used is not None:
+        lines.append(f"spare cells in use, classed with the design's cells: {len(used)}" +
+                     (f" ({', '.join(used)})" if used else ""))
     table(lines, "by level and class", ["level", "class"], full, idle, idle_total)
     table(lines, "by level and threshold voltage", ["level", "vt"], full, idle, idle_total)
     table(lines, "by level, class and threshold voltage", ["level", "class", "vt"], full, idle, idle_total)

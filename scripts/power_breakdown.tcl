@@ -20,9 +20,25 @@ read_sdc $::env(POWER_SDC)
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_CELL_SAIF)
 
+# spare cells that the netlist puts to use are classed with the design's own cells
+set used_spares [dict create]
+set list [open $::env(SPARE_USED)]
+foreach line [split [read $list] \n] {
+    set name [lindex [split $line \t] 0]
+    if {$name ne ""} {
+        if {[get_cells -quiet $name] eq ""} {
+            error "spare cell $name in $::env(SPARE_USED) is not in $::env(TOP_NETLIST)"
+        }
+        dict set used_spares $name 1
+    }
+}
+close $list
+
 # one row a leaf cell: level, unit, class, threshold voltage and its power
 proc cell_class {level name master} {
-    if {$level eq "top" && [string match $::env(SPARE_CELLS) $name]} { return spare }
+    if {$level eq "top" && [string match $::env(SPARE_CELLS) $name] && ![dict exists $::used_spares $name]} {
+        return spare
+    }
     if {[string match ICG* $master]} { return clock_gate }
     if {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $master]} { return sequential }
     if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} { return physical }

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 import argparse
-import fnmatch
 import json
 import os
 import random
 import re
 import sys
+
+from spare_cells import netlist_usage
 
 MAX_LENGTH = 1500
 MARGIN = 16
@@ -150,7 +151,7 @@ def prepare(arguments):
     if missing or extra:
         sys.exit(f"{design} has {count} scan inputs, but the chain lists give chains {sorted(chains)}")
 
-    # netlists for the simulator, and scan cells that no chain lists, spare cells aside
+    # netlists for the simulator, and scan cells that no chain lists, free spare cells aside
     netlists = []
     unlisted = {}
     spares = {}
@@ -164,7 +165,8 @@ def prepare(arguments):
         cells = {cell.lstrip("\\") for cell in re.findall(r"^\s*SDFH\w+\s+(\S+)\s*\(", open(source).read(), re.M)}
         listed = {cell for cells_of_chain in read_chains(listing).values() for cell in cells_of_chain}
         patterns = " ".join(arguments.spares).split()
-        spare = {cell for cell in cells - listed if any(fnmatch.fnmatchcase(cell, pattern) for pattern in patterns)}
+        free, _ = netlist_usage(source, patterns) if patterns else ({}, {})
+        spare = {cell for cell in cells - listed if cell in free}
         unlisted[name] = sorted(cells - listed - spare)
         spares[name] = len(spare)
 
@@ -210,7 +212,7 @@ def prepare(arguments):
     print(f"{design}: {count} chains, {timeline['cycles']} shift cycles, bench {bench}")
     for name, number in spares.items():
         if number:
-            print(f"{name}: {number} spare scan cells in no chain, left out")
+            print(f"{name}: {number} free spare scan cells in no chain, left out")
 
 
 def read_result(path, count, cycles):
@@ -349,7 +351,8 @@ def main():
     setup.add_argument("--slice-chains")
     setup.add_argument("--sources", default=ROOT, help="the folder holding tb/models")
     setup.add_argument("--flop-delay", type=float, default=0.0, help="ns on every flop and latch output")
-    setup.add_argument("--spares", nargs="*", default=[], help="name patterns of spare scan cells, which no chain holds")
+    setup.add_argument("--spares", nargs="*", default=[],
+                       help="name patterns of spare cells, whose free scan cells no chain holds")
     setup.add_argument("--out", required=True)
     review = commands.add_parser("check", help="check the simulation against the chain lists")
     review.add_argument("--out", required=True)

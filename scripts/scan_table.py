@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 import argparse
 import collections
-import fnmatch
 import re
 import sys
+
+from spare_cells import usage as spare_usage
 
 SCAN_CELL = re.compile(r"SDFH\w*_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"(BUF|HB)\w*_ASAP7_75t_\w+$")
@@ -270,9 +271,11 @@ def main():
             rows.append((chain, port, end, next(iter(clocks)), flops, buffers, inverters, passed))
         if not rows:
             raise NetlistError(f"{arguments.top}: module {arguments.top_module} has no scan_in port")
+        # free spare flops are left out, and one in use counts in its chain like any scan cell
         patterns = " ".join(arguments.spares).split()
-        spares = {instance for instance, (master, _) in top.instances.items()
-                  if SCAN_CELL.match(master) and any(fnmatch.fnmatchcase(instance, pattern) for pattern in patterns)}
+        free, used = spare_usage(top.instances, set(top.ports), patterns)
+        spares = {instance for instance in free if SCAN_CELL.match(top.instances[instance][0])}
+        used_flops = {instance for instance in used if SCAN_CELL.match(top.instances[instance][0])}
     except NetlistError as error:
         print(f"FAIL {error}")
         return 1
@@ -321,9 +324,12 @@ def main():
                                                  for clock, count in sorted(totals.items())) + "."]
     if patterns:
         names = " ".join(f"``{pattern}``" for pattern in patterns)
-        lines += ["", f"Spare scan cells of the top ({names}): {number(len(spares - stitched))} on no chain, "
-                  f"left out of the table" + (f", and {number(len(spares & stitched))} stitched into the chains above"
-                                              if spares & stitched else "") + "."]
+        note = f"Spare scan cells of the top ({names}): {number(len(spares))} on no chain, left out of the table"
+        for cells, where in ((used_flops & stitched, "in use and counted in the chains above"),
+                             (used_flops - stitched, "in use on no chain")):
+            if cells:
+                note += f", and {number(len(cells))} {where} ({', '.join(f'``{name}``' for name in sorted(cells))})"
+        lines += ["", note + "."]
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     longest = max(row[4] for row in rows)

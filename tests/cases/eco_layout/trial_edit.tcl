@@ -1,0 +1,22 @@
+make_net eco_trial_inverted
+make_net eco_trial_nand
+make_net eco_trial_scan
+disconnect_pin spare_04_low spare_04_invx2_0/A
+connect_pin _20979_ spare_04_invx2_0/A
+connect_pin eco_trial_inverted spare_04_invx2_0/Y
+disconnect_pin spare_04_low spare_04_nand2x1_0/A
+connect_pin eco_trial_inverted spare_04_nand2x1_0/A
+disconnect_pin spare_04_low spare_04_nand2x1_0/B
+connect_pin _20980_ spare_04_nand2x1_0/B
+connect_pin eco_trial_nand spare_04_nand2x1_0/Y
+disconnect_pin spare_04_low spare_04_sdfhx1_0/D
+connect_pin eco_trial_nand spare_04_sdfhx1_0/D
+disconnect_pin spare_04_low spare_04_sdfhx1_0/CLK
+connect_pin clknet_leaf_62_clk spare_04_sdfhx1_0/CLK
+disconnect_pin spare_04_low spare_04_sdfhx1_0/SE
+connect_pin net6224 spare_04_sdfhx1_0/SE
+disconnect_pin spare_04_low spare_04_sdfhx1_0/SI
+connect_pin _00961_ spare_04_sdfhx1_0/SI
+connect_pin eco_trial_scan spare_04_sdfhx1_0/QN
+disconnect_pin _00961_ {u_ring_watermark.fill\[20\]$_DFF_P_/SI}
+connect_pin eco_trial_scan {u_ring_watermark.fill\[20\]$_DFF_P_/SI}
