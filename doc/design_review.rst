@@ -265,3 +265,44 @@ The change request for the power recovery of release 1.2 was reviewed against th
      - medium
      - The README says that such a rebuild ends in SIGNOFF FAIL on the lock, and each release's final files are held to digests recorded from its release run.
      - ``runs/release_1_0_digests.txt``, ``runs/release_1_1_digests.txt``, ``make release-digests``, ``make release-digests-bad``
+
+Review of the release 1.3 change
+--------------------------------
+
+The change request for release 1.3, the ring-full event made in the metal layers with the spare cells, was reviewed against the requirements, the records of releases 1.1 and 1.2, the integration manual's spare-cell sections, the Interface, the bench's bring-up and random generator, the power check's make steps, the floorplan check, the spare and stitch scripts and the sign-off command's frozen and bench rules before it was taken up. Its five findings were answered in the request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 35 18
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E-1
+     - A bring-up that holds ``reg_rst_n`` for four ``reg_clk`` cycles shifts the draws of the bench's one random generator, so every later address, length and function of the workload run changes. The power check compares the committed windows with a plan that defaults to the same file, so nothing fails, and the before-and-after power compares different traffic.
+     - high
+     - The bring-up and every draw ahead of the workload's end stay as release 1.2 has them. ``make signoff`` derives the power windows from the changed bench's RTL trace and compares them with the committed ones, and compares the workload's activity at every port with a record of release 1.2's run.
+     - ``make eco-windows``, ``make eco-port-activity``, and ``make eco-stimulus-bad`` with one added draw, which fails both
+   * - E-2
+     - With the change in main's RTL and bench, the slice's synthesis, which weighs power on the bench's workload activity through a step keyed by every RTL and bench file, runs again and the base moves.
+     - high
+     - The change is a pair of patches in ``eco/`` that the build applies to a copy of the sources. Main's ``rtl/`` and ``tb/`` stay those of release 1.2, and the lock holds ``tb/``.
+     - ``make eco-base`` on the rebuilt base, 11 of 11 files equal to release 1.2, and ``make eco-base-bad``
+   * - E-3
+     - Digests taken from a fresh rebuild of 83c0862 hold the base only to itself, so under a newer tool version the change could sit on base layers that were never released.
+     - medium
+     - The digests are taken from the release run's build of 83c0862, and the record says so.
+     - ``runs/release_1_2_digests.txt`` (first line), ``make release-digests RELEASE=1.2`` on the release run's build
+   * - E-4
+     - The top's ``clk`` chains hold 660 or 661 flops and the floorplan check allows a spread of one flop between the chains of a clock, so a used spare flop stitched into a 661-flop chain, or two into one chain, fails it.
+     - medium
+     - Each new flop goes into a different 660-flop chain.
+     - ``make check-floorplan-eco`` on the changed top, ``make check-floorplan-eco-spare-used-bad`` with a chain two flops longer than another
+   * - E-5
+     - The event's cases in a second bench count for coverage and mutants but run neither in the bench check nor in the gate-level simulations from random start states, the only place where a spare flop's reset through spare gates is exercised.
+     - medium
+     - The cases are in the ``+test=ring_watermark`` run, one of the twelve runs of the design description.
+     - the sign-off command's bench and gate-level simulation checks of the change's configuration
+

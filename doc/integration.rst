@@ -332,6 +332,36 @@ The clock trees of both levels were built again of cells sized by load. The slic
 
 The top holds 16 clusters of spare cells, 352 cells and 32 tie cells, for changes in the metal layers alone (Later changes, below). Their flops are on no scan chain, so the chain lengths of the test pin description leave them out.
 
+Release 1.3
+-----------
+
+Release 1.3 adds ``EVENTS.RING_FULL`` (bit 4, W1C; Interface, section Ring-full event), which records a ring that filled and held back the log path even where it drained again between two reads of ``STATUS``. It brings no new pin and no change of any pin, budget, mode or other register. In releases 1.2 and earlier the bit reads 0.
+
+The change is made in the metal and via layers alone, on the routed top of release 1.2, with 16 of its spare gates and 2 of its spare flops. Every cell of release 1.2, fill and spare cells included, keeps its master, name and place, and the base layers of the layout are release 1.2's, as the sign-off command's ``frozen`` check shows. The slice is release 1.2's, and its layout and views are those of the release 1.2 hand-off. Only M2 to M7 and the vias V1 to V6 change: M1 and the power grid's M8 and M9, with V7 to V9, are those of release 1.2. A mask set of release 1.2 is therefore reused for every base layer and for M1, M8, M9 and their vias, and the top's netlist, extraction, timing views and GDS must be taken again from the release 1.3 hand-off. The abstract's pins, outline and supply straps are release 1.2's.
+
+The two used spare flops keep their spare names in the layout and the netlist: ``spare_05_sdfhx1_0`` holds ``u_registers.ring_full_event`` on the ungated core clock, and ``spare_04_sdfhx1_0`` holds ``u_axi_master.room_stale`` on the AXI master's gated clock. Both are scan cells, each stitched into a different ``clk`` chain of 660 flops, which then holds 661 (test pin description). The spare cells used and left are:
+
+.. list-table:: Spare cells of the release 1.3 top
+   :header-rows: 1
+
+   * - cluster
+     - used
+     - left
+   * - ``spare_04``
+     - 3 ``NAND2x1``, 1 ``NOR2x1``, 1 ``INVx2``, 1 ``SDFHx1``
+     - 1 ``NAND2x1``, 3 ``NOR2x1``, 3 ``INVx2``, 2 ``AOI22x1``, 2 ``OAI22x1``, 2 ``AO22x1``, 2 ``BUFx4``, 1 ``SDFHx1``
+   * - ``spare_05``
+     - 4 ``NAND2x1``, 1 ``NOR2x1``, 4 ``INVx2``, 1 ``AO22x1``, 1 ``SDFHx1``
+     - 3 ``NOR2x1``, 2 ``AOI22x1``, 2 ``OAI22x1``, 1 ``AO22x1``, 2 ``BUFx4``, 1 ``SDFHx1``
+   * - ``spare_06``
+     - 1 ``NAND2x1``
+     - 3 ``NAND2x1`` and every other cell of the cluster
+   * - the other 13 clusters
+     - none
+     - all 22 cells each
+
+That leaves 334 of the 352 spare cells for later changes, but the register block at the west end of the north margin has no cluster within 45 um. The nearest, ``spare_04`` and ``spare_05``, now hold one free ``SDFHx1`` each, one free ``NAND2x1`` between them and no free ``INVx2`` in ``spare_05``, so a later change there takes gates of the kinds that are left, or clusters farther away.
+
 Later changes
 -------------
 
@@ -408,14 +438,17 @@ The clusters are placed after the scan chains are stitched. The top's logic is c
      - 4 (``spare_04``, ``05``, ``10``, ``15``)
      - the register block, the AXI master's ring registers and the ingest's function mask at the west end, the AXI master elsewhere
 
-Each cluster's place is written by the placement to ``build/sirente_dtu/spares.txt``. The spare cells are named ``spare_NN_*``, where NN is the cluster, and every step of the flow after their placement keeps them from sizing, buffering and removal. The clock pin of each spare flop is tied low, so the clock tree builder leaves it alone, and its scan input and scan enable are tied low too. The scan stitch, the floorplan check, the shift simulation and the chain table of the test pin description all leave out cells of that name, and the floorplan check fails if a chain holds a spare flop. The equivalence proof of the placed top pairs its registers with those of the synthesized netlist by name, and the spare flops, which have no partner and drive nothing, take no part in it.
+Each cluster's place is written by the placement to ``build/sirente_dtu/spares.txt``. The spare cells are named ``spare_NN_*``, where NN is the cluster, and every step of the flow after their placement keeps them from sizing, buffering and removal. The clock pin of each spare flop is tied low, so the clock tree builder leaves it alone, and its scan input and scan enable are tied low too. The scan stitch leaves out cells of that name. The floorplan check, the shift simulation, the power breakdown and the chain table of the test pin description leave out free spares, those whose inputs are all on their cluster's tie nets and whose output drives nothing, and take a used spare as logic. The floorplan check fails if a chain holds a free spare flop, or if a used one is on no chain. The equivalence proof of the placed top pairs its registers with those of the synthesized netlist by name, and the spare flops, which have no partner and drive nothing, take no part in it.
 
 A metal-only change uses a spare cell as follows.
 
-#. Take the inputs that the change needs off the cluster's tie net and connect them to the new signals, and connect the output. Unused inputs stay tied.
-#. Rename the spare cell after the cell that it stands for, outside the spare names, so that the checks and the equivalence proof take it as logic. A spare flop takes the name of its register in the new RTL.
-#. For a spare flop, join its clock pin to the nearest leaf of its clock's tree. If the flop must be scanned, join its scan enable to ``scan_en`` and stitch it into the nearest chain of its clock between two neighbouring flops, so that the chain stays within 1,500 flops, and add it to the chain list.
-#. Route the changed nets incrementally. Every cell stays where it is, so the base layers are unchanged.
+Release 1.3 was made by this procedure, which ``make eco-edit``, ``eco-equivalence`` and ``eco-layout`` script.
+
+#. Synthesize the changed RTL with the release's settings. From each new register, and from each register whose next state reads one, walk back through the resynthesized logic to nets that the routed release already computes, and map the logic left between them onto the spare kinds alone. A register that reads a new one keeps its release logic and takes an OR term, where that holds over every assignment of the walk's ends.
+#. Take the inputs that each mapped cell needs off the cluster's tie net, connect them to the new signals, and connect the output. Unused inputs stay tied. Choose the clusters for the least wire, and keep the cells that feed one release register in one cluster, because a spare x1 gate that drives a wire between clusters is slow.
+#. Keep every spare cell's name. The sign-off command's ``frozen`` check counts cells by name, so a renamed spare counts as one cell removed and one added, and the project's checks tell a used spare from a free one by its connections. The equivalence proof pairs each used spare flop with its register by renaming it in the proof's own copy of the netlist.
+#. For a spare flop, join its clock pin to the leaf of the tree that clocks the registers beside it in the resynthesized netlist, and stitch it into a chain of its clock between two neighbours on that same leaf, so that the scan hops in and out of it see no skew. Put each new flop into a different chain of the shortest length, so that the chains of a clock stay within one flop of each other. Join its scan enable to the neighbours' ``scan_en`` net.
+#. Route only the changed nets, incrementally, on the layers that the change may use, and add no cell, not even a buffer: a path that needs delay or drive takes a spare buffer.
 
 The slice holds no spare cells. Its utilization is fixed at 52 % of its core by the specification, and a change inside a slice hardens the partition again, which all eight placements share.
 

@@ -768,7 +768,7 @@ Release 1.3 adds ``EVENTS.RING_FULL`` (Interface, section Ring-full event) to th
 
 In the RTL the event is one register in the register block, ``u_registers.ring_full_event``, on the ungated core clock beside ``EVENTS`` bits 0 to 2. The AXI master passes out the rise of ``RING_FULL``, the ring room at zero while the flag is still low, so that the event is set at the same edge as the flag. In the cycle after the master reloads its pointers on a ring configuration write, the ring room is still taken from the old pointers against the new size and can read zero for one edge, so a register of the AXI master, ``u_axi_master.room_stale``, holds the reload for one edge and masks the rise then. It is clocked with the rest of the master by the master's own gate, which is open on every ring register access and for seven cycles after. The register block takes the rise only while ``INIT_DONE`` is 1, clears the bit on a bus write of 1 to bit 4 of ``EVENTS`` and reads it as bit 4 of ``EVENTS``. Nothing else in the released logic changes.
 
-The edit is made by a generator from the routed release and the patched RTL synthesized again with release 1.2's settings. It takes the new register and every register whose next state reads it (here ``u_registers.own_data[4]``), and walks back through the resynthesized logic to nets that the routed release already computes. A net that reads at most 20 registers and inputs is compared with the release's nets over every assignment of them, and any other over random samples. A register that reads the new one is written as its release next state ORed with the new register and at most three other nets where that holds over every assignment of the walk's ends, so that its old logic stays as it is. Synthesis maps the logic that is left onto the spare cells' kinds alone, and each cell takes a free spare of its kind in the cluster nearest the logic that it joins. The equivalence checker proves the edited release equal to the resynthesized netlist, with each used spare flop paired with its register by name. A new flop's clock joins the nearest of the clock leaves that the release gives the registers that share the flop's clock in the resynthesized netlist, which is the ungated ``clk`` tree for the event and the AXI master's gated tree for ``room_stale``. Its scan enable joins the ``scan_en`` net of its chain neighbours, and it is stitched between the two neighbouring flops of a 660-cell ``clk`` chain that lengthen the chain least, one new flop a chain, so that the top's ``clk`` chains stay within one flop of each other. The edit for release 1.3 uses 16 spare gates and 2 spare flops of clusters ``spare_04`` and ``spare_05`` and makes 18 new nets.
+The edit is made by a generator from the routed release and the patched RTL synthesized again with release 1.2's settings. It takes the new register and every register whose next state reads it (here ``u_registers.own_data[4]``), and walks back through the resynthesized logic to nets that the routed release already computes. A net that reads at most 20 registers and inputs is compared with the release's nets over every assignment of them, and any other over random samples. A register that reads the new one is written as its release next state ORed with the new register and at most three other nets where that holds over every assignment of the walk's ends, so that its old logic stays as it is. Synthesis maps the logic that is left onto the spare cells' kinds alone, and each cell takes a free spare of its kind in the cluster nearest the logic that it joins. The equivalence checker proves the edited release equal to the resynthesized netlist, with each used spare flop paired with its register by name. A new flop's clock joins the nearest of the clock leaves that the release gives the registers that share the flop's clock in the resynthesized netlist, which is the ungated ``clk`` tree for the event and the AXI master's gated tree for ``room_stale``. Its scan enable joins the ``scan_en`` net of its chain neighbours, and it is stitched between the two neighbouring flops of a 660-cell ``clk`` chain that lengthen the chain least, one new flop a chain, so that the top's ``clk`` chains stay within one flop of each other. The edit for release 1.3 uses 16 spare gates and 2 spare flops of clusters ``spare_04``, ``spare_05`` and ``spare_06`` and makes 18 new nets.
 
 The change may use the top's signal layers M1 to M7 and the vias V1 to V6. The power grid's M8 and M9, the vias V7 to V9 that reach them and the pad layer are held, and the sign-off configuration of the change lists them as frozen. The router takes only the nets whose pins the edit changed: the 18 new nets, the release nets that the new logic reads, the tie nets of the clusters, the clock leaves, the scan enable nets and the chain links, about 45 in all, and the neighbours that the detailed route moves.
 
