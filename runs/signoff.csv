@@ -36,9 +36,13 @@ sirente_dtu_eco,bench_writes_per_cycle_bitmap_quarter,0.943
 sirente_dtu_eco,cell_area_um2,9155.93
 sirente_dtu_eco,core_area_um2,141746
 sirente_dtu_eco,die_area_um2,143477
+sirente_dtu_eco,excepted_endpoints,502
+sirente_dtu_eco,exceptions,25
 sirente_dtu_eco,hold_slack_ns,0.002387
+sirente_dtu_eco,max_delays_ns,1
 sirente_dtu_eco,period_ns,1
 sirente_dtu_eco,power_mw,124.351
 sirente_dtu_eco,setup_slack_ns,0.036772
 sirente_dtu_eco,synth_cells,32653
+sirente_dtu_eco,timed_endpoints,87895
 sirente_dtu_eco,wire_length_um,721737
