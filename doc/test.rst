@@ -1,7 +1,7 @@
 Test pins, scan and memory BIST
 ===============================
 
-Sirente-DTU is tested through scan chains, which hold every flop but a few in the synchronizers, and through a memory BIST controller in the top that runs a March test on all 24 SRAM macros at once. Both are reached from pins on the west edge. Figures come from runs slice-9 and top-27 (release 1.2) unless they name another run, and the chain table is generated from the routed netlists of release 1.2 by ``make doc-tables``.
+Sirente-DTU is tested through scan chains, which hold every flop but a few in the synchronizers, and through a memory BIST controller in the top that runs a March test on all 24 SRAM macros at once. Both are reached from pins on the west edge. Figures come from runs slice-10 and eco-5 (release 1.3) unless they name another run, and the chain table is generated from the routed netlists of release 1.3 by ``make doc-tables-eco``.
 
 Test pins
 ---------
@@ -101,7 +101,7 @@ The values are those that each mode requires. How each mode is entered and left 
 Scan
 ----
 
-Every flop is an ``SDFHx1`` scan flop of the threshold voltage of the flop that it replaced, except the two flops of each reset synchronizer and the first stage of the register port's request and acknowledge synchronizers. These six flops in the top are in no chain, nor are the top's spare flops, whose inputs and clock are tied low until a change uses them (Integration, section Later changes). Every chain stays in one clock domain and holds at most 1,500 flops. The slice's chains go straight to the top's scan pins, so slice s owns chains 3s to 3s + 2, and the top's own chains are 24 to 43 on ``clk`` and 44 on ``reg_clk``. A slice's chains are vertical strips of equal count with both ends near its port edge, and the top's ``clk`` chains are strips walked in rows. In release 1.1 the ECO stitched the 66 flops of the fill watermark into chain 24, which held 723 cells. Release 1.2 stitches every chain afresh with the watermark's flops among them, so the top's ``clk`` chains hold 660 or 661 cells, shorter than the slices' chains of 1,012, which set the number of shift cycles.
+Every flop is an ``SDFHx1`` scan flop of the threshold voltage of the flop that it replaced, except the two flops of each reset synchronizer and the first stage of the register port's request and acknowledge synchronizers. These six flops in the top are in no chain, nor are the top's free spare flops, whose inputs and clock are tied low until a change uses them (Integration, section Later changes). A spare flop that a change uses is a scan cell on a chain like any other. Every chain stays in one clock domain and holds at most 1,500 flops. The slice's chains go straight to the top's scan pins, so slice s owns chains 3s to 3s + 2, and the top's own chains are 24 to 43 on ``clk`` and 44 on ``reg_clk``. A slice's chains are vertical strips of equal count with both ends near its port edge, and the top's ``clk`` chains are strips walked in rows. In release 1.1 the ECO stitched the 66 flops of the fill watermark into chain 24, which held 723 cells. Release 1.2 stitches every chain afresh with the watermark's flops among them, so the top's ``clk`` chains hold 660 or 661 cells, shorter than the slices' chains of 1,012, which set the number of shift cycles. Release 1.3 stitches its two used spare flops into two of the 660-cell chains, chain 24 (``u_axi_master.room_stale`` in ``spare_04_sdfhx1_0``) and chain 26 (``u_registers.ring_full_event`` in ``spare_05_sdfhx1_0``), which then hold 661, so every ``clk`` chain of the top holds 660 or 661 cells.
 
 .. include:: generated/scan_chains.rst
 
@@ -112,7 +112,7 @@ Shift
 
 Both clocks shift at 100 MHz. During shift ``test_mode`` and ``scan_en`` are held at 1 and ``bist_mode`` at 0. The shift simulation holds ``rst_n`` and ``reg_rst_n`` low and every functional input at 0, changes ``scan_in`` and samples ``scan_out`` 1 ns after the falling edge, and drives ``reg_clk`` from the same clock as ``clk``. The constraints of ``shift`` allow the tester up to 4.0 ns of input delay on ``scan_in``, ``scan_en`` and ``rst_n``, and leave it 4.0 ns of the cycle after ``scan_out`` (Integration, section Timing budgets).
 
-``make scan-shift-slice scan-shift-top`` shifts a walking one, a walking zero and a random load through every chain of the placed netlists and reads every cell on the way, which checks each chain's length, order and polarity. All 45 chains passed on the placed netlists of runs slice-7 and top-23. Release 1.1 had only a routed top, so its ECO's shift run took the routed netlists of the ECO's top and the slice, with 10 ps on the flops' outputs in a copy of the kit's models so that the zero-delay clock tree could not let a flop take its neighbour's new value. All 45 chains passed there too, chain 24 with its 723 cells.
+``make scan-shift-slice scan-shift-top`` shifts a walking one, a walking zero and a random load through every chain of the placed netlists and reads every cell on the way, which checks each chain's length, order and polarity. All 45 chains passed on the placed netlists of runs slice-7 and top-23. Release 1.1 had only a routed top, so its ECO's shift run took the routed netlists of the ECO's top and the slice, with 10 ps on the flops' outputs in a copy of the kit's models so that the zero-delay clock tree could not let a flop take its neighbour's new value. All 45 chains passed there too, chain 24 with its 723 cells. Release 1.3 has only a routed top too, and its shift run (``make scan-shift-eco``) takes the routed netlists in the same way: all 45 chains pass with the two used spare flops in chains 24 and 26 (run eco-5).
 
 The constraints time shift alone. A capture cycle, with ``scan_en`` low and ``test_mode`` high, is covered by no mode of its own.
 

@@ -286,3 +286,23 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0 router, 0 beyond stock blocks
      - 54,539 placed (384 spare), 32,521 synthesized, die 535.680 x 267.840 um
      - ``release_1_2.rst``
+   * - eco-2 to eco-4
+     - ``sirente_dtu`` (release 1.3 change)
+     - metal-only edit routed on the release 1.2 top; eco-2 and eco-3 missed setup (-115.9 and -177.9 ps, rst_n to ``u_registers.own_data[4]`` across clusters), eco-4 met
+     - +24.7 (eco-4, flow timing)
+     - 0
+     - +6.2 ps (eco-4)
+     - incremental route
+     - 0 router
+     - 0 added, 0 moved; 52 nets rerouted (eco-4)
+     - ``release_1_3.rst``
+   * - slice-10, eco-5
+     - both (release 1.3)
+     - release run of ae40dfa from a clean checkout: SIGNOFF PASS at both, 0 of 35 steps failed, ``--release`` PASS; frozen base layers and M8, M9, V7 to V9 unchanged; flat +24.7 ps setup, +0.1 ps hold
+     - +36.8 (extracted)
+     - 0
+     - +2.4 ps
+     - 20 in 19 gcells in the base, closed by the detailed route
+     - 0 router, 0 beyond stock blocks
+     - 0 added, removed, resized or moved; 52 nets rerouted; 18 spares used
+     - ``release_1_3.rst``

@@ -4,9 +4,9 @@ Sirente-DTU is the DMA dirty-page tracker of a DPU's host interface. It takes on
 
 ![routed top level](doc/images/sirente_dtu_routed.png)
 
-The picture is the routed top of release 1.2 with its eight slices (run top-27), drawn by OpenROAD from the final DEF. The routed slice (run slice-9) is in `doc/images/dtu_slice_routed.png`, release 1.1's routed top (run eco-1) in `doc/images/sirente_dtu_routed_1_1.png`, release 1.0's (run top-23) in `doc/images/sirente_dtu_routed_1_0.png`, and the placed top of release 1.2 in `doc/images/sirente_dtu_placed.png`.
+The picture is the routed top of release 1.3 with its eight slices (run eco-5), drawn by OpenROAD from the final DEF. The routed slice (run slice-10) is in `doc/images/dtu_slice_routed.png`, release 1.2's routed top (run top-27) in `doc/images/sirente_dtu_routed_1_2.png`, release 1.1's (run eco-1) in `doc/images/sirente_dtu_routed_1_1.png`, release 1.0's (run top-23) in `doc/images/sirente_dtu_routed_1_0.png`, and the placed top of release 1.2 in `doc/images/sirente_dtu_placed.png`.
 
-**Status: release 1.2 (commit 83c0862, tag `v1.2`) is signed off.** From one clean-checkout `make signoff`, both levels end in SIGNOFF PASS and all 24 steps pass, every project check among them, and `signoff run --release` ends in SIGNOFF PASS at both levels. Every power bound of release 1.2 is met. The one item open is the top's global-route overflow (20 tracks in 19 gcells, `signoff/pending`), which the detailed route closes with no violation. Releases 1.1 (commit 2ced867, tag `v1.1`) and 1.0 (commit 9a96917, tag `v1.0`) are kept as records, each built from its own commit (Release 1.0 below).
+**Status: release 1.3 (commit ae40dfa) is signed off.** It adds `EVENTS.RING_FULL` to release 1.2 in the metal layers alone, with 18 spare cells: from one clean-checkout `make signoff`, the slice (run slice-10) and the change's configuration of the top (run eco-5) end in SIGNOFF PASS with `frozen` applying (no cell added, removed, resized or moved, M8, M9 and their vias unchanged, 52 nets rerouted), all 35 steps pass, and `signoff run --release` passes at both. The base is release 1.2 rebuilt from main and held to its release run's digests. The one item open is the base top's global-route overflow (20 tracks in 19 gcells, `signoff/pending`). Releases 1.2 (commit 83c0862, tag `v1.2`), 1.1 (2ced867, `v1.1`) and 1.0 (9a96917, `v1.0`) are kept as records (below). The release 1.3 record is `runs/release_1_3.rst`; the targets table below gives release 1.2's figures, and release 1.3 changes only the top's setup (+36.8 ps, flat +24.7 ps), flat hold (+0.1 ps at FF), synthesized cells (32,653, the resynthesized top) and top power at TT (124.35 mW).
 
 ## Targets
 
@@ -35,6 +35,10 @@ Figures are from the release run of 1.2 (runs slice-9 and top-27) at the slow co
 | coverage and mutants | 90 % of lines and branches; mutants not below release 1.1 | 100 % and 100 % at both levels; mutants 96.7 % slice (1 survivor) and 100 % top, control 100 % at both | top-27, slice-9 |
 | global route overflow (flow guard, not a specification target) | none | 20 tracks in 19 gcells; detailed route clean | top-27 |
 | cells | 44,000 slice, 32,000 top (1.5 times at synthesis) | 13,407 slice, 32,521 top synthesized; 384 spare cells in the top | slice-9, top-27 |
+
+## Release 1.3
+
+Release 1.3 is commit ae40dfa. `make signoff` rebuilds release 1.2's slice and top from main, holds them to release 1.2's release-run digests (`make eco-base`), applies the patches in `eco/` to a copy of the sources, synthesizes the patched top, generates the metal-only edit on the spare cells (`make eco-edit`, committed as `eco/ring_full_event.tcl`), proves it equal to the resynthesized top (`make eco-equivalence`), lays it out on the routed release 1.2 top (`make eco-layout`), and runs the sign-off command on `signoff/sirente_dtu_eco.toml` and every project check on the changed top (`-eco` targets). `make handoff-eco` builds its views. The integration manual (section Release 1.3) and `runs/release_1_3.rst` give what changed and what was found on the way.
 
 ## Release 1.2
 
