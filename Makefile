@@ -23,6 +23,8 @@ include signoff.mk
 include handoff.mk
 include plan.mk
 include release_table.mk
+include noise_margin.mk
+include crosstalk.mk
 
 # A step runs only when the content of its inputs, or its own command, has changed since its last run.
 # $(1): step name, $(2): input files, $(3): output files, $(4): command

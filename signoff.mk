@@ -240,7 +240,7 @@ CI_EXTRA_STEPS += slvt-share-bad outline-bad power-breakdown-bad rate-envelope-b
 # step runs, and the target fails at the end if any failed.
 SIGNOFF_DIR ?= build/signoff
 SIGNOFF_STEPS ?= views-slice-routed image-slice signoff-dtu_slice slice-digests slice-digests-bad workload-windows \
-	port-activity stimulus-bad groute-top image-top-placed route-top image-top signoff-sirente_dtu flat-timing \
+	port-activity stimulus-bad groute-top image-top-placed route-top image-top signoff-sirente_dtu crosstalk flat-timing \
 	idle-power power-breakdown rate-envelope slvt-share outline check-floorplan check-floorplan-top \
 	check-floorplan-top-bad check-floorplan-top-spare-bad check-floorplan-top-spare-used-bad equivalence-top \
 	scan-shift-slice scan-shift-top scan-shift-spare-bad reset-sim reset-sim-netlist reset-sim-netlist-random latency

@@ -346,3 +346,43 @@ The change request for release 1.4, a new base of the top with planned repeaters
      - medium
      - Release 1.2's power bounds stay, and the record compares the classes' power with the plan's estimate.
      - ``make idle-power`` with release 1.2's bounds, the record of release 1.4
+
+Review of the release 1.5 change
+--------------------------------
+
+The change request for release 1.5, crosstalk judged at both levels and the top closed against it, was reviewed against the release 1.4 record and table, the specification's long-net sections, the layout tool's notes on its noise cures, the repair settings, the extraction script, the sign-off configurations and pending list, and the help of the sign-off command and of the layout tool's timing, extraction, tree and routing-rule commands. Its five findings were answered in the request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 35 18
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X-1
+     - The layout tool's timer counts a SPEF's couplings as ground and reads switching neighbours only in its own model, whose quiet reading lies a few ps above the sign-off timer's. With a tolerance left free, an end at +1.1 ps of hold (top-34, SS) that crosstalk takes 2 ps below zero would pass.
+     - high
+     - Each end is judged by the worse of the sign-off timer's slack plus the crosstalk change (two readings in one session that differ only in the crosstalk term) and the tool's coupled reading. The tolerance of the quiet reading against the sign-off timer is 2.0 ps, stated before the end-by-end figures, and every end outside it is listed with its cause.
+     - run xt-1 (top-34's worst hold end, +1.1 ps at SS, reads -28.5 ps), ``make crosstalk-bad`` (the hold victim at +4.4 ps quiet fails at -26.4 ps at FF)
+   * - X-2
+     - A clock routing rule takes tracks in 11.664 and 11.880 um channels while the route already overflows by 1 track, and a pending row kept with this layout's figure would let any overflow stand without an attempt.
+     - high
+     - The route may read no more than release 1.4's best, 1 track in 1 gcell, and an increase is a new miss with three attempts of its own. The rule's tracks are counted by channel and layer before a layout.
+     - specification, Release 1.5 targets; no layout with a rule has been made (``runs/crosstalk.rst``, Not run)
+   * - X-3
+     - The cure setting covers the whole design and takes no list of nets, so putting it back brings about 9,200 buffers against 2,941 of headroom under 14,000, and cell area towards 9,155.9 um2 against 8,700. Under the sign-off aim hold is padded twice for crosstalk, and the aim stays in the saved database.
+     - high
+     - Cures only through a step limited to the nets that the check names, a design-wide cure no attempt, the aim ended before a database is saved, hold padded under the aim to no margin.
+     - run xt-2 (release 1.3 with the cures passes no class), trial top-35 (padding to no margin, the aim ended before the database was written)
+   * - X-4
+     - Windows laid out in each clock's own frame never overlap a ``reg_clk`` aggressor with a ``clk`` victim, so the register bus, the resets and the crossings would be counted quiet.
+     - high
+     - Each coupled reading is taken again with the clocks declared asynchronous, and each end takes the worse. The glitch screen uses no windows, so every aggressor meets every victim. Each mode is read with its own constraints.
+     - ``make crosstalk-bad`` (an asynchronous victim pushed at worst alignment, +3.2 ps when phased 500 ps away, in ``make crosstalk-victim-readings``), run xt-1 (0 ends worse with the clocks asynchronous)
+   * - X-5
+     - The SRAM macro has one typical view and no circuit, so a margin for its clock pin cannot be derived, and its typical holding resistance reads glitches on its outputs too small at SS.
+     - medium
+     - The SRAM clock takes the standard cells' clock margin (15 % of VDD), its outputs' holding resistance is derated by 10 %, and every figure at an SRAM pin is marked as an estimate.
+     - the glitch screen's table (``sram clock`` and ``sram input`` rows marked estimate), ``make noise-margins``

@@ -311,6 +311,13 @@ Views
 
 The SRAM macro has one timing corner only (218 ps from clock to ``rd_out``, 50 ps of setup and hold), which every corner of the flow uses, derated by 10 % in place of the 5 % of the cells. Every figure on a path through an SRAM, every slice view and every top view that includes such a path is therefore an estimate.
 
+Crosstalk
+---------
+
+The views carry no crosstalk. Their timing reads every coupling of the extraction as ground, as the sign-off command does, and the project judges crosstalk with its own check (specification, section Crosstalk). That check fails at both levels in release 1.4. With neighbours counted in the layout tool's model, the top's setup reads -416.1 ps at SS and its hold -41.5 ps, and 4,690 of its nets are over their glitch margin (run xt-1). An integrator who signs off crosstalk at the chip level should expect the same misses inside the block.
+
+The top's abstract blocks every layer from M1 to M9 over the whole die, so no wire of the chip may be laid over the block. The block's pins are on its edges, and a wire that an integrator lays beside a pin, outside the block, couples only with that pin's own wire, which the top's extraction ends at the edge. The screen bounded the coupling of the wire inside each slice pin, which the top reads through the slice's abstract, and added it to the top's nets. The glitch margins, 25 % of VDD at data inputs and 15 % at clock-class inputs, come from the kit's cell netlists in circuit simulation. Nothing changes at the pins or in the budgets.
+
 Sustained rate
 --------------
 
@@ -487,4 +494,4 @@ The slice holds no spare cells. Its utilization is fixed at 52 % of its core by 
 Open items
 ----------
 
-Release 1.4 passes every check of the sign-off command at both levels and every project check. The one item open is the top's global route, which leaves 1 track over in 1 gcell, at the corner where ``u_slice2``, the channel between columns 2 and 3 and the north margin meet. The detailed route closes it with no violation, and the item stands in the pending list of the sign-off configuration with its figure and the attempts made on it.
+Release 1.4 passes every check of the sign-off command at both levels and every project check. The sign-off command judges no crosstalk, and the project's crosstalk check fails at both levels (section Crosstalk). The item open in the sign-off command's terms is the top's global route, which leaves 1 track over in 1 gcell, at the corner where ``u_slice2``, the channel between columns 2 and 3 and the north margin meet. The detailed route closes it with no violation, and the item stands in the pending list of the sign-off configuration with its figure and the attempts made on it.

@@ -606,7 +606,7 @@ The top's long nets were laid out by repair until release 1.3, and its routed to
 
 No data net of release 1.3 runs over a slice. Every slice pin lies at the slice's port edge or, for the eviction ports, at its east edge beside the vertical channel, so the long classes run along the channels and margins: the ingest's two lanes to all eight dispatch queues along the south margin (332 um), the record lanes from the dispatch queues up the vertical channels to the north row (207 um), the merge chain along the central channel and up to the AXI master (279 um), and ``scan_en`` and ``test_mode``, which reach every scan flop and clock gate of the die (649 um).
 
-The buffers come from the repair of the global-route stage. On release 1.2's top that repair put in 9,753 buffers in 9,041 nets, and ``make repair-causes`` split them by cause on the saved databases (tools/, section The router's noise cures). Before it no pin broke a slew, capacitance or fanout limit at either corner. The limits are the kit's: every buffer input and the library default allow 320 ps of transition, the output pins' capacitance limits never bind, no fanout limit is set, and the constraints add none. Of the 9,753 buffers, 17 keep slews under 320 ps for the wire that detailed routing adds, and 9,736 are the layout tool's cures of edges that switching neighbours might push. Their edge target is built into the tool, 71.263 ps with the slow and fast libraries loaded, whatever the period and the limits, and 92 % of them stand on nets that touch no slice pin and cross no slice. The place stage adds 251 more cures to 563 buffers that answer real limits. The sign-off command judges slew, capacitance and fanout against Liberty and the constraints and has no crosstalk check. The top's repairs therefore run with the cures off and keep to the kit's and the constraints' limits alone, and no limit is loosened.
+The buffers come from the repair of the global-route stage. On release 1.2's top that repair put in 9,753 buffers in 9,041 nets, and ``make repair-causes`` split them by cause on the saved databases (tools/, section The router's noise cures). Before it no pin broke a slew, capacitance or fanout limit at either corner. The limits are the kit's: every buffer input and the library default allow 320 ps of transition, the output pins' capacitance limits never bind, no fanout limit is set, and the constraints add none. Of the 9,753 buffers, 17 keep slews under 320 ps for the wire that detailed routing adds, and 9,736 are the layout tool's cures of edges that switching neighbours might push. Their edge target is built into the tool, 71.263 ps with the slow and fast libraries loaded, whatever the period and the limits, and 92 % of them stand on nets that touch no slice pin and cross no slice. The place stage adds 251 more cures to 563 buffers that answer real limits. The sign-off command judges slew, capacitance and fanout against Liberty and the constraints and has no crosstalk check. Crosstalk is judged by the project's own check (section Crosstalk), which found that no class of victim passes with the cures. The top's repairs run with the cures off and keep to the kit's and the constraints' limits alone, and no limit is loosened.
 
 A repeated line in ASAP7 at SS was derived by ``make repeater-pitch``, from the slow corner's Liberty and the kit's layer resistance and capacitance, and checked against the static timer on chains of eight repeaters (within 8 % on stage delay and 10 % on slew):
 
@@ -741,6 +741,97 @@ The slice has one set of port budgets for all its placements. Because every boun
      - the wire and the top's capture register
 
 The slice's constraints use the same driver and a load of 5 fF. The top is timed on views of the slice, written from the slice's own constraints without its driving cell, one corner to a session, and on an abstract in which every layer that the slice uses is blocked. Hold across every boundary is closed in a flat timing run of both levels at FF with 5 % OCV.
+
+Crosstalk
+---------
+
+Neither level's extraction nor the sign-off timer counts switching neighbours. The sign-off command reads its own extraction with plain ``read_spef`` (the timing script that it writes for each mode and corner, ``timing/MODE/CORNER/sta.tcl`` in its run folder), which times every coupling capacitance as a capacitance to ground, and its help names no crosstalk, coupling or noise check. ``make crosstalk`` stands in for that check. It reads the routed layouts and the parasitics that the sign-off runs of both levels wrote, judges the delay that neighbours add at the slice, at the top and across both levels flat, and screens every net of each level for glitches. It runs in every mode (``func``, ``shift``, ``mbist``, each with its own constraints) at SS and FF, after the sign-off runs in ``make signoff``, and saves no database.
+
+Delay with neighbours switching
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout tool's timer reads a SPEF's couplings as ground too, and counts switching neighbours only in a model of its own that its sign-off aim turns on. Each session of the check therefore loads one level, one mode and one corner and takes two readings with that aim on, which differ only in the crosstalk term (tools/, section The crosstalk readings). Every other term of the aim is off in both readings, and the inputs of a gate that carry one signal are timed one at a time, so that the quiet reading uses the tables' delays as the sign-off timer does. A second coupled reading declares the two clocks asynchronous. Clocks without a fixed phase then meet at every alignment, and each end takes the worse of the two coupled readings. The crossings' bounded paths are false in that second reading and keep the first.
+
+Each end is judged by the worse of two figures, the sign-off timer's own slack plus the change that crosstalk makes (coupled less quiet reading) and the coupled reading itself. So a quiet reading above the sign-off timer's cannot hide a miss. Setup is judged at SS, and hold at SS and FF. The flat run has no sign-off reading of its own, so each flat end is judged by the coupled reading.
+
+The quiet reading is compared end by end with the sign-off timer's slack at the same mode and corner, within a tolerance of 2.0 ps. The tolerance was set from the first session on release 1.4's top, whose worst ends read +21.9 and +2.5 ps against the sign-off timer's +20.5 and +1.1 ps, before any end-by-end figure was read. Every end outside it is listed in the check's table. On release 1.4 (run xt-1) two causes account for all of them, and every such end has at least 51 ps of sign-off slack:
+
+- Ports. Port budgets are given against the clock pin of the register nearest the mean arrival, and the layout tool's reading of that register's arrival differs from the sign-off timer's. The tool reads the ports' slacks 6.5 to 66.3 ps lower (639 ends of the top and 138 of the slice in each check), so the coupled reading decides these ends.
+- The fan-out of the core reset synchronizer, and 8 ends of the register block, which the tool reads up to 7.1 ps higher (159 hold ends at SS, 10 at FF).
+
+The layout tool's crosstalk term goes by each net's share of wire and by the nets around it whose timing windows meet it (help of its sign-off aim). It pushes cell delays much more than wire delays. On the built victims (``make crosstalk-bad``) the term stayed almost the same when the victims' aggressors were moved 2.7 um away, where their coupling fell to 0.002 fF. A hold victim's change went from -54 to -59 ps at SS. The term did not change when the clocks of the real top were declared asynchronous (0 ends worse in run xt-1). The delay half therefore measures a wire-share model of neighbours that the routing's own spacing hardly moves. Spacing, shielding and wider rules cannot change its verdict. Only stronger drivers, shorter wires or shorter paths can.
+
+Glitches
+~~~~~~~~
+
+Every net of each level is screened against the net's receivers. Supply nets and outputs with neither load nor wire are the only nets left out, and each is listed with its reason. ASAP7's Liberty files are NLDM alone and hold no noise tables, so the screen uses this model:
+
+- The victim net is held by its driver. The holding resistance is the slope of the driver's output transition table against load, at its smallest input transition, over the first three load points, divided by ln 9 (the 10 to 90 % time of an RC edge). The pull-up's figure is used for a net held high and the pull-down's for a net held low. A port takes the constraints' driver (``BUFx4_ASAP7_75t_R``). A tie cell has no tables and takes the weakest inverter's (``INVx1_ASAP7_75t_R``). An SRAM output takes its macro's transition table derated by 10 %, as the SRAM's timing view is.
+- Every coupling element of the extraction sits at its node of the victim, whose resistance from the driver adds to the holding resistance.
+- Each aggressor switches with the fastest edge of its drivers at that corner, converted to a full ramp. Every aggressor that is not constant in the mode switches at once and in the same direction. No window is used, so clocks without a fixed phase, asynchronous inputs, resets and crossings always meet their victims.
+- Each element adds VDD x R x Cc / t x (1 - exp(-t / (R x C))) to the peak, where R is the holding resistance with the wire to the node, Cc the element's coupling, t the aggressor's ramp and C the victim's total capacitance. The sum is bounded by the charge share VDD x (sum of Cc) / C.
+
+The model leaves out the receivers' pin capacitance (more capacitance would lower the peak), the wire's distributed capacitance between driver and node, the time that a glitch needs to pass a receiver (a short glitch needs about twice the DC margin to reach half the supply, below), supply noise at the receiver, and an aggressor's own slower edge at the victim's far end. Every figure at an SRAM pin is marked as an estimate, because the macro has a typical view alone and no circuit.
+
+Receiver margins
+~~~~~~~~~~~~~~~~
+
+The margins come from the kit's extracted cell netlists and transistor models in circuit simulation (``make noise-margins``). Each input is ramped slowly with the other inputs held, and VIL and VIH are the unity-gain points of the first stage that the input drives:
+
+.. include:: generated/noise_margin.rst
+
+The smallest DC margin of any data input is 27.0 % of VDD (``NAND3x1`` input C, SLVT, at FF), and of any clock-class input 31.2 % (``ICGx1`` enable, SLVT, at FF). The screen holds a data input of a register or gate to 25 % of the corner's VDD (158 mV at SS, 193 mV at FF). At that level the worst first stage's output moves by at most 24 mV. A clock pin, a clock gate's enable, an asynchronous reset, an SRAM's clock and the slice's test-mode pin, which reaches the slice's clock gates, are held to 15 % (95 mV at SS, 116 mV at FF). That is under half the smallest clock-class margin, and no swept stage's output moves by more than 4.5 mV there. The SRAM clock has no circuit behind it, so it takes the standard cells' clock margin. An output port takes the data margin.
+
+Coupling that no extraction sees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top reads the slice as an abstract, and the slice's extraction sees none of the top, so two couplings are bounded apart from the extractions (``scripts/crosstalk_overlap.py``):
+
+- The top's M7 wires over a slice cross the slice's M6 wires at right angles. Each crossing is bounded at 0.0051 fF, the capacitance per um of an M7 wire over a full M6 plane (0.0639 fF/um, the largest value in the kit's extraction rules for M7 over M6) across one M6 pitch of 0.080 um. The same figure bounds the M6 wire's side (0.0611 fF/um under a full M7 plane, over one M7 pitch). The crossings are counted from both levels' routed layouts for each of the eight placements. A top net gets its own crossings, and a slice net gets the crossings of its worst placement. On release 1.4, 24 top nets cross 4,197 slice wires, at most 357 for one net (1.82 fF), and 863 slice nets are crossed, at most 12 times.
+- A top net into or out of a slice pin continues inside the slice, where the slice's extraction gives its coupling. That coupling is added to the top net, up to 0.93 fF at a slice's clock pin.
+
+Each bound enters the glitch screen as one more aggressor with the other level's fastest edge. The delay half has no term for it, because the layout tool's reading takes no extra coupling. The bound is kept in the screen's table for each net (``other_level_fF``), and no end's delay figure counts it.
+
+First figures
+~~~~~~~~~~~~~
+
+The check first read release 1.4 (runs top-34 and slice-12, the release run's build, as run xt-1) and release 1.3's top (run eco-5r, the rebuild of the metal-only change on release 1.2's base, with the slice of run slice-12, as run xt-2), before any layout change. The table's worst figures are taken over the three modes:
+
+.. include:: generated/crosstalk_classes.rst
+
+Neither release meets the check at either level. The noise cures of release 1.3 left the top's coupled setup 120 ps less negative (-295.6 against -416.1 ps), with more ends below 0 (6,992 against 6,464). Its coupled hold was no better (-36.7 against -27.3 ps at FF, 222 against 249 ends), and it had more nets over their glitch margin (7,892 against 4,690 at SS, among 9,263 more nets). With the cures the merge chain's worst end was 186 ps better (-229.7 against -416.1 ps) and the eviction buffers' 125 ps better, but the register block, the AXI master, the ingest and the dispatch queues were worse, and no class passed. No class of the 8,520 buffers that release 1.4 removed shows as needed, because none of them brought its class to a pass.
+
+Victims and fixes
+~~~~~~~~~~~~~~~~~
+
+The check's tables give these classes. Each has a cause and a fix, and each fix has a cost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cause
+     - fix and cost
+   * - setup with neighbours counted, top (6,464 ends, worst -416.1 ps in the merge chain), slice (34 ends, -35.3 ps) and flat (6,504 ends, -310.5 ps)
+     - The tool's term roughly doubles cell delays. Every path whose quiet delay exceeds about half a cycle fails, whatever its spacing.
+     - Shorter paths: more pipeline stages in the merge chain, the AXI master and the dispatch queues, which is an RTL and latency change that this release excludes. A repair of the whole top under the tool's aim (a trial, not an attempt) reached -264.5 ps from -642.1 ps at global route, after resizing 21,345 cells and adding 3,586 hold buffers.
+   * - hold with neighbours counted, top (249 ends at FF, -27.3 ps, the scan hops of the eviction buffers and the watermark; 55 at SS, -41.5 ps, the skid buffer's inputs and the reset synchronizers), flat (120 at FF)
+     - Early edges hastened by the same term, at ends with under 30 ps of quiet hold slack.
+     - Hold padding at each corner in the coupled reading, to no margin. The trial top-35 closed every hold end in ``func`` with 467 hold buffers (66 at SS, 401 at FF). It cost 54.4 ps of quiet setup (-54.4 ps at ``u_axi_master.send_select[0]``) and left 9 pins over the 320 ps slew limit, so it was not kept.
+   * - glitches at clock gate enables, top (341 of 510 at SS, worst 3.18 times the margin)
+     - Enables of the inferred gates are driven by small cells over long wires beside busy buses, and held to the tight margin.
+     - A stronger driver at each victim, or the enable's logic moved beside its gate: 341 cells at the top.
+   * - glitches at data inputs, top (4,102 of 42,947 at SS) and slice (450 of 15,229), nets into slice pins (223 of 450)
+     - Weak holding drivers (``INVx1``, ``SDFHx1`` outputs, 6.4 kOhm) on nets whose coupling is over half their capacitance.
+     - Spacing or stronger drivers, net by net: about 4,800 nets at the two levels, more tracks than the channels have to spare (the top's route already leaves 1 track over).
+   * - clock nets, top (10 of 2,372 at SS, 6 at FF) and slice (15 of 195 at SS, 27 at FF)
+     - Leaf nets of the trees beside signal wires at default width and spacing.
+     - A non-default rule of double spacing on the named leaf nets, one more track for each leaf run, counted against the channels' tracks before a layout.
+   * - the planned trunks (2 of 21 at SS), slice nets under the top's wires (275 of 762 at SS)
+     - Long trunk hops; M6 wires crossed by the top's M7 buses over the middle columns.
+     - Trunk repeaters at shorter hops; the slice's own spacing under the buses.
+
+The tool's cures are not put back. The cure setting covers the whole design and takes no list of nets, and with them release 1.3 passed no class either.
 
 Modes
 -----
@@ -882,6 +973,34 @@ Release 1.4 is a new base of the top with release 1.3's function in its RTL, lai
 Timing closure comes first. A buffer or area bound missed after three well-founded attempts is listed as pending with its best figure and never costs a timing target. The power bounds stay those of release 1.2, because layouts of one top differ by about 0.7 mW between placements, and the record compares the repair and repeater classes' power at SS and TT with release 1.3's and with the plan's estimate. Every other target holds as in release 1.3: setup and hold in every mode and corner with 5 % OCV, flat timing across both levels, the top's ``clk`` insertion at most 539 ps at SS, the slices' port budgets, the SLVT share, IR drop, the latency of 7 cycles, the March test, scan chains of at most 1,500 flops with the ``clk`` chains within one flop of each other, the rate envelope (1.000 and 0.943), coverage and mutants not below release 1.3, the outline and die-area goals, the pins and their order.
 
 The global route's overflow had fallen from 8,624 tracks to 5 with the layer adjustments of release 1.0 and stood at 20 in release 1.2, which changed nothing aimed at it. This plan is the second attempt at it, from its cause. The allowance for a congested route leaves ``make signoff`` and ``make handoff`` together, once a run from a clean checkout reads 0.
+
+Release 1.5: crosstalk
+----------------------
+
+Release 1.5 judges crosstalk at both levels with the project's own check (section Crosstalk) and closes the design against it at its causes, in a new layout of the top. The RTL, the bench, the pins, the outline and the budgets stay, and the slice stays release 1.2's (``make slice-digests``) unless its own figures ask for a change. Its targets:
+
+.. list-table:: Targets of release 1.5
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (run xt-1)
+     - target
+   * - setup at SS with neighbours counted, at the slice, the top and flat, in every mode
+     - -35.3, -416.1 and -310.5 ps
+     - at least 0
+   * - hold at FF and at SS with neighbours counted, at both levels and flat, in every mode
+     - slice +7.8 ps, top -41.5 ps, flat -22.6 ps
+     - at least 0
+   * - nets over their glitch margin
+     - 828 in the slice and 4,690 at the top (SS)
+     - none
+   * - the top's global route
+     - 1 track over in 1 gcell
+     - no more than release 1.4's best; an increase is a new miss with three attempts of its own
+
+Crosstalk comes first. Every target of release 1.4 still holds: SIGNOFF PASS at both levels, setup and hold in every mode and corner with 5 % OCV, flat timing, the top's ``clk`` insertion at most 539 ps at SS, the three buffer classes of the top together at most 14,000 cells (any cures put back count with repair), the top's cell area at most 8,700 um2, release 1.2's power bounds, the SLVT share, IR drop, the latency of 7 cycles, the March test, the scan chains, the rate envelope, coverage and mutants, the outline and die-area goals, the pins and their order. A buffer, area or power bound that the crosstalk fixes miss after three well-founded attempts is listed as pending with its best figure and what limits it. Nothing is loosened to pass: no coupling is grounded or scaled, no window is narrowed, no margin is raised after the first figures, and no net or receiver leaves the screen without a written reason.
+
+The first figures (section Crosstalk, First figures) show that the delay half cannot be met by the fixes that this release allows. The layout tool's term doubles cell delays whatever the spacing, so the top's merge chain, AXI master and dispatch paths need more pipeline stages, which change the RTL and the latency. The hold and glitch classes have fixes within the release, and the trial of crosstalk hold padding (run top-35) is their first evidence.
 
 Decisions
 ---------

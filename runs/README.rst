@@ -386,3 +386,33 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0 router, 0 beyond stock blocks
      - as top-33
      - ``release_1_4.rst``
+   * - xt-1
+     - both and flat (release 1.4)
+     - crosstalk check on the release run's build of c63a1fc, before any change: every level fails
+     - -416.1 top, -35.3 slice, -310.5 flat, with neighbours counted
+     - 
+     - -27.3 ps FF, -41.5 ps SS at the top with neighbours counted
+     - 
+     - 
+     - 4,690 top and 828 slice nets over their glitch margin at SS
+     - ``crosstalk.rst``
+   * - xt-2
+     - top and flat (release 1.3)
+     - crosstalk check on the rebuild whose top is eco-5r, with the slice of xt-1
+     - -295.6 top, -257.1 flat, with neighbours counted
+     - 
+     - -36.7 ps FF at the top with neighbours counted
+     - 
+     - 
+     - 7,892 top nets over their glitch margin at SS
+     - ``crosstalk.rst``
+   * - top-35
+     - ``sirente_dtu``
+     - top-34's route and ECO again, with hold padded in each ECO pass under the coupled reading; not kept
+     - -54.4 (sign-off), -524.8 with neighbours counted
+     - 0.080
+     - +4.7 ps (sign-off), no end below 0 with neighbours counted in func
+     - 1 in 1 gcell
+     - 
+     - 467 more hold buffers; 9 pins over the slew limit
+     - ``crosstalk.rst``

@@ -1,0 +1,70 @@
+Crosstalk: the first figures and the first trials
+=================================================
+
+The crosstalk check (``make crosstalk``, specification section Crosstalk) read release 1.4 and release 1.3 before any layout change. Run xt-1 is the check on the release run's build of c63a1fc (runs slice-12 and top-34) with the sign-off runs' parasitics of that build. Run xt-2 is the check on the rebuild of ae40dfa whose top is run eco-5r, release 1.3's metal-only change on release 1.2's base, with the slice of xt-1, which equals release 1.2's by digest. Both used the margins, tolerance and bounds that the specification gives, and each session took 4 threads. A whole check of three levels, three modes and two corners took about 3 minutes for the sessions and 3 for the judgement.
+
+Both releases fail at both levels. The summary of xt-1, as ``make crosstalk`` printed it (mode, corner, check, ends, ends below 0, ends outside the tolerance, ends that only the sign-off timer lists, then the worst end's verdict, sign-off slack, quiet and coupled readings and change, in ps)::
+
+   dtu_slice: FAIL
+     func SS setup 7063 34 138 0 -35.3 169.0 168.1 -35.3 -203.4
+     func FF hold 7063 0 138 0 7.8 9.5 9.5 7.8 -1.7
+   sirente_dtu: FAIL
+     func SS setup 29299 6464 639 0 -416.1 111.9 111.8 -416.1 -527.9
+     func SS hold 29293 28 796 0 -28.5 1.1 2.5 -27.2 -29.7
+     shift SS hold 29295 55 639 0 -41.5 49.0 50.1 -40.3 -90.5
+     func FF hold 29293 66 649 0 -22.1 7.1 7.1 -22.1 -29.2
+     shift FF hold 29295 250 639 0 -27.3 6.4 6.4 -27.3 -33.7
+   flat: FAIL
+     func SS setup 84259 6504 0 0 -310.5 nan 111.8 -310.5 -422.3
+     shift FF hold 84255 120 0 0 -22.6 nan 15.5 -22.6 -38.1
+   sirente_dtu func SS: FAIL, 46323 nets, 4681 over margin, 59 not screened; worst net9129 3.18 0.301 0.0945
+   dtu_slice func SS: FAIL, 16949 nets, 828 over margin, 4 not screened; worst _07864_ 2.17 0.205 0.0945
+
+The tables by class, for both runs, are in the specification. The worst setup end of the top runs from ``g_column[0].u_merge.entry_data[0][51]`` to column 1's copy of it, nine cells and 804 ps of quiet delay from the clock pin. The coupled reading takes the flop's clock to output from 141.8 to 290.2 ps and most of the other cells' delays up by 1.5 to 2.2 times (cells with a load under 1.2 fF hardly change), and puts 74.8 ps on the last wire, which has 0.55 fF with 0.38 fF of coupling. In the first session the tool read gates whose inputs carry one signal as switching together, and 1,573 setup and 5,342 hold ends of the top fell outside the tolerance. With those inputs timed one by one, as the sign-off timer does, 639 and 796 remained, all at ports or on the core reset synchronizer's fan-out.
+
+What the cures bought
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, top
+     - release 1.3 with the cures (xt-2)
+     - release 1.4 without them (xt-1)
+   * - setup at SS with neighbours counted, worst and ends below 0
+     - -295.6 ps, 6,992
+     - -416.1 ps, 6,464
+   * - the merge chain's worst setup end
+     - -229.7 ps
+     - -416.1 ps
+   * - hold at FF with neighbours counted
+     - -36.7 ps, 222 ends
+     - -27.3 ps, 249 ends
+   * - hold at SS with neighbours counted
+     - -23.4 ps, 38 ends
+     - -41.5 ps, 55 ends
+   * - nets over their glitch margin at SS
+     - 7,892 of 55,586
+     - 4,690 of 46,323
+   * - clock gate enables over margin at SS
+     - 500 of 828
+     - 341 of 510
+
+No class passed with the cures. Release 1.3's extra buffers are nets of their own, and each is screened, which is why it has more glitch victims.
+
+Trials
+------
+
+A repair of the whole top at global route under the layout tool's aim with the crosstalk term, from top-34's ``groute.odb`` with the flow's constraints, in a session that saved nothing, is no attempt of the release. It took the coupled setup from -642.1 to -264.5 ps by resizing 21,345 cells and adding 3,586 hold buffers. The quiet setup went from -93.9 to -69.9 ps, with the port delays that the aim lets grow. The repair stopped with ``RSZ-0062`` (unable to repair all setup violations).
+
+Run top-35 redid top-34's route and ECO with one change. Each ECO pass padded, after its own hold repair, the ends that its corner's coupled reading took below zero, to no margin, with the aim ended before the database was saved. The slow pass added 66 hold buffers and the fast pass 401, beside the 1 and 97 of the usual repair. In ``func`` the check then read no hold end below 0 with neighbours counted (+0.9 ps at SS, +1.1 ps at FF). Setup with neighbours counted fell to -524.8 ps (6,893 ends), and the sign-off command's slack and electrical checks on it failed::
+
+   fail setup/func/SS: -0.05439 ns (at least 0), axi_wready to u_axi_master.send_select[0]$_DFFE_PP_/D; 5 of 28660 endpoints miss, by 0.08022 ns in all
+   fail slew/func/SS: 9 pins over; worst g_evict[5].u_evict_buffer.in_data[72]$_DFFE_PP_/SI 0.3701 ns (at most 0.32), rebuffer17963/Y 0.3673 ns (at most 0.32)
+
+The fast pass sees no setup at SS, and under the coupled reading every setup end is already far below zero, so neither pass could keep the padding off setup paths. The change was taken out of the flow. A padding that keeps setup needs both corners' readings in one repair, which the ECO's one-corner sessions exclude, or a list of the ends whose SS setup slack can pay for it.
+
+Not run
+-------
+
+No new layout of the slice, no clock routing rule and no driver sizing for glitch victims were tried. The check's judgement of the flat run has no sign-off reading to compare with, so its ends are judged by the coupled reading alone.

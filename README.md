@@ -8,6 +8,8 @@ The picture is the routed top of release 1.4 with its eight slices (run top-34),
 
 **Status: release 1.4 (commit c63a1fc) passes every check but one item, and is not signed off on that item.** Release 1.4 lays the top out again on a plan of its long nets, with release 1.3's function in its RTL and release 1.2's slice (specification, sections Long nets of the top and Release 1.4). From one clean-checkout `make signoff`, the slice (run slice-12) and the top (run top-34) end in SIGNOFF PASS, all 32 project steps pass and `signoff run --release` passes at both levels. The top's repair, planned repeater and hold cells fell from 20,283 to 11,059 (bound 14,000), its cell area from 9,155.9 to 8,289.3 um2 (goal 8,700), and the design's standard-cell power at full load from 21.80 to 20.40 mW at SS. The item open is the top's global route, which leaves 1 track over in 1 gcell (release 1.2 and 1.3: 20 in 19) after three attempts, so `make signoff` and `make handoff` still route with `ALLOW_ROUTE_CONGESTION=1` (`signoff/pending`); the detailed route closes it with no violation. Release 1.3 (commit ae40dfa, tag `v1.3`), 1.2 (83c0862, `v1.2`), 1.1 (2ced867, `v1.1`) and 1.0 (9a96917, `v1.0`) are kept as records (below). The release 1.4 record, with its generated before-and-after table against release 1.3, is `runs/release_1_4.rst`.
 
+**Crosstalk is judged by the project's own check, `make crosstalk`, and not by the sign-off command**, whose help names no crosstalk, coupling or noise check and whose timing reads the couplings of its extraction as ground (specification, section Crosstalk; `signoff/pending`, row `crosstalk`). The check's first figures, on release 1.4 (run xt-1) and release 1.3 (run xt-2), fail at both levels: with neighbours counted, the top's setup reads -416.1 ps, the slice's -35.3 ps and flat -310.5 ps, the top's hold -41.5 ps, and 4,690 of the top's nets and 828 of the slice's are over their glitch margin. Release 1.5, which is to close the design against crosstalk, has not been laid out. The delay half needs shorter paths than the RTL now has, because the layout tool's crosstalk term roughly doubles cell delays whatever the spacing, and a trial of hold padding against it (run top-35) cost setup and was not kept (`runs/crosstalk.rst`).
+
 ## Targets
 
 Figures are from the release run of 1.4 (runs slice-12 and top-34) at the slow corner with 5 % OCV, unless named. The slice is release 1.2's, equal to it by digest. `runs/release_1_4.rst` compares release 1.4 with release 1.3 in a generated table, and the records of the earlier releases give theirs. Every path through an SRAM rests on the macro's typical-only timing view, derated by 10 %, so such figures are estimates.
@@ -36,6 +38,8 @@ Figures are from the release run of 1.4 (runs slice-12 and top-34) at the slow c
 | scan chain length | 1,500 flops at most | 1,012 slice; 660 or 661 top `clk`, 85 `reg_clk`; spare flops on none | `make check-floorplan-top`, `make doc-tables` |
 | coverage and mutants | 90 % of lines and branches; mutants not below release 1.3 | 100 % and 100 % at both levels; mutants 96.7 % slice (1 survivor) and 100 % top, control 100 % at both | top-34, slice-12 |
 | global route overflow | none (release 1.4's target) | 1 track in 1 gcell, pending after three attempts (release 1.3: 20 in 19); detailed route clean | top-34 |
+| crosstalk delay, setup at SS and hold at SS and FF with neighbours counted (release 1.5's target) | 0 ps at both levels and flat | setup -35.3 ps slice, -416.1 ps top, -310.5 ps flat; hold +7.8 ps slice, -41.5 ps top, -22.6 ps flat (release 1.3's top: -295.6 and -36.7) | `make crosstalk`, xt-1 |
+| glitches (release 1.5's target) | no net over its margin (25 % of VDD at data inputs, 15 % at clock-class inputs) | 828 of 16,949 slice nets and 4,690 of 46,323 top nets at SS (release 1.3's top: 7,892) | `make crosstalk`, xt-1 |
 | cells | 44,000 slice, 32,000 top (1.5 times at synthesis) | 13,407 slice, 32,653 top synthesized; 45,291 placed in the top, 384 of them spare | slice-12, top-34 |
 
 ## Release 1.4
@@ -76,9 +80,9 @@ Release 1.0 is commit 9a96917 (tag `v1.0`). From a clean checkout of that commit
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the sign-off command's lock, design, bench, mutant and coverage checks on both levels, the slice flow through placement with its equivalence proof and early sign-off, the top flow through placement with its equivalence proof against the top's synthesized netlist and its early sign-off, the floorplan check, and the failure cases of the project's own checks. `make signoff` rebuilds both levels to GDS from the sources on main, runs the sign-off command on each and runs the project's own checks. Other targets: `make place-slice`, `make views-slice-routed` (the slice to GDS and its views), `make place-top`, `make equivalence-top`, `make cts-top`, `make groute-top`, `make route-top` (which stops before detailed routing while the global route reports overflow, unless `ALLOW_ROUTE_CONGESTION=1` lets it through), `make channel-cuts` (a reported figure), the project's own checks `make flat-timing`, `make idle-power` with `make power-breakdown`, `make rate-envelope`, `make slvt-share`, `make outline`, `make check-floorplan-top`, `make scan-shift-slice scan-shift-top` and `make reset-sim-netlist`, `make handoff` with `make handoff-check` (below), `make doc-tables` (the generated tables of the integration manual and the test pin description), `make release-digests` (a release's rebuilt files against its recorded digests), `make slice-digests` (the slice against release 1.2's), `make workload-windows` and `make port-activity` (the workload's stimulus against release 1.2's), the plan's derivations `make net-inventory` (the routed top's nets by class), `make repeater-pitch` (repeated lines at SS) and `make repair-causes` (what each repair buffer answers), `make release-table` and `make congestion-picture` (a run record's before-and-after table and global-route picture), `make model` (the protocol models, outside CI), and `python3 tests/latency/run_latency.py`.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the sign-off command's lock, design, bench, mutant and coverage checks on both levels, the slice flow through placement with its equivalence proof and early sign-off, the top flow through placement with its equivalence proof against the top's synthesized netlist and its early sign-off, the floorplan check, and the failure cases of the project's own checks. `make signoff` rebuilds both levels to GDS from the sources on main, runs the sign-off command on each and runs the project's own checks. Other targets: `make place-slice`, `make views-slice-routed` (the slice to GDS and its views), `make place-top`, `make equivalence-top`, `make cts-top`, `make groute-top`, `make route-top` (which stops before detailed routing while the global route reports overflow, unless `ALLOW_ROUTE_CONGESTION=1` lets it through), `make channel-cuts` (a reported figure), the project's own checks `make flat-timing`, `make idle-power` with `make power-breakdown`, `make rate-envelope`, `make slvt-share`, `make outline`, `make check-floorplan-top`, `make scan-shift-slice scan-shift-top` and `make reset-sim-netlist`, `make handoff` with `make handoff-check` (below), `make doc-tables` (the generated tables of the integration manual and the test pin description), `make release-digests` (a release's rebuilt files against its recorded digests), `make slice-digests` (the slice against release 1.2's), `make workload-windows` and `make port-activity` (the workload's stimulus against release 1.2's), the plan's derivations `make net-inventory` (the routed top's nets by class), `make repeater-pitch` (repeated lines at SS) and `make repair-causes` (what each repair buffer answers), `make release-table` and `make congestion-picture` (a run record's before-and-after table and global-route picture), `make crosstalk` (crosstalk of both levels and flat, after the sign-off runs; `make crosstalk-bad` runs it on built victims, which must fail, and `make crosstalk-classes` writes its tables by class), `make noise-margins` (the receivers' noise margins in circuit simulation), `make model` (the protocol models, outside CI), and `python3 tests/latency/run_latency.py`.
 
-The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Python 3 and the synthesis, layout, simulation and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst). Only a `signoff run` that ends in SIGNOFF PASS signs a level off.
+The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform, the ASAP7 kit's cell netlists and transistor models with ngspice for the noise margins, Verilator, Python 3 with NumPy and the synthesis, layout, simulation and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst). Only a `signoff run` that ends in SIGNOFF PASS signs a level off.
 
 ## Hand-off
 
