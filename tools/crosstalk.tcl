@@ -35,6 +35,30 @@ with_output_to_variable annotation {report_parasitic_annotation -report_unannota
 set channel [open $out/annotation.txt w]
 puts $channel $annotation
 close $channel
+set channel [open $out/annotation_nets.tsv w]
+set count 0
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+        continue
+    }
+    set object [get_pins -quiet $name]
+    if {$object eq ""} {
+        set object [get_ports -quiet $name]
+    }
+    if {$object eq ""} {
+        error "unannotated driver $name is neither a pin nor a port"
+    }
+    set net [get_nets -quiet -of_objects $object]
+    if {$net eq "NULL"} {
+        set net ""
+    }
+    set loads [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] + [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]}]
+    puts $channel [join [list $name [expr {$net eq "" ? "-" : [get_full_name $net]}] $loads] \t]
+    incr count
+}
+puts $channel "end $count drivers"
+close $channel
 
 # One session, two readings that differ only in the crosstalk term. The fitted terms stay off in both, so that each
 # reads the tables' delays as the sign-off timer does.
