@@ -18,6 +18,7 @@ XT_SLICE_VIEWS = $(SLICE_BUILD)/views
 
 # settings of the judgement, derived in the specification
 XT_TOLERANCE = 2.0
+XT_TIMEOUT = 1800
 XT_PORT_DRIVER = BUFx4_ASAP7_75t_R
 XT_TIE_DRIVER = INVx1_ASAP7_75t_R
 XT_MACRO_DERATE = 1.10
@@ -45,7 +46,7 @@ xt_top_glitch = $(call xt_glitch,sirente_dtu,$(1),$(2),$(XT_TOP_SIGNOFF)/parasit
 	--tight-macro-pin '$(XT_SLICE_TIGHT_PINS)' --data-macro-pin '$(XT_SLICE_DATA_PINS)')
 xt_glitches = { $(call xt_slice_glitch,$(1),$(2)) || status=1; }; { $(call xt_top_glitch,$(1),$(2)) || status=1; };
 xt_delay = python3 scripts/crosstalk.py delay --level $(1) --runs $(XT_DIR)/$(1) --sessions $(XT_SESSIONS) \
-	$(if $(2),--reference $(2)) --tolerance $(XT_TOLERANCE) --report $(XT_DIR)/$(1)/delay.txt > /dev/null
+	$(if $(2),--reference $(2)) $(3) --tolerance $(XT_TOLERANCE) --report $(XT_DIR)/$(1)/delay.txt > /dev/null
 
 crosstalk-judge:
 	@status=0; \
@@ -54,7 +55,7 @@ crosstalk-judge:
 		--top-out $(XT_DIR)/overlap_top.tsv --slice-out $(XT_DIR)/overlap_slice.tsv || status=1; }; \
 	{ $(call xt_delay,dtu_slice,$(XT_SLICE_SIGNOFF)/timing) || status=1; }; \
 	{ $(call xt_delay,sirente_dtu,$(XT_TOP_SIGNOFF)/timing) || status=1; }; \
-	{ $(call xt_delay,flat) || status=1; }; \
+	{ $(call xt_delay,flat,,--annotation-from $(XT_DIR)/dtu_slice $(XT_DIR)/sirente_dtu) || status=1; }; \
 	$(call xt_each,xt_glitches) \
 	python3 scripts/crosstalk_summary.py $(XT_DIR) > $(XT_DIR)/summary.txt || status=1; \
 	cat $(XT_DIR)/summary.txt; \

@@ -83,6 +83,14 @@ def judge_delay(args):
             if entry[0] < coupled[key][0]:
                 coupled[key] = entry
                 unphased_worse[0] += 1
+        if args.annotation_from:
+            allowed = set()
+            for level in args.annotation_from:
+                allowed.update(unannotated(Path(level) / f"{mode}_{corner}"))
+            for pin in unannotated(folder):
+                local = re.sub(r"^u_slice\d+/", "", pin)
+                if pin not in allowed and local not in allowed:
+                    raise CheckError(f"{folder}: unannotated driver {pin}, which neither level leaves without parasitics")
         reference = None
         if args.reference:
             reference = read_reference(Path(args.reference) / mode / corner / "sta.tsv")
@@ -130,6 +138,45 @@ def judge_delay(args):
     for entry in summary:
         lines.append("\t".join(f"{value:.1f}" if isinstance(value, float) else str(value) for value in entry))
     return lines, failures
+
+
+def unannotated(folder):
+    """Driver pins that the session found without parasitics."""
+    path = Path(folder) / "annotation.txt"
+    text = read_text(path)
+    whole = re.search(r"Found (\d+) unannotated drivers\.", text)
+    partial = re.search(r"Found (\d+) partially unannotated drivers\.", text)
+    if not whole or not partial:
+        raise CheckError(f"{path}: no annotation counts")
+    if int(partial.group(1)):
+        raise CheckError(f"{path}: {partial.group(1)} drivers partly without parasitics")
+    pins = [line.strip() for line in text[whole.end():partial.start()].splitlines() if line.strip()]
+    if len(pins) != int(whole.group(1)):
+        raise CheckError(f"{path}: {whole.group(1)} unannotated drivers counted, {len(pins)} listed")
+    return pins
+
+
+def check_annotation(folder, nets):
+    """An unannotated driver may only be an output with no load, a tie cell's output or an input port with no load."""
+    path = Path(folder) / "annotation_nets.tsv"
+    lines = read_text(path).splitlines()
+    if not lines or not re.fullmatch(r"end \d+ drivers", lines[-1]):
+        raise CheckError(f"{path}: no end line, the session did not finish")
+    listed = set(unannotated(folder))
+    for number, line in enumerate(lines[:-1], 1):
+        fields = line.split("\t")
+        if len(fields) != 3 or not fields[2].isdigit():
+            raise CheckError(f"{path}:{number}: unparsed line")
+        pin, net, loads = fields[0], fields[1], int(fields[2])
+        listed.discard(pin)
+        if loads == 0:
+            continue
+        drivers = nets.get(net, {}).get("drivers", [])
+        if drivers and all(driver["master"].startswith(("TIEHI", "TIELO")) for driver in drivers):
+            continue
+        raise CheckError(f"{folder}: net {net} of {pin} has {loads} loads and no parasitics")
+    if listed:
+        raise CheckError(f"{path}: {len(listed)} unannotated drivers not listed, first {sorted(listed)[0]}")
 
 
 # glitch half
@@ -423,6 +470,7 @@ def judge_glitch(args):
     swing = (float(header["slew_upper_threshold_pct_rise"]) - float(header["slew_lower_threshold_pct_rise"])) / 100.0
     spef = parse_spef(args.spef)
     nets = read_nets(Path(args.session) / "nets.tsv")
+    check_annotation(args.session, nets)
     resolve_couplings(spef, nets)
     if "nom_voltage" not in header:
         raise CheckError(f"{args.libs[0]}: no nom_voltage")
@@ -585,6 +633,8 @@ def main():
     delay.add_argument("--reference", help="the sign-off timer's folder of MODE/CORNER/sta.tsv")
     delay.add_argument("--setup-corners", nargs="+", default=["SS"])
     delay.add_argument("--tolerance", type=float, required=True, help="ps")
+    delay.add_argument("--annotation-from", nargs="*", default=[],
+                       help="the levels' runs, whose unannotated drivers the flat run may share")
     glitch = commands.add_parser("glitch")
     glitch.add_argument("--level", required=True)
     glitch.add_argument("--label", required=True)
