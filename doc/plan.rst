@@ -822,8 +822,8 @@ The check's tables give these classes. Each has a cause and a fix, and each fix 
      - Enables of the inferred gates are driven by small cells over long wires beside busy buses, and held to the tight margin.
      - A stronger driver at each victim, or the enable's logic moved beside its gate: 341 cells at the top.
    * - glitches at data inputs, top (4,102 of 42,947 at SS) and slice (450 of 15,229), nets into slice pins (223 of 450)
-     - Weak holding drivers (``INVx1``, ``SDFHx1`` outputs, 6.4 kOhm) on nets whose coupling is over half their capacitance.
-     - Spacing or stronger drivers, net by net: about 4,800 nets at the two levels, more tracks than the channels have to spare (the top's route already leaves 1 track over).
+     - Weak holding drivers on nets whose coupling is over half their capacitance (a median of 70 % at the top). Of the top's 4,678 nets over margin in ``func`` at SS, 3,692 hold through a driver of more resistance than their wire (``INVx2``, ``BUFx2``, ``SDFHx1`` and ``INVx1`` outputs the most), and 986 through more wire than driver. In the slice it is 528 and 300.
+     - A stronger driver for the first kind, about 4,200 cells at the two levels, each adding its input's capacitance to the stage before; spacing or a repeater for the second, about 1,300 nets, more tracks than the channels have to spare (the top's route already leaves 1 track over).
    * - clock nets, top (10 of 2,372 at SS, 6 at FF) and slice (15 of 195 at SS, 27 at FF)
      - Leaf nets of the trees beside signal wires at default width and spacing.
      - A non-default rule of double spacing on the named leaf nets, one more track for each leaf run, counted against the channels' tracks before a layout.

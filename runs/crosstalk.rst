@@ -64,6 +64,11 @@ Run top-35 redid top-34's route and ECO with one change. Each ECO pass padded, a
 
 The fast pass sees no setup at SS, and under the coupled reading every setup end is already far below zero, so neither pass could keep the padding off setup paths. The change was taken out of the flow. A padding that keeps setup needs both corners' readings in one repair, which the ECO's one-corner sessions exclude, or a list of the ends whose SS setup slack can pay for it.
 
+The check in make signoff
+-------------------------
+
+A clean checkout of 4f29f1f beside the specification's lock ran ``make signoff``: both levels rebuilt equal to release 1.4 and ended in SIGNOFF PASS, and 1 of 33 steps failed, ``crosstalk`` (run xt-3), with every figure equal to run xt-1's. ``make noise-margins`` in the same checkout wrote the committed table again.
+
 Not run
 -------
 
