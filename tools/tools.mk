@@ -50,6 +50,9 @@ export ECO_REPAIR_TCL = tools/eco_repair.tcl
 # hold repair that pads only the ends under its margin, for a level that names its hold cells
 export HOLD_REPAIR_TCL = tools/hold_repair.tcl
 
+# the routed top's hold readings with and without switching neighbours, for its crosstalk hold padding
+export CROSSTALK_HOLD_TCL = tools/crosstalk_hold.tcl
+
 # equivalence of the placed netlist with the RTL, in a folder of its own
 prove = tools/equivalence.sh $(1) > $(RESULTS_DIR)/$(2).log 2>&1
 

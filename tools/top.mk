@@ -113,11 +113,33 @@ ifeq ($(ALLOW_ROUTE_CONGESTION),1)
 export EXTRACT_ARGS = -allow_connection_faults
 endif
 
+# The routed top's glitch screen at each corner, with the crosstalk check's session and screen on the flow's own
+# extraction and constraints, and the stronger drivers that it asks for, which the ECO's slow pass puts in.
+# $(1): the flow's corner, $(2): the kit's corner
+top_glitch_screen = CORNERS=$(1) $(call layout,flow/$(LEVEL)/glitch_extract.tcl,glitch_extract_$(1)) && \
+	rm -rf $(RESULTS_DIR)/glitch_$(2) && mkdir -p $(RESULTS_DIR)/glitch_$(2) && \
+	XT_OUT=$(RESULTS_DIR)/glitch_$(2) XT_LEVEL=top XT_NETS=1 XT_SIDES= \
+	XT_LIBS="$(call kit_corner_libs,$(2)) $(XT_SLICE_VIEWS)/dtu_slice_$(2).lib" \
+	XT_LEFS="$(XT_CELL_LEFS) $(XT_SLICE_VIEWS)/dtu_slice.lef" XT_DEF=$(RESULTS_DIR)/route.def \
+	XT_SPEF=$(RESULTS_DIR)/glitch_$(1).spef XT_SDC=$(SDC_FILE) \
+	timeout $(XT_TIMEOUT) $(call own_session,tools/crosstalk.tcl,$(RESULTS_DIR)/glitch_$(2)/session) && \
+	{ python3 scripts/crosstalk.py glitch --level sirente_dtu --label "flow $(2)" --session $(RESULTS_DIR)/glitch_$(2) \
+		--spef $(RESULTS_DIR)/glitch_$(1).spef --libs $(call kit_corner_libs,$(2)) $(XT_SLICE_VIEWS)/dtu_slice_$(2).lib \
+		--margin-data $(GLITCH_SIZING_MARGIN_DATA) --margin-tight $(GLITCH_SIZING_MARGIN_TIGHT) --port-driver $(XT_PORT_DRIVER) \
+		--tie-driver $(XT_TIE_DRIVER) --macro-derate $(XT_MACRO_DERATE) --supply VDD VSS \
+		--tight-macro-pin '$(XT_SLICE_TIGHT_PINS)' --data-macro-pin '$(XT_SLICE_DATA_PINS)' \
+		--report $(RESULTS_DIR)/glitch_$(2)/glitch.txt > /dev/null; test -s $(RESULTS_DIR)/glitch_$(2)/glitch_nets.tsv; }
+GLITCH_FLOW = flow/$(LEVEL)/glitch_extract.tcl tools/crosstalk.tcl scripts/crosstalk.py scripts/glitch_sizing.py $(CROSSTALK_HOLD_TCL)
+
 top-route:
 	$(call step,route,$(RESULTS_DIR)/groute.odb $(RESULTS_DIR)/groute_overflow.txt $(TOP_FLOW) $(COMMON_FLOW) flow/$(LEVEL)/route.tcl \
-		flow/$(LEVEL)/eco.tcl $(ECO_REPAIR_TCL) flow/$(LEVEL)/spef.tcl $(SLICE_GDS),$(FINAL_FILES) $(foreach corner,$(LAYOUT_CORNERS),$(RESULTS_DIR)/final_$(corner).spef),\
+		flow/$(LEVEL)/eco.tcl $(ECO_REPAIR_TCL) flow/$(LEVEL)/spef.tcl $(SLICE_GDS) $(GLITCH_FLOW),$(FINAL_FILES) $(foreach corner,$(LAYOUT_CORNERS),$(RESULTS_DIR)/final_$(corner).spef),\
 		ALLOW_ROUTE_CONGESTION=$(ALLOW_ROUTE_CONGESTION) DETAIL_ROUTE_TIME_LIMIT=$(DETAIL_ROUTE_TIME_LIMIT) \
 		$(call layout_corners,flow/$(LEVEL)/route.tcl,route) && \
+		$(call top_glitch_screen,slow,SS) && $(call top_glitch_screen,fast,FF) && \
+		python3 scripts/glitch_sizing.py --session SS $(RESULTS_DIR)/glitch_SS --session FF $(RESULTS_DIR)/glitch_FF \
+			--libs SS $(call kit_corner_libs,SS) --libs FF $(call kit_corner_libs,FF) --keep $(foreach pattern,$(GLITCH_SIZING_KEEP),'$(subst *,.*,$(pattern))') --margins $(GLITCH_SIZING_MARGINS) \
+			--out $(RESULTS_DIR)/glitch_sizing.tsv --report $(RESULTS_DIR)/glitch_sizing.txt > /dev/null && \
 		ECO_FROM=route ECO_TO=eco_setup $(call layout_corner,slow,flow/$(LEVEL)/eco.tcl,eco_slow) && \
 		ECO_FROM=eco_setup ECO_TO=final $(call layout_corner,fast,flow/$(LEVEL)/eco.tcl,eco_fast) && \
 		python3 flow/common/gds.py $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.gds > $(RESULTS_DIR)/gds.log 2>&1 \
