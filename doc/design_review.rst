@@ -375,7 +375,7 @@ The change request for release 1.5, crosstalk judged at both levels and the top 
      - The cure setting covers the whole design and takes no list of nets, so putting it back brings about 9,200 buffers against 2,941 of headroom under 14,000, and cell area towards 9,155.9 um2 against 8,700. Under the sign-off aim hold is padded twice for crosstalk, and the aim stays in the saved database.
      - high
      - Cures only through a step limited to the nets that the check names, a design-wide cure no attempt, the aim ended before a database is saved, hold padded under the aim to no margin.
-     - run xt-2 (release 1.3 with the cures passes no class), trial top-35 (padding to no margin, the aim ended before the database was written)
+     - run xt-2 (release 1.3 with the cures passes no class), trial top-35 (padding to no margin, the aim ended before the database was written), run top-40 (no cure put back; the crosstalk hold readings end the aim before any repair, and the padding uses the plain hold repair)
    * - X-4
      - Windows laid out in each clock's own frame never overlap a ``reg_clk`` aggressor with a ``clk`` victim, so the register bus, the resets and the crossings would be counted quiet.
      - high

@@ -817,13 +817,13 @@ The check's tables give these classes. Each has a cause and a fix, and each fix 
      - Shorter paths: more pipeline stages in the merge chain, the AXI master and the dispatch queues, which is an RTL and latency change that this release excludes. A repair of the whole top under the tool's aim (a trial, not an attempt) reached -264.5 ps from -642.1 ps at global route, after resizing 21,345 cells and adding 3,586 hold buffers.
    * - hold with neighbours counted, top (249 ends at FF, -27.3 ps, the scan hops of the eviction buffers and the watermark; 55 at SS, -41.5 ps, the skid buffer's inputs and the reset synchronizers), flat (120 at FF)
      - Early edges hastened by the same term, at ends with under 30 ps of quiet hold slack.
-     - Hold padding at each corner in the coupled reading, to no margin. The trial top-35 closed every hold end in ``func`` with 467 hold buffers (66 at SS, 401 at FF). It cost 54.4 ps of quiet setup (-54.4 ps at ``u_axi_master.send_select[0]``) and left 9 pins over the 320 ps slew limit, so it was not kept.
+     - Hold padding at each corner in the coupled reading, to no margin. The trial top-35 closed every hold end in ``func`` with 467 hold buffers (66 at SS, 401 at FF). It cost 54.4 ps of quiet setup (-54.4 ps at ``u_axi_master.send_select[0]``) and left 9 pins over the 320 ps slew limit, so it was not kept. The padding of section Fixes in the top, through a hold uncertainty at each register and the plain hold repair with setup kept, left 8 top ends and 2 flat ends under zero at FF in run top-40, with 2,480 hold buffers and no loss of quiet setup.
    * - glitches at clock gate enables, top (341 of 510 at SS, worst 3.18 times the margin)
      - Enables of the inferred gates are driven by small cells over long wires beside busy buses, and held to the tight margin.
-     - A stronger driver at each victim, or the enable's logic moved beside its gate: 341 cells at the top.
+     - A stronger driver at each victim, or the enable's logic moved beside its gate: 341 cells at the top. Run top-40 gave 104 clock-class nets stronger drivers, and 303 enables stayed over margin.
    * - glitches at data inputs, top (4,102 of 42,947 at SS) and slice (450 of 15,229), nets into slice pins (223 of 450)
      - Weak holding drivers on nets whose coupling is over half their capacitance (a median of 70 % at the top). Of the top's 4,678 nets over margin in ``func`` at SS, 3,692 hold through a driver of more resistance than their wire (``INVx2``, ``BUFx2``, ``SDFHx1`` and ``INVx1`` outputs the most), and 986 through more wire than driver. In the slice it is 528 and 300.
-     - A stronger driver for the first kind, about 4,200 cells at the two levels, each adding its input's capacitance to the stage before; spacing or a repeater for the second, about 1,300 nets, more tracks than the channels have to spare (the top's route already leaves 1 track over).
+     - A stronger driver for the first kind, about 4,200 cells at the two levels, each adding its input's capacitance to the stage before; spacing or a repeater for the second, about 1,300 nets, more tracks than the channels have to spare (the top's route already leaves 1 track over). Run top-36 gave 3,507 top drivers the cell that the screen asked for. The top's nets over margin at SS fell only from 4,681 to 4,231, because the ECO's new routes put 1,144 other nets over it, and most sized nets that stayed over hold their coupling far along the wire.
    * - clock nets, top (10 of 2,372 at SS, 6 at FF) and slice (15 of 195 at SS, 27 at FF)
      - Leaf nets of the trees beside signal wires at default width and spacing.
      - A non-default rule of double spacing on the named leaf nets, one more track for each leaf run, counted against the channels' tracks before a layout.
@@ -832,6 +832,17 @@ The check's tables give these classes. Each has a cause and a fix, and each fix 
      - Trunk repeaters at shorter hops; the slice's own spacing under the buses.
 
 The tool's cures are not put back. The cure setting covers the whole design and takes no list of nets, and with them release 1.3 passed no class either.
+
+Fixes in the top
+~~~~~~~~~~~~~~~~
+
+Two fixes stand in the top's flow, both in the route step and both with the check's own readings, so that each rests on the figures that the check will judge.
+
+Before the ECO, the routed top is extracted at SS and FF and screened with the check's session and glitch screen, under the flow's constraints, which leave the test pins free. The screen gives each net over margin the share of its driver's holding resistance at which it would meet the margin. The driver of a net into a clock pin, a clock gate's enable or a slice's test mode takes the weakest cell of its own kind and threshold voltage that meets that share at both corners, in the ECO's first pass, and the stages ahead of it are repaired for slew. The flow's extraction spreads each net's coupling along its wire and the sign-off run's puts it further from the driver, so on release 1.4's top the check read peaks 25 to 32 % (median) above the flow's screen. The flow therefore sizes against two thirds of the check's margins. Spares and the planned repeaters keep their cells. Data nets keep their drivers. Sizing them too (run top-36, 3,507 cells) brought 1,593 nets under margin, but the ECO's new routes put 1,144 others over it, and it cost the 218 um2 of cell area that the hold padding needs.
+
+Each ECO pass then reads every hold end with up to 300 ps of quiet slack without and with the crosstalk term, as the check's sessions do, and ends the aim before it repairs. An end whose coupled reading is under its target gets a hold uncertainty of its own on its register's clock pin, larger than the constraints' 8 ps by what the neighbours take, and the plain hold repair pads it. The target is the check's tolerance of 2 ps. At FF an end launched from a slice has 25 ps more and one launched from a port 10 ps more, because the top reads a slice through its view, which has none of the slice's own crosstalk, and reads a port from the budgets' reference. In run top-36 the flat reading fell up to 31.4 and 9.5 ps below the top's at such ends. During the padding no existing cell may change and no net on a path with under 200 ps of setup slack at SS may take a buffer. The fast pass pads a register only where every end that the padding delays has at least twice the missing slack plus 50 ps of setup slack at SS, because a hold buffer is about twice as slow at SS as at FF. The derivations and the trials behind each figure are in ``flow/sirente_dtu/config.mk`` and the run record (runs top-36 to top-40).
+
+On run top-40 (check xt-5) every hold end of the top at SS meets zero with neighbours counted, 8 ends at FF do not (-10.7 ps, 7 of them in ``shift`` alone), and flat hold has 2 ends at -1.5 ps. The padding added 2,367 hold buffers at FF and 113 at SS. The clock gate enables over margin fell from 341 to 303, and setup with neighbours counted and the data nets' glitches stayed as in release 1.4.
 
 Modes
 -----
@@ -1000,7 +1011,7 @@ Release 1.5 judges crosstalk at both levels with the project's own check (sectio
 
 Crosstalk comes first. Every target of release 1.4 still holds: SIGNOFF PASS at both levels, setup and hold in every mode and corner with 5 % OCV, flat timing, the top's ``clk`` insertion at most 539 ps at SS, the three buffer classes of the top together at most 14,000 cells (any cures put back count with repair), the top's cell area at most 8,700 um2, release 1.2's power bounds, the SLVT share, IR drop, the latency of 7 cycles, the March test, the scan chains, the rate envelope, coverage and mutants, the outline and die-area goals, the pins and their order. A buffer, area or power bound that the crosstalk fixes miss after three well-founded attempts is listed as pending with its best figure and what limits it. Nothing is loosened to pass: no coupling is grounded or scaled, no window is narrowed, no margin is raised after the first figures, and no net or receiver leaves the screen without a written reason.
 
-The first figures (section Crosstalk, First figures) show that the delay half cannot be met by the fixes that this release allows. The layout tool's term doubles cell delays whatever the spacing, so the top's merge chain, AXI master and dispatch paths need more pipeline stages, which change the RTL and the latency. The hold and glitch classes have fixes within the release, and the trial of crosstalk hold padding (run top-35) is their first evidence.
+The first figures (section Crosstalk, First figures) show that the delay half cannot be met by the fixes that this release allows. The layout tool's term doubles cell delays whatever the spacing, so the top's merge chain, AXI master and dispatch paths need more pipeline stages, which change the RTL and the latency. The top's hold with neighbours counted is nearly closed by the padding of section Crosstalk, Fixes in the top. The glitch screen finds about as many nets over margin after the fixes as before them, and stronger drivers for data nets did not lower the count, because the routes that they need again bring new neighbours. Release 1.5 is therefore not recorded, and release 1.4 stays the current release.
 
 Decisions
 ---------

@@ -416,3 +416,53 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 
      - 467 more hold buffers; 9 pins over the slew limit
      - ``crosstalk.rst``
+   * - top-36, xt-4
+     - ``sirente_dtu``
+     - route and ECO with the glitch screen, stronger drivers for every net over the flow's margin (3,507 cells) and crosstalk hold padding to 2 ps; sign-off passes every check but the record
+     - +24.0 (sign-off), -290.0 with neighbours counted
+     - 0
+     - +5.1 ps FF, +22.6 ps SS (sign-off); with neighbours -0.9 ps top (2 ends), -11.2 ps flat (30 ends) at FF
+     - 1 in 1 gcell
+     - 0 router
+     - cell area 8,582.8 um2; 4,231 top nets over their glitch margin at SS
+     - ``crosstalk.rst``
+   * - top-37
+     - ``sirente_dtu``
+     - padding to 6 ps, and 35 and 10 ps more at FF for ends launched from a slice or a port; ECO timing only
+     - -38.5 (ECO)
+     - 
+     - 
+     - 1 in 1 gcell
+     - 
+     - 3,293 padding buffers at FF
+     - ``crosstalk.rst``
+   * - top-38
+     - ``sirente_dtu``
+     - padding to 3 ps, 30 and 10 ps more; ECO timing only
+     - -32.3 (ECO), -37.3 with every driver under 80 ps kept
+     - 
+     - 
+     - 1 in 1 gcell
+     - 
+     - a 138.5 ps hold buffer on a merge chain net
+     - ``crosstalk.rst``
+   * - top-39
+     - ``sirente_dtu``
+     - as top-38 with every driver and net under 200 ps of setup slack kept during the padding; ECO timing only
+     - +17.6 (ECO)
+     - 
+     - 
+     - 1 in 1 gcell
+     - 
+     - 2,990 padding buffers at FF, 436 um2 of new cell area, past the area bound
+     - ``crosstalk.rst``
+   * - top-40, xt-5
+     - ``sirente_dtu``
+     - stronger drivers for clock-class nets alone (104 cells), padding to 2 ps with 25 and 10 ps more at FF, 200 ps kept; sign-off passes every check but the record, which the run then wrote
+     - +14.8 (sign-off), -428.5 with neighbours counted
+     - 0
+     - +5.1 ps FF, +24.7 ps SS (sign-off); with neighbours +3.2 ps SS, -10.7 ps FF (8 top ends), -1.5 ps flat (2 ends)
+     - 1 in 1 gcell
+     - 0 router
+     - cell area 8,470.8 um2; 4,673 top nets over their glitch margin at SS, 303 enables
+     - ``crosstalk.rst``

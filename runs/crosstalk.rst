@@ -1,5 +1,5 @@
-Crosstalk: the first figures and the first trials
-=================================================
+Crosstalk: the first figures, the trials and the fixes in the top
+=================================================================
 
 The crosstalk check (``make crosstalk``, specification section Crosstalk) read release 1.4 and release 1.3 before any layout change. Run xt-1 is the check on the release run's build of c63a1fc (runs slice-12 and top-34) with the sign-off runs' parasitics of that build. Run xt-2 is the check on the rebuild of ae40dfa whose top is run eco-5r, release 1.3's metal-only change on release 1.2's base, with the slice of xt-1, which equals release 1.2's by digest. Both used the margins, tolerance and bounds that the specification gives, and each session took 4 threads. A whole check of three levels, three modes and two corners took about 3 minutes for the sessions and 3 for the judgement.
 
@@ -64,6 +64,51 @@ Run top-35 redid top-34's route and ECO with one change. Each ECO pass padded, a
 
 The fast pass sees no setup at SS, and under the coupled reading every setup end is already far below zero, so neither pass could keep the padding off setup paths. The change was taken out of the flow. A padding that keeps setup needs both corners' readings in one repair, which the ECO's one-corner sessions exclude, or a list of the ends whose SS setup slack can pay for it.
 
+Fixes in the top's ECO
+----------------------
+
+The top's route step now screens the routed top for glitches before its ECO and gives stronger drivers to the nets that the screen names, and each ECO pass pads the hold ends that its corner's coupled reading takes under a target (specification, section Crosstalk, Fixes in the top). The slice, the RTL, the pins and every step before the detailed route are as in release 1.4, and each run below rebuilt the top from synthesis with 8 threads and equalled top-34 up to the route. Runs top-36 and top-40 were signed off with the sign-off command and read by the check (runs xt-4 and xt-5), and top-37 to top-39 stopped at the ECO's own timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - top-36
+     - every net over the flow's glitch margin gets a stronger driver (3,507 cells); hold padded to 2 ps with neighbours counted
+     - sign-off: every check passes but the record (cell area 8,582.8 um2); setup +24.0 ps, hold +5.1 ps FF. Check xt-4: the top's hold with neighbours +4.6 ps SS, -0.9 ps FF (2 ends), flat -11.2 ps FF (30 ends); 4,231 top nets over margin at SS
+   * - top-37
+     - padding to 6 ps, and 35 and 10 ps more at FF for ends launched from a slice or a port
+     - the fast pass padded 1,777 registers with 3,293 buffers, and the ECO read -38.5 ps of setup at SS
+   * - top-38
+     - padding to 3 ps, 30 and 10 ps more
+     - an ``HB4xp67`` of 138.5 ps at SS on a merge chain net, put there for the ends behind it; setup at SS -32.3 ps, and -37.3 ps with every driver under 80 ps kept instead of the cells of each end's worst path
+   * - top-39
+     - drivers and nets under 200 ps of setup slack at SS kept during the padding
+     - setup at SS +17.6 ps in the ECO's reading, but 2,990 padding buffers at FF and 436 um2 of new cell area, past the area bound
+   * - top-40
+     - stronger drivers only for nets into clock-class receivers (104 cells); padding to 2 ps, 25 and 10 ps more at FF
+     - sign-off: every check passes but the record (cell area 8,470.8 um2); setup +14.8 ps, hold +5.1 ps FF, +24.7 ps SS. Check xt-5 below
+
+In top-36 the stronger drivers brought 1,593 of the nets that xt-1 found over margin at SS under it, but 1,144 other nets went over, because the ECO routed 9,551 nets again and some took new neighbours (``net269`` went from 3.5 to 14.6 fF of coupling, 9.45 fF of it to one net). Of the 3,507 sized nets, 1,356 stayed over margin with a peak within 2 % of their old one, since the sign-off extraction puts most of their coupling far along the wire. The total fell from 4,681 to 4,231 at SS and from 4,974 to 4,952 at FF for 218 um2 of cell area, which the hold padding needed, so top-40 sizes only the drivers of clock-class nets. The stronger drivers took the coupled setup from -416.1 to -290.0 ps, which top-40 gave back.
+
+Check xt-5 on top-40, with the slice of xt-1::
+
+   sirente_dtu: FAIL
+     func SS setup 29299 6760 642 0 -428.5 110.6 110.4 -428.5 -539.0
+     func SS hold 29293 0 640 0 3.2 42.1 43.7 4.8 -38.9
+     func FF hold 29293 1 639 0 -4.8 10.5 10.4 -4.8 -15.2
+     shift FF hold 29295 8 639 0 -10.7 10.5 10.4 -10.7 -21.1
+   flat: FAIL
+     func SS setup 84259 8954 0 0 -324.7 nan 110.4 -324.7 -435.1
+     func SS hold 84253 0 0 0 10.2 nan 79.5 10.2 -69.3
+     func FF hold 84253 2 0 0 -1.5 nan 10.4 -1.5 -11.9
+   sirente_dtu func SS: FAIL, 48796 nets, 4673 over margin, 59 not screened; worst net9129 3.13 0.296 0.0945
+   sirente_dtu func FF: FAIL, 48796 nets, 4975 over margin, 59 not screened; worst net9129 3.53 0.408 0.115
+
+Every hold end of the top at SS and all but 8 at FF now meet zero with neighbours counted, against 55 and 250 in xt-1, and flat hold has 2 ends under zero at FF (-1.5 ps, from ``wr_len[9]``) against 120. The ECO's own reading, which rests on its own extraction and the flow's constraints, named none of the 8 ends that are left. Seven read under zero only in ``shift``, whose coupled readings take 4 to 14 ps more than those of ``func`` at the same ends (``u_registers.dropped[0]``: a change of -71.8 against -58.1 ps). The eighth, the SI input of ``g_evict[4].u_evict_buffer.entry_data[2][60]``, reads -4.8 ps in ``func`` with a change of -15.2 ps, larger than the ECO read it. The stronger drivers of clock-class nets took the top's clock gate enables over margin at SS from 341 to 303; the 10 clock pins over margin stayed. Setup with neighbours counted is as in release 1.4.
+
 The check in make signoff
 -------------------------
 
@@ -72,4 +117,4 @@ A clean checkout of 4f29f1f beside the specification's lock ran ``make signoff``
 Not run
 -------
 
-No new layout of the slice, no clock routing rule and no driver sizing for glitch victims were tried. The check's judgement of the flat run has no sign-off reading to compare with, so its ends are judged by the coupled reading alone.
+No new layout of the slice and no clock routing rule were tried, and no net was spaced, shielded or given a repeater for its glitch. The ECO's readings use the flow's constraints alone and no reading with the clocks asynchronous, which left the 7 ``shift`` ends of xt-5. The check's judgement of the flat run has no sign-off reading to compare with, so its ends are judged by the coupled reading alone.

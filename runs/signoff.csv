@@ -17,19 +17,19 @@ dtu_slice,wire_length_um,144876
 sirente_dtu,bench_bist_cycles,1433
 sirente_dtu,bench_writes_per_cycle,1
 sirente_dtu,bench_writes_per_cycle_bitmap_quarter,0.943
-sirente_dtu,cell_area_um2,8289.25
+sirente_dtu,cell_area_um2,8470.82
 sirente_dtu,core_area_um2,141746
 sirente_dtu,die_area_um2,143477
 sirente_dtu,excepted_endpoints,502
 sirente_dtu,exceptions,25
-sirente_dtu,hold_slack_ns,0.001132
+sirente_dtu,hold_slack_ns,0.005122
 sirente_dtu,max_delays_ns,1
 sirente_dtu,period_ns,1
-sirente_dtu,power_mw,123.17
-sirente_dtu,setup_slack_ns,0.020489
+sirente_dtu,power_mw,123.221
+sirente_dtu,setup_slack_ns,0.014756
 sirente_dtu,synth_cells,32653
 sirente_dtu,timed_endpoints,87895
-sirente_dtu,wire_length_um,668642
+sirente_dtu,wire_length_um,670463
 sirente_dtu_eco,bench_bist_cycles,1433
 sirente_dtu_eco,bench_writes_per_cycle,1
 sirente_dtu_eco,bench_writes_per_cycle_bitmap_quarter,0.943

@@ -548,25 +548,45 @@ def judge_glitch(args):
         by_aggressor = defaultdict(float)
         for capacitance, _, _, other in elements:
             by_aggressor[other] += capacitance
-        worst = None
-        receiver_kind = "tight" if any(label.endswith(TIGHT_CLASSES) for label in classes) else "data"
-        for side, state, limit_key in (("rise", "held high", "high"), ("fall", "held low", "low")):
-            driver_resistance = holding[side] * derate
+        def peak_at(driver_resistance):
             peak = 0.0
             for capacitance, edge, wire, _ in elements:
                 resistance = driver_resistance + wire
                 constant = resistance * total
+                if constant <= 0.0:
+                    continue
                 peak += vdd * resistance * capacitance / edge * (1.0 - math.exp(-edge / constant))
-            peak = min(peak, vdd * coupled / total if total > 0 else 0.0)
+            return min(peak, vdd * coupled / total if total > 0 else 0.0)
+
+        worst = None
+        receiver_kind = "tight" if any(label.endswith(TIGHT_CLASSES) for label in classes) else "data"
+        # the largest share of the driver's holding resistance at which both states meet the margin, 0 where even a
+        # driver of no resistance leaves the net over it
+        passing = 1.0
+        for side, state, limit_key in (("rise", "held high", "high"), ("fall", "held low", "low")):
+            driver_resistance = holding[side] * derate
+            peak = peak_at(driver_resistance)
             margin = margins[receiver_kind][limit_key]
             entry = (peak / margin, peak, margin, state, receiver_kind, driver_resistance)
             if worst is None or entry[0] > worst[0]:
                 worst = entry
+            if peak > margin:
+                if peak_at(0.0) > margin:
+                    passing = 0.0
+                else:
+                    low, high = 0.0, 1.0
+                    for _ in range(24):
+                        middle = (low + high) / 2.0
+                        if peak_at(driver_resistance * middle) > margin:
+                            high = middle
+                        else:
+                            low = middle
+                    passing = min(passing, low)
         aggressors = sorted(((value, other) for other, value in by_aggressor.items()), reverse=True)
         ratio, peak, margin, state, receiver_kind, resistance = worst
         rows.append((name, ratio, peak, margin, state, receiver_kind, ",".join(sorted(set(classes))) or "none",
                      driver["master"], resistance, parasitics["reach"], total, coupled, extra, estimate,
-                     " ".join(f"{other}:{value:.2f}" for value, other in aggressors[:3])))
+                     " ".join(f"{other}:{value:.2f}" for value, other in aggressors[:3]), passing))
         if ratio > 1.0:
             failures.append(f"{args.level} {args.label}: {name} {peak * 1000:.0f} mV {state} against {margin * 1000:.0f} mV ({receiver_kind}) {estimate}".rstrip())
     if unclassed:
@@ -574,11 +594,11 @@ def judge_glitch(args):
     rows.sort(key=lambda row: -row[1])
     out = Path(args.session) / "glitch_nets.tsv"
     with open(out, "w") as handle:
-        handle.write("net\tpeak_over_margin\tpeak_V\tmargin_V\tstate\treceiver_margin\treceivers\tdriver\tholding_kohm\twire_kohm\ttotal_fF\tcoupled_fF\tother_level_fF\tmark\ttop_aggressors_fF\n")
+        handle.write("net\tpeak_over_margin\tpeak_V\tmargin_V\tstate\treceiver_margin\treceivers\tdriver\tholding_kohm\twire_kohm\ttotal_fF\tcoupled_fF\tother_level_fF\tmark\ttop_aggressors_fF\tpassing_share\n")
         for row in rows:
             handle.write("\t".join(f"{value:.4g}" if isinstance(value, float) else str(value) for value in row) + "\n")
         for name, reason in skipped:
-            handle.write(f"{name}\t-\t-\t-\t-\t-\t-\t-\t-\t-\t-\t-\t-\tnot screened: {reason}\t-\n")
+            handle.write(f"{name}\t-\t-\t-\t-\t-\t-\t-\t-\t-\t-\t-\t-\tnot screened: {reason}\t-\t-\n")
     counts = defaultdict(lambda: [0, 0])
     for row in rows:
         for label in row[6].split(","):
@@ -588,9 +608,12 @@ def judge_glitch(args):
     lines.append("receiver class\tnets\tover margin")
     for label in sorted(counts):
         lines.append(f"{label}\t{counts[label][0]}\t{counts[label][1]}")
+    sizable = sum(1 for row in rows if row[1] > 1.0 and row[-1] > 0.0)
+    lines.append(f"over margin: {sizable} that a driver of less holding resistance brings under it, "
+                 f"{len(failures) - sizable} that even a driver of no resistance leaves over it")
     lines.append("worst nets: net, peak/margin, peak V, margin V, state, margin, receivers, driver, holding kOhm, wire kOhm, total fF, coupled fF, other level fF, mark, aggressors fF")
     for row in rows[:10]:
-        lines.append("\t".join(f"{value:.3g}" if isinstance(value, float) else str(value) for value in row))
+        lines.append("\t".join(f"{value:.3g}" if isinstance(value, float) else str(value) for value in row[:-1]))
     return lines, failures
 
 

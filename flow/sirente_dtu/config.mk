@@ -137,6 +137,40 @@ export ECO_HOLD_SLACK_MARGIN = 6
 # read such paths up to 20 ps better than sign-off and flat timing do, and a delay cell swapped in cost 45 ps.
 export ECO_HOLD_KEEP_SLACK = 80
 export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# Crosstalk hold padding in the ECO. A register's own hold uncertainty replaces the constraints' 8 ps, so it is set to
+# 8 ps plus what the neighbours take. Each end keeps 2 ps with its neighbours counted, the crosstalk check's
+# tolerance. At FF an end launched from a slice keeps 25 ps more and one launched from a port 10 ps more. In run
+# top-36 every flat end that the flat reading with neighbours took below zero was launched from a slice or a port, and
+# that reading fell up to 31.4 and 9.5 ps below the top's own at them. 25 ps more brings 80 of those 90 ends to zero
+# and pads 160 slice ends, where 30 ps would pad 323 (run top-39 padded 1,365 registers with 3,002 buffers and missed
+# the area bound). At SS every flat end kept 3.3 ps. The readings look at ends with up to 300 ps of quiet hold slack,
+# three times the largest change seen (run xt-1). A hold buffer's delay at SS is about twice its delay at FF (HB1xp67,
+# 26.4 against 13.3 ps at the tables' second point), and an end padded at FF keeps 50 ps of setup at SS beyond that,
+# the delay of one such buffer at SS on a routed load.
+export HOLD_UNCERTAINTY = 8
+export XT_HOLD_GUARD = 2
+export XT_HOLD_SLICE_ALLOWANCE = 25
+export XT_HOLD_PORT_ALLOWANCE = 10
+export XT_HOLD_REACH = 300
+export XT_HOLD_SS_FACTOR = 2.0
+export XT_HOLD_SETUP_KEEP = 50
+# The crosstalk padding keeps every driver and net on a path with less setup slack at SS than this, because its
+# larger delay cells cost up to 139 ps at SS on one net (HB4xp67, run top-38).
+export XT_HOLD_KEEP_SLACK = 200
+
+# The routed top's drivers are sized against two thirds of the crosstalk check's glitch margins. The flow's own
+# extraction spreads each net's couplings along its wire, where the sign-off run's puts them further from the driver,
+# and on release 1.4's top the check read the nets over margin 25 to 32 % higher (median) than the flow's screen,
+# and under 50 % higher at nine nets in ten. Spares and the planned repeaters keep their cells.
+export GLITCH_SIZING_MARGIN_DATA = 0.167,0.167
+export GLITCH_SIZING_MARGIN_TIGHT = 0.10,0.10
+export GLITCH_SIZING_KEEP = $(SPARE_CELLS) repeater_*
+# Only the nets into clock pins, clock gate enables and the slices' test mode get stronger drivers. Sizing the drivers
+# of every net over margin as well (run top-36, 3,507 cells, 218 um2) brought 1,593 nets under the check's margin at
+# SS, but the routes that the ECO made again put 1,144 others over it, and it left too little area for hold padding.
+export GLITCH_SIZING_MARGINS = tight
+
 export CLOCK_PORT_SKEW_LIMIT = 50
 export CLOCK_SLEW_LIMIT = 60
 export CLOCK_SLEW_CORNER = typical

@@ -27,28 +27,179 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-# The hold pass sees no setup at the slow corner, and swapped the buffer of axi_wready for a delay cell that took
-# 45 ps from a path of the AXI master. Cells on paths with less setup slack at SS than ECO_HOLD_KEEP_SLACK stay as
-# they are in that pass, which then pads the hold ends behind them on their own branches.
-set keep_file $results/eco_setup_keep.txt
-if {$corner eq "fast"} {
-    set kept {}
-    set in [open $keep_file]
-    foreach name [split [string trim [read $in]] \n] {
-        set inst [$block findInst $name]
-        if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
-            $inst setDoNotTouch 1
-            lappend kept $inst
+
+# stronger drivers for the nets over their glitch margin, from the screen of the routed top
+if {$corner eq "slow"} {
+    set db [ord::get_db]
+    set sized 0
+    set in [open $results/glitch_sizing.tsv]
+    foreach line [split [string trim [read $in]] \n] {
+        if {$line eq ""} {
+            continue
         }
+        lassign [split $line \t] name old new
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+            error "glitch sizing: $name is not a $old"
+        }
+        if {![$inst swapMaster [$db findMaster $new]]} {
+            error "glitch sizing: $name cannot take $new"
+        }
+        incr sized
     }
     close $in
-    puts "hold pass: [llength $kept] cells on setup paths kept"
+    puts "glitch sizing: $sized drivers changed"
+    # the larger inputs slow the stages before them
+    repair_design
+}
+
+# Hold padding where switching neighbours take an end under its target (specification, section Crosstalk). The
+# register of such an end gets a hold uncertainty of its own, larger by what the neighbours take, and the hold
+# repair pads it to the pass's margin. The fast pass pads a register only where the slack at SS of every end that
+# the padding delays pays for it, so that the fix costs no setup.
+source $::env(CROSSTALK_HOLD_TCL)
+
+# The top reads a slice through its timing view, which holds none of the slice's own crosstalk, and reads a port's
+# launch from the port budgets' reference, so an end launched from a slice or a port gets more in hand at FF, as
+# much as the flat reading fell below the top's own at such ends.
+proc start_allowance {start} {
+    global corner
+    if {$corner ne "fast"} {
+        return 0.0
+    }
+    set block [ord::get_db_block]
+    if {[$block findBTerm $start] ne "NULL"} {
+        return $::env(XT_HOLD_PORT_ALLOWANCE)
+    }
+    set inst [$block findInst [file dirname $start]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+        return $::env(XT_HOLD_SLICE_ALLOWANCE)
+    }
+    return 0.0
+}
+
+proc crosstalk_hold {margin} {
+    global corner results
+    set guard $::env(XT_HOLD_GUARD)
+    set setup [dict create]
+    if {$corner eq "fast"} {
+        set in [open $results/eco_setup_slack.tsv]
+        foreach line [split [string trim [read $in]] \n] {
+            dict set setup {*}[split $line \t]
+        }
+        close $in
+    }
+    set log [open $results/eco_${corner}_crosstalk_hold.txt w]
+    for {set round 1} {$round <= 2} {incr round} {
+        set readings [crosstalk_hold_readings $::env(XT_HOLD_REACH)]
+        set ends [dict create]
+        dict for {pin reading} $readings {
+            if {[dict exists $reading quiet] && [dict exists $reading coupled]} {
+                dict lappend ends [file dirname $pin] $pin
+            }
+        }
+        set extra [dict create]
+        set left 0
+        dict for {inst pins} $ends {
+            set need 0.0
+            foreach pin $pins {
+                set reading [dict get $readings $pin]
+                set change [expr {[dict get $reading coupled] - [dict get $reading quiet]}]
+                set target [expr {$guard + [start_allowance [dict get $reading start]]}]
+                if {[dict get $reading quiet] + $change < $target} {
+                    set need [expr {max($need, $target - $change - $margin)}]
+                }
+            }
+            if {$need <= 0.0} {
+                continue
+            }
+            set clocks [get_pins -quiet -of_objects [get_cells -quiet $inst] -filter "is_register_clock==1"]
+            set why ""
+            if {$clocks eq ""} {
+                set why "no register clock"
+            }
+            # every end of the register that the raised requirement pads must pay for it at SS
+            foreach pin $pins {
+                set short [expr {$margin + $need - [dict get $readings $pin quiet]}]
+                if {$short > 0.0 && $corner eq "fast" && (![dict exists $setup $pin] ||
+                        [dict get $setup $pin] < $::env(XT_HOLD_SS_FACTOR) * $short + $::env(XT_HOLD_SETUP_KEEP))} {
+                    set why "setup at SS too small at $pin"
+                }
+            }
+            if {$why ne ""} {
+                puts $log "round $round: $inst not padded, $why"
+                incr left
+                continue
+            }
+            foreach clock $clocks {
+                dict set extra [get_full_name $clock] $need
+            }
+        }
+        puts $log "round $round: [dict size $extra] registers padded, $left not padded"
+        if {![dict size $extra]} {
+            break
+        }
+        dict for {name need} $extra {
+            set_clock_uncertainty -hold [expr {$::env(HOLD_UNCERTAINTY) + $need}] [get_pins $name]
+        }
+        # only new buffers, so that no cell on a shared path turns into a delay cell
+        set held {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![$inst isDoNotTouch]} {
+                $inst setDoNotTouch 1
+                lappend held $inst
+            }
+        }
+        set hold_margin $margin
+        source $::env(HOLD_REPAIR_TCL)
+        foreach inst $held {
+            $inst setDoNotTouch 0
+        }
+        foreach name [dict keys $extra] {
+            unset_clock_uncertainty -hold [get_pins $name]
+        }
+    }
+    close $log
+}
+
+# The hold pass sees no setup at the slow corner, and swapped the buffer of axi_wready for a delay cell that took
+# 45 ps from a path of the AXI master, and put a hold buffer on a net of that path for the ends behind it. Every
+# driver with less setup slack at SS than ECO_HOLD_KEEP_SLACK, and the net that it drives, stays as it is in that
+# pass, which then pads the hold ends behind them on their own branches.
+proc keep_paths {entries limit} {
+    set block [ord::get_db_block]
+    set kept {}
+    foreach line $entries {
+        lassign [split $line \t] name net_name slack
+        if {$slack >= $limit} {
+            continue
+        }
+        foreach object [list [$block findInst $name] [$block findNet $net_name]] {
+            if {$object ne "NULL" && ![$object isDoNotTouch]} {
+                $object setDoNotTouch 1
+                lappend kept $object
+            }
+        }
+    }
+    puts "hold pass: [llength $kept] cells and nets on paths under $limit ps of setup slack kept"
+    return $kept
+}
+
+set keep_file $results/eco_setup_keep.txt
+if {$corner eq "fast"} {
+    set in [open $keep_file]
+    set entries [split [string trim [read $in]] \n]
+    close $in
     unset_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
+    set kept [keep_paths $entries $::env(ECO_HOLD_KEEP_SLACK)]
     set hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
     source $::env(HOLD_REPAIR_TCL)
+    # the crosstalk padding takes larger delay cells, up to 139 ps at SS (HB4xp67 in run top-38)
+    set kept [concat $kept [keep_paths $entries $::env(XT_HOLD_KEEP_SLACK)]]
+    crosstalk_hold $hold_margin
     set_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
-    foreach inst $kept {
-        $inst setDoNotTouch 0
+    foreach object $kept {
+        $object setDoNotTouch 0
     }
 } else {
     source $::env(ECO_REPAIR_TCL)
@@ -58,24 +209,38 @@ if {$corner eq "fast"} {
     unset_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
     set hold_margin 0
     source $::env(HOLD_REPAIR_TCL)
+    crosstalk_hold $hold_margin
     set_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
-    with_output_to_variable paths {
-        report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-            -slack_max $::env(ECO_HOLD_KEEP_SLACK) -digits 1
+    set out [open $results/eco_setup_slack.tsv w]
+    foreach end [sta::find_timing_paths -path_delay max -group_path_count 100000000 -endpoint_path_count 1] {
+        puts $out "[get_full_name [$end pin]]\t[format %.2f [expr {[$end slack] * 1e12}]]"
     }
-    set keep [dict create]
-    foreach line [split $paths \n] {
-        if {[regexp {^\s*-?[0-9.]+\s+-?[0-9.]+\s+[v^]\s+(\S+)/[^/\s]+\s+\(} $line -> name]} {
-            set inst [$block findInst $name]
-            if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
-                dict set keep $name 1
-            }
+    close $out
+    set keep {}
+    set limit [expr {max($::env(ECO_HOLD_KEEP_SLACK), $::env(XT_HOLD_KEEP_SLACK))}]
+    foreach pin [get_pins -filter "direction==output" */*] {
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack >= $limit} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        set inst [$block findInst [file dirname [get_full_name $pin]]]
+        set name [expr {$inst eq "NULL" || [[$inst getMaster] isBlock] ? "" : [$inst getName]}]
+        lappend keep [list $name [expr {$net in {"" NULL} ? "" : [get_full_name $net]}] [format %.1f $slack]]
+    }
+    foreach port [all_inputs] {
+        set slack [get_property $port slack_max]
+        set net [get_nets -quiet -of_objects $port]
+        if {$slack ne "" && $slack < $limit && $net ni {"" NULL}} {
+            lappend keep [list "" [get_full_name $net] [format %.1f $slack]]
         }
     }
     set out [open $keep_file w]
-    puts $out [join [dict keys $keep] \n]
+    foreach entry $keep {
+        puts $out [join $entry \t]
+    }
     close $out
-    puts "setup pass: [dict size $keep] cells on paths under $::env(ECO_HOLD_KEEP_SLACK) ps of slack"
+    puts "setup pass: [llength $keep] driver pins on paths under $limit ps of slack"
 }
 
 # the changed cells are legalized, and every net that touches a new, resized or moved cell is routed again
