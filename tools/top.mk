@@ -129,7 +129,11 @@ top_glitch_screen = CORNERS=$(1) $(call layout,flow/$(LEVEL)/glitch_extract.tcl,
 		--tie-driver $(XT_TIE_DRIVER) --macro-derate $(XT_MACRO_DERATE) --supply VDD VSS \
 		--tight-macro-pin '$(XT_SLICE_TIGHT_PINS)' --data-macro-pin '$(XT_SLICE_DATA_PINS)' \
 		--report $(RESULTS_DIR)/glitch_$(2)/glitch.txt > /dev/null; test -s $(RESULTS_DIR)/glitch_$(2)/glitch_nets.tsv; }
-GLITCH_FLOW = flow/$(LEVEL)/glitch_extract.tcl tools/crosstalk.tcl scripts/crosstalk.py scripts/glitch_sizing.py $(CROSSTALK_HOLD_TCL)
+# The hold readings with and without the crosstalk term under each mode's constraints, ahead of an ECO pass.
+# $(1): the flow's corner, $(2): the pass's starting database
+top_hold_modes = $(foreach mode,$(XT_HOLD_MODES),CORNERS=$(1) XT_HOLD_FROM=$(2) XT_HOLD_SDC=constraints/$(LEVEL)/$(mode).sdc \
+	XT_HOLD_OUT=eco_$(1)_$(mode)_hold $(call layout,flow/$(LEVEL)/crosstalk_hold_mode.tcl,eco_$(1)_$(mode)_hold) &&) true
+GLITCH_FLOW = flow/$(LEVEL)/glitch_extract.tcl flow/$(LEVEL)/crosstalk_hold_mode.tcl tools/crosstalk.tcl scripts/crosstalk.py scripts/glitch_sizing.py $(CROSSTALK_HOLD_TCL)
 
 top-route:
 	$(call step,route,$(RESULTS_DIR)/groute.odb $(RESULTS_DIR)/groute_overflow.txt $(TOP_FLOW) $(COMMON_FLOW) flow/$(LEVEL)/route.tcl \
@@ -140,7 +144,9 @@ top-route:
 		python3 scripts/glitch_sizing.py --session SS $(RESULTS_DIR)/glitch_SS --session FF $(RESULTS_DIR)/glitch_FF \
 			--libs SS $(call kit_corner_libs,SS) --libs FF $(call kit_corner_libs,FF) --keep $(foreach pattern,$(GLITCH_SIZING_KEEP),'$(subst *,.*,$(pattern))') --margins $(GLITCH_SIZING_MARGINS) \
 			--out $(RESULTS_DIR)/glitch_sizing.tsv --report $(RESULTS_DIR)/glitch_sizing.txt > /dev/null && \
+		$(call top_hold_modes,slow,route) && \
 		ECO_FROM=route ECO_TO=eco_setup $(call layout_corner,slow,flow/$(LEVEL)/eco.tcl,eco_slow) && \
+		$(call top_hold_modes,fast,eco_setup) && \
 		ECO_FROM=eco_setup ECO_TO=final $(call layout_corner,fast,flow/$(LEVEL)/eco.tcl,eco_fast) && \
 		python3 flow/common/gds.py $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.gds > $(RESULTS_DIR)/gds.log 2>&1 \
 		$(foreach corner,$(LAYOUT_CORNERS),&& $(call layout_corner,$(corner),flow/$(LEVEL)/spef.tcl,spef_$(corner))))
