@@ -466,3 +466,23 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0 router
      - cell area 8,470.8 um2; 4,673 top nets over their glitch margin at SS, 303 enables
      - ``crosstalk.rst``
+   * - top-41, xt-6
+     - ``sirente_dtu``
+     - as top-40, with each ECO pass also reading hold under every mode's own constraints; sign-off parasitics and slack checks only
+     - +14.7 (sign-off), -428.5 with neighbours counted
+     - 0
+     - +5.1 ps FF (sign-off); with neighbours -10.9 ps FF (8 top ends), -1.7 ps flat (1 end)
+     - 1 in 1 gcell
+     - 
+     - 3 more registers padded
+     - ``crosstalk.rst``
+   * - top-42, xt-7
+     - ``sirente_dtu``
+     - as top-41, with the net into each padded pin free to take a buffer; sign-off parasitics and slack checks only
+     - +5.2 (sign-off), -424.8 with neighbours counted
+     - 0
+     - +4.9 ps FF, +24.7 ps SS (sign-off); with neighbours +2.9 ps SS, +2.2 ps FF in func, -4.6 ps FF in shift (5 ends), -1.6 ps flat (1 end)
+     - 1 in 1 gcell
+     - 
+     - 2,049 padding buffers; 4,696 top nets over their glitch margin at SS
+     - ``crosstalk.rst``

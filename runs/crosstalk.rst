@@ -67,7 +67,7 @@ The fast pass sees no setup at SS, and under the coupled reading every setup end
 Fixes in the top's ECO
 ----------------------
 
-The top's route step now screens the routed top for glitches before its ECO and gives stronger drivers to the nets that the screen names, and each ECO pass pads the hold ends that its corner's coupled reading takes under a target (specification, section Crosstalk, Fixes in the top). The slice, the RTL, the pins and every step before the detailed route are as in release 1.4, and each run below rebuilt the top from synthesis with 8 threads and equalled top-34 up to the route. Runs top-36 and top-40 were signed off with the sign-off command and read by the check (runs xt-4 and xt-5), and top-37 to top-39 stopped at the ECO's own timing.
+The top's route step now screens the routed top for glitches before its ECO and gives stronger drivers to the nets that the screen names, and each ECO pass pads the hold ends that its corner's coupled reading takes under a target (specification, section Crosstalk, Fixes in the top). The slice, the RTL, the pins and every step before the detailed route are as in release 1.4, and each run below rebuilt the top from synthesis with 8 threads and equalled top-34 up to the route. Runs top-36 and top-40 were signed off with the sign-off command and read by the check (runs xt-4 and xt-5), top-41 and top-42 went through the sign-off command's parasitics and slack checks and the check (xt-6 and xt-7), and top-37 to top-39 stopped at the ECO's own timing.
 
 .. list-table::
    :header-rows: 1
@@ -90,10 +90,16 @@ The top's route step now screens the routed top for glitches before its ECO and 
    * - top-40
      - stronger drivers only for nets into clock-class receivers (104 cells); padding to 2 ps, 25 and 10 ps more at FF
      - sign-off: every check passes but the record (cell area 8,470.8 um2); setup +14.8 ps, hold +5.1 ps FF, +24.7 ps SS. Check xt-5 below
+   * - top-41
+     - each ECO pass also reads hold under every mode's own constraints
+     - 3 more registers padded; check xt-6 reads the same 8 top ends under zero
+   * - top-42
+     - the net into each padded pin may take a buffer during the padding
+     - the sign-off command's parasitics and slack checks pass, setup +5.2 ps, hold +4.9 ps FF; check xt-7 below
 
 In top-36 the stronger drivers brought 1,593 of the nets that xt-1 found over margin at SS under it, but 1,144 other nets went over, because the ECO routed 9,551 nets again and some took new neighbours (``net269`` went from 3.5 to 14.6 fF of coupling, 9.45 fF of it to one net). Of the 3,507 sized nets, 1,356 stayed over margin with a peak within 2 % of their old one, since the sign-off extraction puts most of their coupling far along the wire. The total fell from 4,681 to 4,231 at SS and from 4,974 to 4,952 at FF for 218 um2 of cell area, which the hold padding needed, so top-40 sizes only the drivers of clock-class nets. The stronger drivers took the coupled setup from -416.1 to -290.0 ps, which top-40 gave back.
 
-Check xt-5 on top-40, with the slice of xt-1::
+Check xt-5 on top-40, with the slice of xt-1, and check xt-7 on top-42 below::
 
    sirente_dtu: FAIL
      func SS setup 29299 6760 642 0 -428.5 110.6 110.4 -428.5 -539.0
@@ -109,6 +115,20 @@ Check xt-5 on top-40, with the slice of xt-1::
 
 Every hold end of the top at SS and all but 8 at FF now meet zero with neighbours counted, against 55 and 250 in xt-1, and flat hold has 2 ends under zero at FF (-1.5 ps, from ``wr_len[9]``) against 120. The ECO's own reading, which rests on its own extraction and the flow's constraints, named none of the 8 ends that are left. Seven read under zero only in ``shift``, whose coupled readings take 4 to 14 ps more than those of ``func`` at the same ends (``u_registers.dropped[0]``: a change of -71.8 against -58.1 ps). The eighth, the SI input of ``g_evict[4].u_evict_buffer.entry_data[2][60]``, reads -4.8 ps in ``func`` with a change of -15.2 ps, larger than the ECO read it. The stronger drivers of clock-class nets took the top's clock gate enables over margin at SS from 341 to 303; the 10 clock pins over margin stayed. Setup with neighbours counted is as in release 1.4.
 
+Two more runs went after the 8 ends. Top-41 read every mode's own constraints before each ECO pass as well as the flow's. It padded 3 more registers, and the check (run xt-6, on the sign-off command's parasitics and slack checks alone) read the same 8 ends. The ECO had named ``u_registers.dropped[0]`` in ``shift`` (-6.7 ps before the pass), but its raised requirement padded nothing there, because the net into the end lay on a path kept for setup, and a kept net takes no buffer. Top-42 lets the net into each padded pin take a buffer during the padding, since such a buffer drives that pin alone. Check xt-7 on top-42::
+
+   sirente_dtu: FAIL
+     func SS setup 29299 6504 639 0 -424.8 109.4 109.3 -424.8 -534.1
+     func SS hold 29293 0 772 0 2.9 41.9 43.0 4.1 -38.9
+     func FF hold 29293 0 649 0 2.2 5.5 5.5 2.2 -3.3
+     shift FF hold 29295 5 639 0 -4.6 26.5 26.4 -4.6 -30.9
+   flat: FAIL
+     func SS setup 84259 8876 0 0 -327.2 nan 109.3 -327.2 -436.5
+     func FF hold 84253 1 0 0 -1.6 nan 15.0 -1.6 -16.6
+   sirente_dtu func SS: FAIL, 48365 nets, 4696 over margin, 59 not screened; worst net9129 3.13 0.295 0.0945
+
+Every top hold end in ``func`` and ``mbist`` now meets zero at both corners. Five ends in ``shift`` at FF do not (-4.6 ps at ``g_column[0].u_merge.count[2]`` SI, and the three ``u_registers.access_rdata`` inputs at -2.5 to -3.5 ps), nor one flat end (-1.6 ps, ``wr_len[9]`` into ``u_ingest.entry_len[0][9]``). At these ends the ECO's own extraction reads a smaller change than the sign-off run's: before the fast pass it read ``access_rdata[11]`` at +9.8 ps in ``shift``, where the check reads -3.5 ps after the padding. The padding took 1,935 hold buffers at FF and 114 at SS, and the sign-off command's setup slack fell to +5.2 ps (+14.8 in top-40), with hold +4.9 ps at FF.
+
 The check in make signoff
 -------------------------
 
@@ -117,4 +137,4 @@ A clean checkout of 4f29f1f beside the specification's lock ran ``make signoff``
 Not run
 -------
 
-No new layout of the slice and no clock routing rule were tried, and no net was spaced, shielded or given a repeater for its glitch. The ECO's readings use the flow's constraints alone and no reading with the clocks asynchronous, which left the 7 ``shift`` ends of xt-5. The check's judgement of the flat run has no sign-off reading to compare with, so its ends are judged by the coupled reading alone.
+No new layout of the slice and no clock routing rule were tried, and no net was spaced, shielded or given a repeater for its glitch. The ECO's readings take no second reading with the clocks asynchronous, and rest on the flow's extraction, which reads a smaller change than the sign-off run's at the ends that top-42 leaves. The check's judgement of the flat run has no sign-off reading to compare with, so its ends are judged by the coupled reading alone.

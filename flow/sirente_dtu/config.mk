@@ -158,6 +158,10 @@ export XT_HOLD_SETUP_KEEP = 50
 # The crosstalk padding keeps every driver and net on a path with less setup slack at SS than this, because its
 # larger delay cells cost up to 139 ps at SS on one net (HB4xp67, run top-38).
 export XT_HOLD_KEEP_SLACK = 200
+# The flow's constraints leave the test pins free, and in run top-40 the check read 7 ends under zero in shift alone,
+# where the coupled reading took 4 to 14 ps more than in func, so each pass also reads every mode's own. Alone that
+# changed 3 registers (run top-41); most of those ends were kept from padding by the setup paths' nets (run top-42).
+export XT_HOLD_MODES = func shift mbist
 
 # The routed top's drivers are sized against two thirds of the crosstalk check's glitch margins. The flow's own
 # extraction spreads each net's couplings along its wire, where the sign-off run's puts them further from the driver,

@@ -54,8 +54,9 @@ if {$corner eq "slow"} {
 }
 
 # Hold padding where switching neighbours take an end under its target (specification, section Crosstalk). The
-# register of such an end gets a hold uncertainty of its own, larger by what the neighbours take, and the hold
-# repair pads it to the pass's margin. The fast pass pads a register only where the slack at SS of every end that
+# neighbours take the larger of the change read here under the flow's constraints and the change read under each
+# mode's own before the pass. The register of such an end gets a hold uncertainty of its own, larger by what the
+# neighbours take, and the hold repair pads it to the pass's margin. The fast pass pads a register only where the slack at SS of every end that
 # the padding delays pays for it, so that the fix costs no setup.
 source $::env(CROSSTALK_HOLD_TCL)
 
@@ -89,6 +90,23 @@ proc crosstalk_hold {margin} {
         }
         close $in
     }
+    # the change that the neighbours make under each mode's own constraints, read before the pass
+    set mode_change [dict create]
+    foreach mode $::env(XT_HOLD_MODES) {
+        set in [open $results/eco_${corner}_${mode}_hold.tsv]
+        set lines [split [string trim [read $in]] \n]
+        close $in
+        if {![regexp {^end \d+ ends$} [lindex $lines end]]} {
+            error "eco_${corner}_${mode}_hold.tsv: no end line"
+        }
+        foreach line [lrange $lines 0 end-1] {
+            lassign [split $line \t] pin quiet coupled
+            set change [expr {$coupled - $quiet}]
+            if {![dict exists $mode_change $pin] || [dict get $mode_change $pin] > $change} {
+                dict set mode_change $pin $change
+            }
+        }
+    }
     set log [open $results/eco_${corner}_crosstalk_hold.txt w]
     for {set round 1} {$round <= 2} {incr round} {
         set readings [crosstalk_hold_readings $::env(XT_HOLD_REACH)]
@@ -99,12 +117,16 @@ proc crosstalk_hold {margin} {
             }
         }
         set extra [dict create]
+        set padded {}
         set left 0
         dict for {inst pins} $ends {
             set need 0.0
             foreach pin $pins {
                 set reading [dict get $readings $pin]
                 set change [expr {[dict get $reading coupled] - [dict get $reading quiet]}]
+                if {[dict exists $mode_change $pin]} {
+                    set change [expr {min($change, [dict get $mode_change $pin])}]
+                }
                 set target [expr {$guard + [start_allowance [dict get $reading start]]}]
                 if {[dict get $reading quiet] + $change < $target} {
                     set need [expr {max($need, $target - $change - $margin)}]
@@ -134,6 +156,11 @@ proc crosstalk_hold {margin} {
             foreach clock $clocks {
                 dict set extra [get_full_name $clock] $need
             }
+            foreach pin $pins {
+                if {$margin + $need > [dict get $readings $pin quiet]} {
+                    lappend padded $pin
+                }
+            }
         }
         puts $log "round $round: [dict size $extra] registers padded, $left not padded"
         if {![dict size $extra]} {
@@ -142,7 +169,8 @@ proc crosstalk_hold {margin} {
         dict for {name need} $extra {
             set_clock_uncertainty -hold [expr {$::env(HOLD_UNCERTAINTY) + $need}] [get_pins $name]
         }
-        # only new buffers, so that no cell on a shared path turns into a delay cell
+        # Only new buffers, so that no cell on a shared path turns into a delay cell. The net into each padded pin
+        # may take one even where it lies on a path kept for setup, because the buffer drives that pin alone.
         set held {}
         foreach inst [[ord::get_db_block] getInsts] {
             if {![$inst isDoNotTouch]} {
@@ -150,10 +178,24 @@ proc crosstalk_hold {margin} {
                 lappend held $inst
             }
         }
+        set freed {}
+        foreach pin $padded {
+            set net [get_nets -quiet -of_objects [get_pins $pin]]
+            if {$net ni {"" NULL}} {
+                set net [[ord::get_db_block] findNet [get_full_name $net]]
+                if {$net ne "NULL" && [$net isDoNotTouch]} {
+                    $net setDoNotTouch 0
+                    lappend freed $net
+                }
+            }
+        }
         set hold_margin $margin
         source $::env(HOLD_REPAIR_TCL)
         foreach inst $held {
             $inst setDoNotTouch 0
+        }
+        foreach net $freed {
+            $net setDoNotTouch 1
         }
         foreach name [dict keys $extra] {
             unset_clock_uncertainty -hold [get_pins $name]
