@@ -817,7 +817,7 @@ The check's tables give these classes. Each has a cause and a fix, and each fix 
      - Shorter paths: more pipeline stages in the merge chain, the AXI master and the dispatch queues, which is an RTL and latency change that this release excludes. A repair of the whole top under the tool's aim (a trial, not an attempt) reached -264.5 ps from -642.1 ps at global route, after resizing 21,345 cells and adding 3,586 hold buffers.
    * - hold with neighbours counted, top (249 ends at FF, -27.3 ps, the scan hops of the eviction buffers and the watermark; 55 at SS, -41.5 ps, the skid buffer's inputs and the reset synchronizers), flat (120 at FF)
      - Early edges hastened by the same term, at ends with under 30 ps of quiet hold slack.
-     - Hold padding at each corner in the coupled reading, to no margin. The trial top-35 closed every hold end in ``func`` with 467 hold buffers (66 at SS, 401 at FF). It cost 54.4 ps of quiet setup (-54.4 ps at ``u_axi_master.send_select[0]``) and left 9 pins over the 320 ps slew limit, so it was not kept. The padding of section Fixes in the top, through a hold uncertainty at each register and the plain hold repair with setup kept, left 5 top ends (all in ``shift``) and 1 flat end under zero at FF in run top-42, with 2,049 hold buffers, and the quiet setup slack at +5.2 ps.
+     - Hold padding at each corner in the coupled reading, to no margin. The trial top-35 closed every hold end in ``func`` with 467 hold buffers (66 at SS, 401 at FF). It cost 54.4 ps of quiet setup (-54.4 ps at ``u_axi_master.send_select[0]``) and left 9 pins over the 320 ps slew limit, so it was not kept. The padding of section Fixes in the top, through a hold uncertainty at each register and the plain hold repair with setup kept, left 5 top ends (all in ``shift``) and 1 flat end under zero at FF in run top-43, with 2,034 hold buffers and the quiet setup slack at +21.7 ps.
    * - glitches at clock gate enables, top (341 of 510 at SS, worst 3.18 times the margin)
      - Enables of the inferred gates are driven by small cells over long wires beside busy buses, and held to the tight margin.
      - A stronger driver at each victim, or the enable's logic moved beside its gate: 341 cells at the top. Run top-40 gave 104 clock-class nets stronger drivers, and 303 enables stayed over margin.
@@ -840,9 +840,9 @@ Two fixes stand in the top's flow, both in the route step and both with the chec
 
 Before the ECO, the routed top is extracted at SS and FF and screened with the check's session and glitch screen, under the flow's constraints, which leave the test pins free. The screen gives each net over margin the share of its driver's holding resistance at which it would meet the margin. The driver of a net into a clock pin, a clock gate's enable or a slice's test mode takes the weakest cell of its own kind and threshold voltage that meets that share at both corners, in the ECO's first pass, and the stages ahead of it are repaired for slew. The flow's extraction spreads each net's coupling along its wire and the sign-off run's puts it further from the driver, so on release 1.4's top the check read peaks 25 to 32 % (median) above the flow's screen. The flow therefore sizes against two thirds of the check's margins. Spares and the planned repeaters keep their cells. Data nets keep their drivers. Sizing them too (run top-36, 3,507 cells) brought 1,593 nets under margin, but the ECO's new routes put 1,144 others over it, and it cost the 218 um2 of cell area that the hold padding needs.
 
-Each ECO pass then reads every hold end with up to 300 ps of quiet slack without and with the crosstalk term, as the check's sessions do, under the flow's constraints and, in sessions of their own before the pass, under each mode's, and ends the aim before it repairs. Each end takes the largest change of these readings. An end whose coupled reading is under its target gets a hold uncertainty of its own on its register's clock pin, larger than the constraints' 8 ps by what the neighbours take, and the plain hold repair pads it. The target is the check's tolerance of 2 ps. At FF an end launched from a slice has 25 ps more and one launched from a port 10 ps more, because the top reads a slice through its view, which has none of the slice's own crosstalk, and reads a port from the budgets' reference. In run top-36 the flat reading fell up to 31.4 and 9.5 ps below the top's at such ends. During the padding no existing cell may change, and no net on a path with under 200 ps of setup slack at SS may take a buffer, except the net into a padded pin, whose buffer drives that pin alone. The fast pass pads a register only where every end that the padding delays has at least twice the missing slack plus 50 ps of setup slack at SS, because a hold buffer is about twice as slow at SS as at FF. The derivations and the trials behind each figure are in ``flow/sirente_dtu/config.mk`` and the run record (runs top-36 to top-42).
+Each ECO pass then reads every hold end with up to 300 ps of quiet slack without and with the crosstalk term, as the check's sessions do, under the flow's constraints and, in sessions of their own before the pass, under each mode's, and ends the aim before it repairs. Each end takes the largest change of these readings. An end whose coupled reading is under its target gets a hold uncertainty of its own on its register's clock pin, larger than the constraints' 8 ps by what the neighbours take, and the plain hold repair pads it. The target is the check's tolerance of 2 ps. At FF an end launched from a slice has 25 ps more and one launched from a port 10 ps more, because the top reads a slice through its view, which has none of the slice's own crosstalk, and reads a port from the budgets' reference. In run top-36 the flat reading fell up to 31.4 and 9.5 ps below the top's at such ends. During the padding no existing cell may change, and no net on a path with under 200 ps of setup slack at SS may take a buffer, except the net into a padded pin, whose buffer drives that pin alone. The slow pass's padding leaves 30 ps of setup slack, and the fast pass pads a register only where every end that the padding delays has at least twice the missing slack plus 70 ps of setup slack at SS, because a hold buffer is about twice as slow at SS as at FF and the ECO reads setup up to 20 ps above flat timing. The derivations and the trials behind each figure are in ``flow/sirente_dtu/config.mk`` and the run record (runs top-36 to top-43).
 
-On run top-42 (check xt-7) every hold end of the top in ``func`` and ``mbist`` meets zero with neighbours counted at both corners, 5 ends in ``shift`` at FF do not (-4.6 ps), and flat hold has 1 end at -1.6 ps. At those ends the flow's extraction reads a smaller change than the sign-off run's. The padding added 1,935 hold buffers at FF and 114 at SS, and the sign-off command's setup slack is +5.2 ps. The clock gate enables over margin fell from 341 to 299, and setup with neighbours counted and the data nets' glitches stayed as in release 1.4.
+On run top-43 (check xt-8) every hold end of the top in ``func`` and ``mbist`` meets zero with neighbours counted at both corners, 5 ends in ``shift`` at FF do not (-4.2 ps), and flat hold has 1 end at -0.3 ps. At those ends the flow's extraction reads a smaller change than the sign-off run's. The padding added 1,920 hold buffers at FF and 114 at SS, the sign-off command's setup slack is +21.7 ps and flat setup +10.0 ps. The clock gate enables over margin fell from 341 to 302, and setup with neighbours counted and the data nets' glitches stayed as in release 1.4.
 
 Modes
 -----

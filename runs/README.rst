@@ -486,3 +486,13 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 
      - 2,049 padding buffers; 4,696 top nets over their glitch margin at SS
      - ``crosstalk.rst``
+   * - top-43, xt-8
+     - ``sirente_dtu``
+     - as top-42, with the slow pass's padding leaving 30 ps of setup and the fast pass keeping 70 ps at SS beyond the padding's delay; sign-off parasitics and slack checks, flat timing
+     - +21.7 (sign-off), +10.0 flat, -436.8 with neighbours counted
+     - 0
+     - +5.0 ps FF, +24.6 ps SS (sign-off); with neighbours +4.5 ps SS, +2.1 ps FF in func, -4.2 ps FF in shift (5 ends), -0.3 ps flat (1 end)
+     - 1 in 1 gcell
+     - 
+     - 2,034 padding buffers; 4,701 top nets over their glitch margin at SS, 302 enables
+     - ``crosstalk.rst``

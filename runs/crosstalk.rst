@@ -67,7 +67,7 @@ The fast pass sees no setup at SS, and under the coupled reading every setup end
 Fixes in the top's ECO
 ----------------------
 
-The top's route step now screens the routed top for glitches before its ECO and gives stronger drivers to the nets that the screen names, and each ECO pass pads the hold ends that its corner's coupled reading takes under a target (specification, section Crosstalk, Fixes in the top). The slice, the RTL, the pins and every step before the detailed route are as in release 1.4, and each run below rebuilt the top from synthesis with 8 threads and equalled top-34 up to the route. Runs top-36 and top-40 were signed off with the sign-off command and read by the check (runs xt-4 and xt-5), top-41 and top-42 went through the sign-off command's parasitics and slack checks and the check (xt-6 and xt-7), and top-37 to top-39 stopped at the ECO's own timing.
+The top's route step now screens the routed top for glitches before its ECO and gives stronger drivers to the nets that the screen names, and each ECO pass pads the hold ends that its corner's coupled reading takes under a target (specification, section Crosstalk, Fixes in the top). The slice, the RTL, the pins and every step before the detailed route are as in release 1.4, and each run below rebuilt the top from synthesis with 8 threads and equalled top-34 up to the route. Runs top-36 and top-40 were signed off with the sign-off command and read by the check (runs xt-4 and xt-5), top-41 to top-43 went through the sign-off command's parasitics and slack checks and the check (xt-6 to xt-8), and top-37 to top-39 stopped at the ECO's own timing.
 
 .. list-table::
    :header-rows: 1
@@ -96,6 +96,9 @@ The top's route step now screens the routed top for glitches before its ECO and 
    * - top-42
      - the net into each padded pin may take a buffer during the padding
      - the sign-off command's parasitics and slack checks pass, setup +5.2 ps, hold +4.9 ps FF; check xt-7 below
+   * - top-43
+     - the slow pass's padding leaves 30 ps of setup, and the fast pass pads only where 70 ps of setup at SS stay beyond the padding's delay
+     - setup +21.7 ps, hold +5.0 ps FF in the sign-off command's slack check, flat setup +10.0 ps; check xt-8 below
 
 In top-36 the stronger drivers brought 1,593 of the nets that xt-1 found over margin at SS under it, but 1,144 other nets went over, because the ECO routed 9,551 nets again and some took new neighbours (``net269`` went from 3.5 to 14.6 fF of coupling, 9.45 fF of it to one net). Of the 3,507 sized nets, 1,356 stayed over margin with a peak within 2 % of their old one, since the sign-off extraction puts most of their coupling far along the wire. The total fell from 4,681 to 4,231 at SS and from 4,974 to 4,952 at FF for 218 um2 of cell area, which the hold padding needed, so top-40 sizes only the drivers of clock-class nets. The stronger drivers took the coupled setup from -416.1 to -290.0 ps, which top-40 gave back.
 
@@ -129,6 +132,20 @@ Two more runs went after the 8 ends. Top-41 read every mode's own constraints be
 
 Every top hold end in ``func`` and ``mbist`` now meets zero at both corners. Five ends in ``shift`` at FF do not (-4.6 ps at ``g_column[0].u_merge.count[2]`` SI, and the three ``u_registers.access_rdata`` inputs at -2.5 to -3.5 ps), nor one flat end (-1.6 ps, ``wr_len[9]`` into ``u_ingest.entry_len[0][9]``). At these ends the ECO's own extraction reads a smaller change than the sign-off run's: before the fast pass it read ``access_rdata[11]`` at +9.8 ps in ``shift``, where the check reads -3.5 ps after the padding. The padding took 1,935 hold buffers at FF and 114 at SS, and the sign-off command's setup slack fell to +5.2 ps (+14.8 in top-40), with hold +4.9 ps at FF.
 
+The clean-checkout ``make signoff`` of top-40's commit (6ec1d30) then failed flat timing: setup read -0.1 ps at ``g_column[2].u_merge.entry_data[0][121]``, behind three delay cells on one merge chain net, two of them from the slow pass, whose padding had kept setup only to zero in the ECO's own reading. That reading runs up to 20 ps above flat timing's. Top-43 has the slow pass's padding leave 30 ps of setup and the fast pass pad a register only where 70 ps of setup at SS stay beyond the padding's delay there. Its sign-off setup slack is +21.7 ps and flat setup +10.0 ps, and check xt-8 reads::
+
+   sirente_dtu: FAIL
+     func SS setup 29299 6496 856 0 -436.8 104.4 104.2 -436.8 -541.0
+     func SS hold 29293 0 1022 0 4.5 45.9 48.9 7.6 -41.3
+     func FF hold 29293 0 649 0 2.1 5.4 5.4 2.1 -3.3
+     shift FF hold 29295 5 639 0 -4.2 26.9 26.7 -4.2 -31.0
+   flat: FAIL
+     func SS setup 84259 8858 0 0 -337.0 nan 104.2 -337.0 -441.1
+     func FF hold 84253 1 0 0 -0.3 nan 16.6 -0.3 -16.9
+   sirente_dtu func SS: FAIL, 48350 nets, 4701 over margin, 59 not screened; worst net9129 3.13 0.295 0.0945
+
+The same 5 ``shift`` ends of the top miss (-4.2 ps), flat hold misses by 0.3 ps at the one end, and 20 registers were left unpadded for their setup. The padding took 1,920 hold buffers at FF and 114 at SS.
+
 The check in make signoff
 -------------------------
 
@@ -137,4 +154,4 @@ A clean checkout of 4f29f1f beside the specification's lock ran ``make signoff``
 Not run
 -------
 
-No new layout of the slice and no clock routing rule were tried, and no net was spaced, shielded or given a repeater for its glitch. The ECO's readings take no second reading with the clocks asynchronous, and rest on the flow's extraction, which reads a smaller change than the sign-off run's at the ends that top-42 leaves. The check's judgement of the flat run has no sign-off reading to compare with, so its ends are judged by the coupled reading alone.
+No new layout of the slice and no clock routing rule were tried, and no net was spaced, shielded or given a repeater for its glitch. The ECO's readings take no second reading with the clocks asynchronous, and rest on the flow's extraction, which reads a smaller change than the sign-off run's at the ends that top-43 leaves. The check's judgement of the flat run has no sign-off reading to compare with, so its ends are judged by the coupled reading alone.

@@ -146,15 +146,19 @@ export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7
 # and pads 160 slice ends, where 30 ps would pad 323 (run top-39 padded 1,365 registers with 3,002 buffers and missed
 # the area bound). At SS every flat end kept 3.3 ps. The readings look at ends with up to 300 ps of quiet hold slack,
 # three times the largest change seen (run xt-1). A hold buffer's delay at SS is about twice its delay at FF (HB1xp67,
-# 26.4 against 13.3 ps at the tables' second point), and an end padded at FF keeps 50 ps of setup at SS beyond that,
-# the delay of one such buffer at SS on a routed load.
+# 26.4 against 13.3 ps at the tables' second point).
 export HOLD_UNCERTAINTY = 8
 export XT_HOLD_GUARD = 2
 export XT_HOLD_SLICE_ALLOWANCE = 25
 export XT_HOLD_PORT_ALLOWANCE = 10
 export XT_HOLD_REACH = 300
 export XT_HOLD_SS_FACTOR = 2.0
-export XT_HOLD_SETUP_KEEP = 50
+export XT_HOLD_SETUP_KEEP = 70
+# An end padded at FF keeps 50 ps of setup at SS beyond the padding's delay there, the delay of one hold buffer at SS
+# on a routed load, and 20 ps more, by which the ECO reads setup better than flat timing does (ECO_HOLD_KEEP_SLACK).
+# In run top-40 three delay cells on one merge chain path, two of them from the slow pass, left flat setup at -0.1 ps,
+# so the slow pass's padding leaves 30 ps of setup too.
+export XT_HOLD_SETUP_MARGIN = 30
 # The crosstalk padding keeps every driver and net on a path with less setup slack at SS than this, because its
 # larger delay cells cost up to 139 ps at SS on one net (HB4xp67, run top-38).
 export XT_HOLD_KEEP_SLACK = 200

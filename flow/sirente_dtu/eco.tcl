@@ -190,6 +190,7 @@ proc crosstalk_hold {margin} {
             }
         }
         set hold_margin $margin
+        set setup_margin $::env(XT_HOLD_SETUP_MARGIN)
         source $::env(HOLD_REPAIR_TCL)
         foreach inst $held {
             $inst setDoNotTouch 0
