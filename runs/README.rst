@@ -496,3 +496,13 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 
      - 2,034 padding buffers; 4,701 top nets over their glitch margin at SS, 302 enables
      - ``crosstalk.rst``
+   * - xt-9
+     - both and flat
+     - clean-checkout ``make signoff`` of 87b9d20 beside the specification's lock: top equal to top-43, SIGNOFF PASS at both levels, 1 of 33 steps failed (``crosstalk``); flat timing +10.0 ps setup, +6.1 ps hold
+     - +21.7 (sign-off), -436.8 with neighbours counted
+     - 0
+     - +5.0 ps FF (sign-off); with neighbours as xt-8
+     - 1 in 1 gcell
+     - 0 router, 0 beyond stock blocks
+     - cell area 8,440.5 um2; buffer classes 13,086; power 20.50 mW full, 2.32 mW idle at SS
+     - ``crosstalk.rst``

@@ -151,6 +151,18 @@ The check in make signoff
 
 A clean checkout of 4f29f1f beside the specification's lock ran ``make signoff``: both levels rebuilt equal to release 1.4 and ended in SIGNOFF PASS, and 1 of 33 steps failed, ``crosstalk`` (run xt-3), with every figure equal to run xt-1's. ``make noise-margins`` in the same checkout wrote the committed table again.
 
+A clean checkout of 6ec1d30 (top-40's flow) ran ``make signoff``: both levels ended in SIGNOFF PASS and 2 of 33 steps failed, ``crosstalk`` and ``flat-timing`` (setup -0.1 ps, above). A clean checkout of 87b9d20 (top-43's flow) beside the specification's lock then ran it again (run xt-9). The top's final DEF equalled top-43's by digest, both levels ended in SIGNOFF PASS, and 1 of 33 steps failed, ``crosstalk``, with xt-8's figures::
+
+   SIGNOFF PASS dtu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sirente_dtu: 31 passed; not applicable: frozen, antenna, rebuilt
+   PASS top buffers: 9352 repair, 26 planned repeaters, 3708 hold, 13086 together, at most 14000
+   PASS full power at SS: 20.50 mW, at most 23.9 mW
+   PASS idle power at SS: 11.3 % of full load (2.32 of 20.50 mW), limit 15 %
+   PASS setup every path: +10.0 ps at slow in func (u_axi_master.send_select[0]$_DFFE_PP_/D)
+   PASS hold every path: +6.1 ps at fast in func (g_dispatch[7].u_dispatch.entry[3][1]$_DFFE_PP_/SI)
+
+The top's cell area is 8,440.5 um2, its power on the workload at TT 123.23 mW, setup +21.7 ps and hold +5.0 ps. The sign-off record (``runs/signoff.csv``) holds top-40's figures, which lie within the record's tolerance of these.
+
 Not run
 -------
 
