@@ -133,7 +133,7 @@ top_glitch_screen = CORNERS=$(1) $(call layout,flow/$(LEVEL)/glitch_extract.tcl,
 # $(1): the flow's corner, $(2): the pass's starting database
 top_hold_modes = $(foreach mode,$(XT_HOLD_MODES),CORNERS=$(1) XT_HOLD_FROM=$(2) XT_HOLD_SDC=constraints/$(LEVEL)/$(mode).sdc \
 	XT_HOLD_OUT=eco_$(1)_$(mode)_hold $(call layout,flow/$(LEVEL)/crosstalk_hold_mode.tcl,eco_$(1)_$(mode)_hold) &&) true
-GLITCH_FLOW = flow/$(LEVEL)/glitch_extract.tcl flow/$(LEVEL)/crosstalk_hold_mode.tcl tools/crosstalk.tcl scripts/crosstalk.py scripts/glitch_sizing.py $(CROSSTALK_HOLD_TCL)
+GLITCH_FLOW = flow/$(LEVEL)/extract.tcl flow/$(LEVEL)/extract_session.tcl flow/$(LEVEL)/glitch_extract.tcl flow/$(LEVEL)/crosstalk_hold_mode.tcl tools/crosstalk.tcl scripts/crosstalk.py scripts/glitch_sizing.py scripts/rule_tracks.py $(CROSSTALK_HOLD_TCL)
 
 top-route:
 	$(call step,route,$(RESULTS_DIR)/groute.odb $(RESULTS_DIR)/groute_overflow.txt $(TOP_FLOW) $(COMMON_FLOW) flow/$(LEVEL)/route.tcl \
@@ -143,7 +143,10 @@ top-route:
 		$(call top_glitch_screen,slow,SS) && $(call top_glitch_screen,fast,FF) && \
 		python3 scripts/glitch_sizing.py --session SS $(RESULTS_DIR)/glitch_SS --session FF $(RESULTS_DIR)/glitch_FF \
 			--libs SS $(call kit_corner_libs,SS) --libs FF $(call kit_corner_libs,FF) --keep $(foreach pattern,$(GLITCH_SIZING_KEEP),'$(subst *,.*,$(pattern))') --margins $(GLITCH_SIZING_MARGINS) \
-			--out $(RESULTS_DIR)/glitch_sizing.tsv --report $(RESULTS_DIR)/glitch_sizing.txt > /dev/null && \
+			--rule-margins $(GLITCH_RULE_MARGINS) --rule-out $(RESULTS_DIR)/glitch_rule.txt --out $(RESULTS_DIR)/glitch_sizing.tsv --report $(RESULTS_DIR)/glitch_sizing.txt > /dev/null && \
+		python3 scripts/rule_tracks.py --def $(RESULTS_DIR)/route.def --nets $(RESULTS_DIR)/glitch_rule.txt --tech-lef $(TECH_LEF) \
+			--slice-lef $(SLICE_LEF) --slice-master $(SLICE_NAME) --spacing $(subst *,,$(GLITCH_RULE_SPACING)) --width $(subst *,,$(GLITCH_RULE_WIDTH)) \
+			--report $(RESULTS_DIR)/glitch_rule_tracks.txt > /dev/null && \
 		$(call top_hold_modes,slow,route) && \
 		ECO_FROM=route ECO_TO=eco_setup $(call layout_corner,slow,flow/$(LEVEL)/eco.tcl,eco_slow) && \
 		$(call top_hold_modes,fast,eco_setup) && \
