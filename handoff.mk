@@ -50,7 +50,7 @@ top-handoff:
 		$(TOP_BUILD)/final_slow.spef $(TOP_BUILD)/final_fast.spef $(SLICE_LEF) $(SLICE_VIEW_LIBS) $(SLICE_VIEW_SPEFS),\
 		$(HANDOFF_COPIES),$(handoff_copy))
 	$(call step,handoff_views,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final_slow.spef $(TOP_BUILD)/final_fast.spef \
-		$(SLICE_VIEW_LIBS) $(TOP_CONSTRAINTS)/func.sdc $(LOAD_INPUTS) flow/common/extract.tcl \
+		$(SLICE_VIEW_LIBS) $(TOP_CONSTRAINTS)/func.sdc $(LOAD_INPUTS) flow/sirente_dtu/extract.tcl flow/sirente_dtu/extract_session.tcl \
 		flow/sirente_dtu/config.mk flow/sirente_dtu/handoff_views.tcl,$(HANDOFF_VIEWS),$(handoff_views))
 	$(call step,handoff_sdc,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final_slow.spef $(SLICE_VIEWS)/$(SLICE_NAME)_SS.lib \
 		$(foreach mode,$(HANDOFF_MODES),constraints/$(DESIGN_NAME)/$(mode).sdc) $(LOAD_INPUTS) \

@@ -39,6 +39,9 @@ def main():
     parser.add_argument("--keep", nargs="*", default=[], help="instance name patterns that keep their cell")
     parser.add_argument("--margins", nargs="+", choices=("tight", "data"), default=["tight", "data"],
                         help="the receivers' margins whose nets get stronger drivers")
+    parser.add_argument("--rule-margins", nargs="*", choices=("tight", "data"), default=[],
+                        help="the receivers' margins whose nets over margin take the routing rule")
+    parser.add_argument("--rule-out", help="the nets that take the routing rule, one a line")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -51,6 +54,7 @@ def main():
             corners[entry[0]] = libraries
         needs = defaultdict(dict)
         reasons = defaultdict(set)
+        ruled = set()
         for corner, folder in args.session:
             if corner not in corners:
                 raise CheckError(f"no libraries for corner {corner}")
@@ -60,6 +64,8 @@ def main():
                     if row["peak_over_margin"] == "-" or float(row["peak_over_margin"]) <= 1.0:
                         continue
                     name = row["net"]
+                    if row["receiver_margin"] in args.rule_margins:
+                        ruled.add(name)
                     if row["receiver_margin"] not in args.margins:
                         reasons[name].add(f"held to the {row['receiver_margin']} margin, not sized")
                         continue
@@ -108,11 +114,15 @@ def main():
         with open(args.out, "w") as handle:
             for instance, master, cell, net in sorted(by_instance.values()):
                 handle.write(f"{instance}\t{master}\t{cell}\t{net}\n")
+        if args.rule_out:
+            with open(args.rule_out, "w") as handle:
+                for net in sorted(ruled):
+                    handle.write(f"{net}\n")
         left = defaultdict(int)
         for net, why in reasons.items():
             for reason in why:
                 left[reason] += 1
-        lines = [f"glitch sizing: {len(by_instance)} drivers changed"]
+        lines = [f"glitch sizing: {len(by_instance)} drivers changed, {len(ruled)} nets take the routing rule"]
         for reason, count in sorted(left.items()):
             lines.append(f"left: {count} nets, {reason}")
         Path(args.report).write_text("\n".join(lines) + "\n")

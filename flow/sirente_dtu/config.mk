@@ -126,7 +126,9 @@ export CTS_BUF_LIST = $(foreach size,2 3 4 6f 8 12 16f,BUFx$(size)_ASAP7_75t_L)
 export CTS_WIRE_LAYER = M5
 # Below 50 ps the builder pads the short branches up to the late ones, which adds about 50 ps of insertion.
 export CTS_MAX_SKEW = 50
-export SLICE_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
+# The slice's own wire behind its clock pin couples 0.93 fF, which put the eight pins behind a BUFx4 at 1.17 times
+# the clock margin in the glitch screen at SS (run xt-8).
+export SLICE_CLOCK_DELAY_CELL = BUFx6f_ASAP7_75t_R
 
 # Hold is repaired only where it misses the margin. Before routing, the estimates stray from the routed timing by
 # tens of picoseconds at single ends, in both directions, so no margin is kept there. The routed ECO keeps 6 ps, the
@@ -167,17 +169,21 @@ export XT_HOLD_KEEP_SLACK = 200
 # changed 3 registers (run top-41); most of those ends were kept from padding by the setup paths' nets (run top-42).
 export XT_HOLD_MODES = func shift mbist
 
-# The routed top's drivers are sized against two thirds of the crosstalk check's glitch margins. The flow's own
-# extraction spreads each net's couplings along its wire, where the sign-off run's puts them further from the driver,
-# and on release 1.4's top the check read the nets over margin 25 to 32 % higher (median) than the flow's screen,
-# and under 50 % higher at nine nets in ten. Spares and the planned repeaters keep their cells.
-export GLITCH_SIZING_MARGIN_DATA = 0.167,0.167
-export GLITCH_SIZING_MARGIN_TIGHT = 0.10,0.10
+# The routed top's drivers are sized against the crosstalk check's glitch margins, on the same extraction as the
+# sign-off run's. Spares and the planned repeaters keep their cells.
+export GLITCH_SIZING_MARGIN_DATA = 0.25,0.25
+export GLITCH_SIZING_MARGIN_TIGHT = 0.15,0.15
 export GLITCH_SIZING_KEEP = $(SPARE_CELLS) repeater_*
 # Only the nets into clock pins, clock gate enables and the slices' test mode get stronger drivers. Sizing the drivers
 # of every net over margin as well (run top-36, 3,507 cells, 218 um2) brought 1,593 nets under the check's margin at
 # SS, but the routes that the ECO made again put 1,144 others over it, and it left too little area for hold padding.
 export GLITCH_SIZING_MARGINS = tight
+# The same nets are routed again under a rule of double spacing on every layer, which keeps each neighbour one track
+# further away. Double width as well made the router draw the wires at the default width and move them to the lower
+# layers (run top-44).
+export GLITCH_RULE_MARGINS = tight
+export GLITCH_RULE_SPACING = *2
+export GLITCH_RULE_WIDTH = *1
 
 export CLOCK_PORT_SKEW_LIMIT = 50
 export CLOCK_SLEW_LIMIT = 60

@@ -1,5 +1,5 @@
 source flow/sirente_dtu/load.tcl
-source flow/common/extract.tcl
+source flow/sirente_dtu/extract.tcl
 source $::env(CROSSTALK_HOLD_TCL)
 set results $::env(RESULTS_DIR)
 

@@ -1,5 +1,5 @@
 source flow/sirente_dtu/load.tcl
-source flow/common/extract.tcl
+source flow/sirente_dtu/extract.tcl
 set results $::env(RESULTS_DIR)
 
 read_db $results/$::env(ECO_FROM).odb
@@ -51,6 +51,27 @@ if {$corner eq "slow"} {
     puts "glitch sizing: $sized drivers changed"
     # the larger inputs slow the stages before them
     repair_design
+}
+
+# Nets into clock-class receivers that the screen finds over margin are routed again under a rule of wider spacing,
+# which takes most of their coupling away.
+set ruled {}
+if {$corner eq "slow"} {
+    create_ndr -name glitch_rule -spacing $::env(GLITCH_RULE_SPACING) -width $::env(GLITCH_RULE_WIDTH)
+    set in [open $results/glitch_rule.txt]
+    foreach name [split [string trim [read $in]] \n] {
+        if {$name eq ""} {
+            continue
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "glitch rule: no net $name"
+        }
+        assign_ndr -ndr glitch_rule -net $name
+        lappend ruled $net
+    }
+    close $in
+    puts "glitch rule: [llength $ruled] nets"
 }
 
 # Hold padding where switching neighbours take an end under its target (specification, section Crosstalk). The
@@ -300,6 +321,9 @@ foreach inst [$block getInsts] {
             }
         }
     }
+}
+foreach net $ruled {
+    dict set touched [$net getName] $net
 }
 set out [open $results/eco_${corner}_nets.txt w]
 puts $out "[dict size $touched] nets routed again"

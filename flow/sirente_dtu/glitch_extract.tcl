@@ -1,5 +1,5 @@
 source flow/sirente_dtu/load.tcl
-source flow/common/extract.tcl
+source flow/sirente_dtu/extract.tcl
 set results $::env(RESULTS_DIR)
 set corner $::env(CORNERS)
 

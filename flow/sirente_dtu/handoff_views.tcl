@@ -1,5 +1,5 @@
 source flow/sirente_dtu/load.tcl
-source flow/common/extract.tcl
+source flow/sirente_dtu/extract.tcl
 set handoff $::env(HANDOFF_DIR)
 set corner $::env(VIEW_CORNER)
 set design $::env(DESIGN_NAME)
