@@ -150,7 +150,8 @@ top-route:
 		$(call top_hold_modes,slow,route) && \
 		ECO_FROM=route ECO_TO=eco_setup $(call layout_corner,slow,flow/$(LEVEL)/eco.tcl,eco_slow) && \
 		$(call top_hold_modes,fast,eco_setup) && \
-		ECO_FROM=eco_setup ECO_TO=final $(call layout_corner,fast,flow/$(LEVEL)/eco.tcl,eco_fast) && \
+		ECO_FROM=eco_setup ECO_TO=eco_hold $(call layout_corner,fast,flow/$(LEVEL)/eco.tcl,eco_fast) && \
+		ECO_FROM=eco_hold ECO_TO=final ECO_RESTORE=1 $(call layout_corner,slow,flow/$(LEVEL)/eco.tcl,eco_restore) && \
 		python3 flow/common/gds.py $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.gds > $(RESULTS_DIR)/gds.log 2>&1 \
 		$(foreach corner,$(LAYOUT_CORNERS),&& $(call layout_corner,$(corner),flow/$(LEVEL)/spef.tcl,spef_$(corner))))
 
