@@ -126,9 +126,7 @@ export CTS_BUF_LIST = $(foreach size,2 3 4 6f 8 12 16f,BUFx$(size)_ASAP7_75t_L)
 export CTS_WIRE_LAYER = M5
 # Below 50 ps the builder pads the short branches up to the late ones, which adds about 50 ps of insertion.
 export CTS_MAX_SKEW = 50
-# The slice's own wire behind its clock pin couples 0.93 fF, which put the eight pins behind a BUFx4 at 1.17 times
-# the clock margin in the glitch screen at SS (run xt-8).
-export SLICE_CLOCK_DELAY_CELL = BUFx6f_ASAP7_75t_R
+export SLICE_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
 
 # Hold is repaired only where it misses the margin. Before routing, the estimates stray from the routed timing by
 # tens of picoseconds at single ends, in both directions, so no margin is kept there. The routed ECO keeps 6 ps, the

@@ -14,11 +14,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 # in one with the fast corner alone, because with both corners loaded the fast corner takes the slow corner's clock
 # latencies and shows hold misses that do not exist.
 set corner $::env(CORNERS)
-extract_spef $results/eco_$corner.spef
+set restore [expr {[info exists ::env(ECO_RESTORE)] && $::env(ECO_RESTORE) eq "1"}]
+set pass [expr {$restore ? "restore" : $corner}]
+extract_spef $results/eco_$pass.spef
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-report_worst_slack -max > $results/eco_${corner}_before.txt
-report_worst_slack -min >> $results/eco_${corner}_before.txt
+report_worst_slack -max > $results/eco_${pass}_before.txt
+report_worst_slack -min >> $results/eco_${pass}_before.txt
 
 # fillers out first, so that new cells find room in the rows
 remove_fillers
@@ -29,7 +31,7 @@ foreach inst [$block getInsts] {
 }
 
 # stronger drivers for the nets over their glitch margin, from the screen of the routed top
-if {$corner eq "slow"} {
+if {$pass eq "slow"} {
     set db [ord::get_db]
     set sized 0
     set in [open $results/glitch_sizing.tsv]
@@ -56,7 +58,7 @@ if {$corner eq "slow"} {
 # Nets into clock-class receivers that the screen finds over margin are routed again under a rule of wider spacing,
 # which takes most of their coupling away.
 set ruled {}
-if {$corner eq "slow"} {
+if {$pass eq "slow"} {
     create_ndr -name glitch_rule -spacing $::env(GLITCH_RULE_SPACING) -width $::env(GLITCH_RULE_WIDTH)
     set in [open $results/glitch_rule.txt]
     foreach name [split [string trim [read $in]] \n] {
@@ -250,7 +252,60 @@ proc keep_paths {entries limit} {
 }
 
 set keep_file $results/eco_setup_keep.txt
-if {$corner eq "fast"} {
+if {$restore} {
+    # A padding cell of the fast pass costs at SS about twice its delay at FF, and once routed it can be slower than
+    # the pass estimated (run top-46: an HB2xp67 of 135.5 ps at SS took u_ingest.entry_func[0][7] from +112.3 to
+    # -13.3 ps of setup). Each end under the setup margin here has the fast pass's padding cells in front of it made
+    # smaller, the largest first, down to the smallest.
+    set in [open $results/eco_fast_padding.txt]
+    set padding [dict create]
+    foreach name [split [string trim [read $in]] \n] {
+        dict set padding $name 1
+    }
+    close $in
+    set cells $::env(HOLD_BUFFER_CELLS)
+    set changed 0
+    set log [open $results/eco_restore.txt w]
+    set ends [sta::find_timing_paths -path_delay max -group_path_count 100000000 -endpoint_path_count 1 \
+        -slack_max $::env(XT_HOLD_SETUP_MARGIN)]
+    foreach end $ends {
+        set pin [$end pin]
+        if {[$pin is_top_level_port]} {
+            continue
+        }
+        while {[get_property $pin slack_max] < $::env(XT_HOLD_SETUP_MARGIN)} {
+            set largest ""
+            set rank 0
+            set net [get_nets -quiet -of_objects $pin]
+            while {$net ni {"" NULL}} {
+                set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+                if {$driver eq ""} {
+                    break
+                }
+                set name [get_full_name [get_cells -of_objects $driver]]
+                if {![dict exists $padding $name]} {
+                    break
+                }
+                set inst [$block findInst $name]
+                set index [lsearch -exact $cells [[$inst getMaster] getName]]
+                if {$index > $rank} {
+                    set rank $index
+                    set largest $inst
+                }
+                set net [get_nets -quiet -of_objects [get_pins -of_objects [get_cells $name] -filter "direction == input"]]
+            }
+            if {$largest eq ""} {
+                puts $log "[get_full_name $pin]: [format %.1f [get_property $pin slack_max]] ps, no padding cell to make smaller"
+                break
+            }
+            puts $log "[get_full_name $pin]: [format %.1f [get_property $pin slack_max]] ps, [$largest getName] to [lindex $cells [expr {$rank - 1}]]"
+            $largest swapMaster [[ord::get_db] findMaster [lindex $cells [expr {$rank - 1}]]]
+            incr changed
+        }
+    }
+    puts $log "$changed padding cells made smaller"
+    close $log
+} elseif {$corner eq "fast"} {
     set in [open $keep_file]
     set entries [split [string trim [read $in]] \n]
     close $in
@@ -265,6 +320,13 @@ if {$corner eq "fast"} {
     foreach object $kept {
         $object setDoNotTouch 0
     }
+    set out [open $results/eco_fast_padding.txt w]
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            puts $out [$inst getName]
+        }
+    }
+    close $out
 } else {
     source $::env(ECO_REPAIR_TCL)
     # The fast pass does not see an end that misses hold at the slow corner alone, such as a port register clocked
@@ -325,7 +387,7 @@ foreach inst [$block getInsts] {
 foreach net $ruled {
     dict set touched [$net getName] $net
 }
-set out [open $results/eco_${corner}_nets.txt w]
+set out [open $results/eco_${pass}_nets.txt w]
 puts $out "[dict size $touched] nets routed again"
 close $out
 global_route -start_incremental
@@ -339,7 +401,7 @@ global_route -end_incremental
 
 filler_placement $::env(FILL_CELLS)
 global_connect
-detailed_route -output_drc $results/eco_${corner}_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+detailed_route -output_drc $results/eco_${pass}_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 global_connect
 check_placement
