@@ -817,16 +817,16 @@ The check's tables give these classes. Each has a cause and a fix, and each fix 
      - Shorter paths: more pipeline stages in the merge chain, the AXI master and the dispatch queues, which is an RTL and latency change that this release excludes. A repair of the whole top under the tool's aim (a trial, not an attempt) reached -264.5 ps from -642.1 ps at global route, after resizing 21,345 cells and adding 3,586 hold buffers.
    * - hold with neighbours counted, top (249 ends at FF, -27.3 ps, the scan hops of the eviction buffers and the watermark; 55 at SS, -41.5 ps, the skid buffer's inputs and the reset synchronizers), flat (120 at FF)
      - Early edges hastened by the same term, at ends with under 30 ps of quiet hold slack.
-     - Hold padding at each corner in the coupled reading, to no margin. The trial top-35 closed every hold end in ``func`` with 467 hold buffers (66 at SS, 401 at FF). It cost 54.4 ps of quiet setup (-54.4 ps at ``u_axi_master.send_select[0]``) and left 9 pins over the 320 ps slew limit, so it was not kept. The padding of section Fixes in the top, through a hold uncertainty at each register and the plain hold repair with setup kept, left 5 top ends (all in ``shift``) and 1 flat end under zero at FF in run top-43, with 2,034 hold buffers and the quiet setup slack at +21.7 ps.
+     - Hold padding at each corner in the coupled reading, to no margin. The trial top-35 closed every hold end in ``func`` with 467 hold buffers (66 at SS, 401 at FF). It cost 54.4 ps of quiet setup (-54.4 ps at ``u_axi_master.send_select[0]``) and left 9 pins over the 320 ps slew limit, so it was not kept. The padding of section Fixes in the top, through a hold uncertainty at each register and the plain hold repair with setup kept, left 5 top ends (all in ``shift``) and 1 flat end under zero at FF in run top-43, on the flow's own extraction. On the sign-off run's extraction (run top-49) it leaves none, with 2,395 hold buffers and the quiet setup slack at +12.7 ps.
    * - glitches at clock gate enables, top (341 of 510 at SS, worst 3.18 times the margin)
      - Enables of the inferred gates are driven by small cells over long wires beside busy buses, and held to the tight margin.
-     - A stronger driver at each victim, or the enable's logic moved beside its gate: 341 cells at the top. Run top-40 gave 104 clock-class nets stronger drivers, and 303 enables stayed over margin.
+     - A stronger driver at each victim, or the enable's logic moved beside its gate: 341 cells at the top. Run top-40 gave 104 clock-class nets stronger drivers, and 303 enables stayed over margin. Run top-49 sized 129 drivers against the check's margins on the sign-off run's extraction and routed the 389 clock-class nets over margin again under a rule of double spacing, and 125 enables stayed over margin at SS (168 at FF).
    * - glitches at data inputs, top (4,102 of 42,947 at SS) and slice (450 of 15,229), nets into slice pins (223 of 450)
      - Weak holding drivers on nets whose coupling is over half their capacitance (a median of 70 % at the top). Of the top's 4,678 nets over margin in ``func`` at SS, 3,692 hold through a driver of more resistance than their wire (``INVx2``, ``BUFx2``, ``SDFHx1`` and ``INVx1`` outputs the most), and 986 through more wire than driver. In the slice it is 528 and 300.
      - A stronger driver for the first kind, about 4,200 cells at the two levels, each adding its input's capacitance to the stage before; spacing or a repeater for the second, about 1,300 nets, more tracks than the channels have to spare (the top's route already leaves 1 track over). Run top-36 gave 3,507 top drivers the cell that the screen asked for. The top's nets over margin at SS fell only from 4,681 to 4,231, because the ECO's new routes put 1,144 other nets over it, and most sized nets that stayed over hold their coupling far along the wire.
    * - clock nets, top (10 of 2,372 at SS, 6 at FF) and slice (15 of 195 at SS, 27 at FF)
      - Leaf nets of the trees beside signal wires at default width and spacing.
-     - A non-default rule of double spacing on the named leaf nets, one more track for each leaf run, counted against the channels' tracks before a layout.
+     - A non-default rule of double spacing on the named leaf nets, two more tracks for each ruled run, counted against the channels' tracks before a layout. In run top-49 the top's named clock nets took the rule with the enables, and the clock pins over margin fell to 8 at SS and 0 at FF. The eight are the slices' clock pins, whose coupling lies inside the slice (section Fixes in the top). The slice's own clock nets need a new layout of the slice, which was not made.
    * - the planned trunks (2 of 21 at SS), slice nets under the top's wires (275 of 762 at SS)
      - Long trunk hops; M6 wires crossed by the top's M7 buses over the middle columns.
      - Trunk repeaters at shorter hops; the slice's own spacing under the buses.
@@ -836,13 +836,52 @@ The tool's cures are not put back. The cure setting covers the whole design and 
 Fixes in the top
 ~~~~~~~~~~~~~~~~
 
-Two fixes stand in the top's flow, both in the route step and both with the check's own readings, so that each rests on the figures that the check will judge.
+Three fixes stand in the top's flow, all in the route step and all with the check's own readings, so that each
+rests on the figures that the check will judge. Every extraction of the top's flow is made by OpenROAD's extractor
+from a DEF of the layout, as the sign-off run's is, because the layout tool's own extraction read 9 % more
+capacitance and 23 % less coupling than the sign-off run's (medians, run top-43), and the ECO's readings on it missed
+the hold ends that the check then found.
 
-Before the ECO, the routed top is extracted at SS and FF and screened with the check's session and glitch screen, under the flow's constraints, which leave the test pins free. The screen gives each net over margin the share of its driver's holding resistance at which it would meet the margin. The driver of a net into a clock pin, a clock gate's enable or a slice's test mode takes the weakest cell of its own kind and threshold voltage that meets that share at both corners, in the ECO's first pass, and the stages ahead of it are repaired for slew. The flow's extraction spreads each net's coupling along its wire and the sign-off run's puts it further from the driver, so on release 1.4's top the check read peaks 25 to 32 % (median) above the flow's screen. The flow therefore sizes against two thirds of the check's margins. Spares and the planned repeaters keep their cells. Data nets keep their drivers. Sizing them too (run top-36, 3,507 cells) brought 1,593 nets under margin, but the ECO's new routes put 1,144 others over it, and it cost the 218 um2 of cell area that the hold padding needs.
+Before the ECO, the routed top is extracted at SS and FF and screened with the check's session and glitch screen,
+under the flow's constraints, which leave the test pins free. The screen gives each net over margin the share of its
+driver's holding resistance at which it would meet the margin. The driver of a net into a clock pin, a clock gate's
+enable or a slice's test mode takes the weakest cell of its own kind and threshold voltage that meets that share at
+both corners, in the ECO's first pass, and the stages ahead of it are repaired for slew. The same nets are routed
+again in that pass under a non-default rule of double spacing on every layer, which keeps the tracks on both sides
+of each wire free. Spares and the planned repeaters keep their cells, and data nets keep their drivers and their
+routes. Sizing every net over margin (run top-36, 3,507 cells) brought 1,593 nets under margin, but the ECO's new
+routes put 1,144 others over it, and it cost the 218 um2 of cell area that the hold padding needs.
 
-Each ECO pass then reads every hold end with up to 300 ps of quiet slack without and with the crosstalk term, as the check's sessions do, under the flow's constraints and, in sessions of their own before the pass, under each mode's, and ends the aim before it repairs. Each end takes the largest change of these readings. An end whose coupled reading is under its target gets a hold uncertainty of its own on its register's clock pin, larger than the constraints' 8 ps by what the neighbours take, and the plain hold repair pads it. The target is the check's tolerance of 2 ps. At FF an end launched from a slice has 25 ps more and one launched from a port 10 ps more, because the top reads a slice through its view, which has none of the slice's own crosstalk, and reads a port from the budgets' reference. In run top-36 the flat reading fell up to 31.4 and 9.5 ps below the top's at such ends. During the padding no existing cell may change, and no net on a path with under 200 ps of setup slack at SS may take a buffer, except the net into a padded pin, whose buffer drives that pin alone. The slow pass's padding leaves 30 ps of setup slack, and the fast pass pads a register only where every end that the padding delays has at least twice the missing slack plus 70 ps of setup slack at SS, because a hold buffer is about twice as slow at SS as at FF and the ECO reads setup up to 20 ps above flat timing. The derivations and the trials behind each figure are in ``flow/sirente_dtu/config.mk`` and the run record (runs top-36 to top-43).
+The rule's tracks are counted on the routed top before the ECO, by region and layer (``scripts/rule_tracks.py``,
+written by the route step). In run top-49 the 389 ruled nets take at most 4.3 % of M6's tracks in the margins and
+2.0 % of M5's in the channels, and none run over a slice. The global route, which comes before the rule, reads
+1 track over in 1 gcell as in release 1.4.
 
-On run top-43 (check xt-8) every hold end of the top in ``func`` and ``mbist`` meets zero with neighbours counted at both corners, 5 ends in ``shift`` at FF do not (-4.2 ps), and flat hold has 1 end at -0.3 ps. At those ends the flow's extraction reads a smaller change than the sign-off run's. The padding added 1,920 hold buffers at FF and 114 at SS, the sign-off command's setup slack is +21.7 ps and flat setup +10.0 ps. The clock gate enables over margin fell from 341 to 302, and setup with neighbours counted and the data nets' glitches stayed as in release 1.4.
+Each ECO pass then reads every hold end with up to 300 ps of quiet slack without and with the crosstalk term, as
+the check's sessions do, under the flow's constraints and, in sessions of their own before the pass, under each
+mode's, and ends the aim before it repairs. Each end takes the largest change of these readings. An end whose
+coupled reading is under its target gets a hold uncertainty of its own on its register's clock pin, larger than the
+constraints' 8 ps by what the neighbours take, and the plain hold repair pads it. The target is the check's
+tolerance of 2 ps. At FF an end launched from a slice has 25 ps more and one launched from a port 10 ps more,
+because the top reads a slice through its view, which has none of the slice's own crosstalk, and reads a port from
+the budgets' reference. In run top-36 the flat reading fell up to 31.4 and 9.5 ps below the top's at such ends.
+During the padding no existing cell may change, and no net on a path with under 200 ps of setup slack at SS may take
+a buffer, except the net into a padded pin, whose buffer drives that pin alone. The slow pass's padding leaves
+30 ps of setup slack, and the fast pass pads a register only where every end that the padding delays has at least
+twice the missing slack plus 70 ps of setup slack at SS, because a hold buffer is about twice as slow at SS as at
+FF and the ECO reads setup up to 20 ps above flat timing. A third pass at SS, on the routed and extracted result,
+makes the fast pass's padding cells smaller, the largest first, in front of every end under 30 ps of setup, since a
+routed delay cell can take twice what the fast pass estimated (run top-46). The derivations and the trials behind
+each figure are in ``flow/sirente_dtu/config.mk`` and the run record (runs top-36 to top-49).
+
+On run top-49 (check xt-13) every hold end of the top and of the flat run meets zero with neighbours counted, in
+every mode at both corners (+3.7 ps at the top and +0.9 ps flat at FF). The padding added 2,231 hold buffers at
+FF and 164 at SS, the sign-off command's setup slack is +12.7 ps and flat setup +9.6 ps. The clock gate enables
+over margin at SS fell from 302 to 125 and the clock pins from 10 to 8. The eight are the slices' clock pins, each
+behind a ``BUFx4`` delay buffer, where the slice's own wire behind the pin couples 0.93 fF, which the flow's screen
+does not see. A ``BUFx6f`` there holds them under margin, but as the delay cell it took the global route's overflow
+from 1 to 4 tracks (run top-45), and swapped in at the ECO it took the buffer classes over 14,000 (run top-48).
+Setup with neighbours counted and the data nets' glitches stay about as in release 1.4.
 
 Modes
 -----

@@ -506,3 +506,63 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0 router, 0 beyond stock blocks
      - cell area 8,440.5 um2; buffer classes 13,086; power 20.50 mW full, 2.32 mW idle at SS
      - ``crosstalk.rst``
+   * - top-44, xt-10
+     - ``sirente_dtu``
+     - the flow's extraction made as the sign-off run's; drivers sized to the check's glitch margins; a rule of double width and spacing on 389 clock-class victims; sign-off parasitics and slack checks
+     - +26.3 (sign-off), -432.4 with neighbours counted
+     - 0
+     - +6.2 ps FF (sign-off); with neighbours +3.8 ps FF top, +1.6 ps flat
+     - 1 in 1 gcell
+     - 0 router
+     - ruled wires drawn at the default width on M2 to M4; 4,531 top nets over their glitch margin at SS, 172 enables
+     - ``crosstalk.rst``
+   * - top-45, xt-11
+     - ``sirente_dtu``
+     - rule of double spacing alone, slice clock delay cell ``BUFx6f``; sign-off parasitics and slack checks, flat timing
+     - +17.9 (sign-off), +14.1 flat, -333.2 with neighbours counted
+     - 0
+     - +6.1 ps FF (sign-off); with neighbours +2.5 ps FF top, +0.3 ps flat
+     - 4 in 4 gcells
+     - 0 router
+     - 4,450 top nets over margin at SS, 131 enables, 0 clock pins
+     - ``crosstalk.rst``
+   * - top-46
+     - ``sirente_dtu``
+     - delay cell ``BUFx4``, the last one before each slice clock pin swapped to ``BUFx6f`` in the ECO; route step only
+     - -13.3 (flow's final timing)
+     - 
+     - +6.4 ps FF (flow)
+     - 1 in 1 gcell
+     - 0 router
+     - an ``HB2xp67`` padding cell of 135.5 ps at SS on ``u_ingest.entry_func[0][7]``
+     - ``crosstalk.rst``
+   * - top-47
+     - ``sirente_dtu``
+     - the fast pass checks each end's added hold slack against its setup slack; route step only
+     - -13.3 (flow's final timing)
+     - 
+     - +6.4 ps FF (flow)
+     - 1 in 1 gcell
+     - 
+     - the check read 30.9 ps of padding where the routed figure is 50.4 ps
+     - ``crosstalk.rst``
+   * - top-48, xt-12
+     - ``sirente_dtu``
+     - a third ECO pass at SS makes padding cells smaller in front of ends under 30 ps of setup; sign-off parasitics and slack checks, flat timing
+     - +9.7 (sign-off), +8.1 flat, -431.1 with neighbours counted
+     - 0
+     - +6.4 ps FF (sign-off); with neighbours +3.7 ps FF top, -3.5 ps flat (3 ends)
+     - 1 in 1 gcell
+     - 0 router
+     - buffer classes 14,065, over 14,000; 4,520 top nets over margin at SS
+     - ``crosstalk.rst``
+   * - top-49, xt-13
+     - ``sirente_dtu``
+     - as top-48 without the swap at the slice clock pins; sign-off parasitics and slack checks, flat timing
+     - +12.7 (sign-off), +9.6 flat, -436.6 with neighbours counted
+     - 0
+     - +6.4 ps FF (sign-off); with neighbours +9.9 ps SS, +3.7 ps FF top, +0.9 ps flat
+     - 1 in 1 gcell
+     - 0 router
+     - buffer classes 13,469; 4,526 top nets over margin at SS, 125 enables, 8 clock pins
+     - ``crosstalk.rst``

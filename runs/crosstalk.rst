@@ -146,6 +146,125 @@ The clean-checkout ``make signoff`` of top-40's commit (6ec1d30) then failed fla
 
 The same 5 ``shift`` ends of the top miss (-4.2 ps), flat hold misses by 0.3 ps at the one end, and 20 registers were left unpadded for their setup. The padding took 1,920 hold buffers at FF and 114 at SS.
 
+The sign-off extraction in the flow, and a rule for the clock-class victims
+---------------------------------------------------------------------------
+
+The ECO's readings rested on the layout tool's own extraction. Against the sign-off run's SPEF of top-43, net by
+net, it read 9 % more total capacitance and 23 % less coupling (medians), with resistance within 2 %, and no
+option of its extractor closed the gap (tools/, section Extraction of the top). OpenROAD's extractor with the kit's
+rules and the platform's via resistances wrote a SPEF equal to the sign-off run's but for its date. From run top-44
+on, every extraction of the top's flow is made that way, so that the glitch screen and the hold readings before each
+ECO pass see the couplings that the check sees. The glitch sizing therefore takes the check's own margins in place
+of two thirds of them, and the nets into clock-class receivers that the screen finds over margin at either corner
+are routed again in the slow pass under a non-default rule of double spacing. Every run below rebuilt the top from
+synthesis with 8 threads, went through the sign-off command's parasitics and slack checks, and was read by the
+check with the slice of xt-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - top-44, xt-10
+     - the flow's extraction is the sign-off run's; drivers sized to the check's margins (129 cells); 389 clock-class
+       victims under a rule of double width and spacing
+     - hold with neighbours at least 0 at both levels and flat (+3.8 ps top, +1.6 ps flat at FF); enables over
+       margin 302 to 172 at SS; the router drew the ruled wires at the default width and took them down to M2 to M4
+   * - top-45, xt-11
+     - rule of double spacing alone; the slice clock delay cell a ``BUFx6f`` in place of a ``BUFx4``
+     - hold at least 0 everywhere (+2.5 ps top, +0.3 ps flat at FF); enables 131 and clock pins 0 at SS; coupled
+       setup -333.2 ps at the top; global-route overflow 4 tracks in 4 gcells, over release 1.4's 1 in 1
+   * - top-46
+     - delay cell a ``BUFx4`` again, and the ECO gives the last one in front of each slice clock pin a ``BUFx6f``
+     - overflow 1 in 1, but the flow's final setup at SS -13.3 ps behind a padding cell of the fast pass
+   * - top-47
+     - the fast pass checks each end's added hold slack, twice over, against its setup slack at SS
+     - the same -13.3 ps: the pass read 30.9 ps added at the end, where the routed padding added 50.4 ps
+   * - top-48, xt-12
+     - a third ECO pass at SS makes the fast pass's padding cells smaller in front of every end under 30 ps of setup
+     - sign-off setup +9.7 ps; flat hold -3.5 ps at FF (3 ends from ``wr_addr``); buffer classes 14,065, over 14,000
+   * - top-49, xt-13
+     - as top-48 without the ``BUFx6f`` at the slice clock pins
+     - every figure below
+
+In top-44 the readings before each pass named the ends that xt-8 had left. The ECO padded 1,262 registers at FF
+against 1,095 in top-43, and the check read every hold end of the top and of the flat run at or above zero in every
+mode at both corners. The rule of double width, though, was drawn at the default width on every segment (the width
+table of M6 and M7 has no 0.064 um), and the ruled nets moved from M6 down to M2, M3 and M4: ``net9129`` lost most
+of its coupling (21.5 to 8.4 fF) but went from 2.35 to 6.74 kOhm of wire, so that 172 enables stayed over margin.
+Top-45 kept the default width, and the enables over margin fell to 131.
+
+The eight clock pins still over margin are the slices' ``clk`` pins, each behind a ``BUFx4`` delay buffer of the
+top's slice clock balance. The net outside is 1.1 fF, but the slice's own wire behind the pin couples 0.93 fF, which
+the flow's screen does not see, since it reads neither level's wires across the boundary. A ``BUFx6f`` holds them
+under margin (top-45), but as the delay cell it moved the tree's buffers and took the global route's overflow from 1
+to 4 tracks, a new miss under the release's bound. Swapped in at the ECO instead (top-46 to top-48), it changed the
+slices' clock arrivals, the fast pass padded 1,533 registers against 1,249, and the buffer
+classes came to 14,065. Top-49 leaves these eight pins over margin.
+
+Top-46 showed a fault of the fast pass's guard. It pads a register only where every end's setup slack at SS covers
+twice the padding that the end needs, but the hold repair put an ``HB2xp67`` on ``u_ingest.entry_func[0][7]`` D,
+which needed little, and once routed that cell took 135.5 ps at SS, so setup fell from +112.3 to -13.3 ps. A check
+in the fast pass itself (top-47) read the end's added hold slack on the estimated wires as 30.9 ps where the routed
+figure is 50.4 ps, and let it stand. Top-48 adds a third ECO pass at SS on the routed and extracted result, which
+makes the fast pass's padding cells smaller, the largest first, in front of every end under 30 ps of setup. It
+changed two cells, and the end read +19.9 ps.
+
+Check xt-13 on top-49::
+
+   sirente_dtu: FAIL
+     func SS setup 29299 6533 639 0 -436.6 104.9 104.6 -436.6 -541.1
+     func SS hold 29293 0 639 0 9.9 45.3 45.6 10.3 -35.4
+     func FF hold 29293 0 639 0 3.8 9.5 9.5 3.8 -5.8
+     shift FF hold 29295 0 639 0 3.7 9.5 9.5 3.7 -5.8
+   flat: FAIL
+     func SS setup 84259 6606 0 0 -322.4 nan 104.6 -322.4 -427.0
+     func SS hold 84253 0 0 0 13.7 nan 75.6 13.7 -61.9
+     func FF hold 84253 0 0 0 1.0 nan 14.3 1.0 -13.3
+     shift FF hold 84255 0 0 0 0.9 nan 14.3 0.9 -13.4
+   sirente_dtu func SS: FAIL, 48733 nets, 4526 over margin, 59 not screened; worst net13552 2.34 0.221 0.0945
+   sirente_dtu func FF: FAIL, 48733 nets, 4872 over margin, 59 not screened; worst net13552 2.61 0.301 0.115
+
+Every hold end of the top and of the flat run meets zero with neighbours counted, in every mode at both corners,
+and the slice's did already (+7.8 ps). The flat run's thinnest end is ``u_ingest.entry_addr[0][13]`` at +0.9 ps in
+``shift`` at FF. Setup with neighbours counted is as before. The top's nets over their glitch margin at SS are
+4,526 against 4,701 in top-43: clock gate enables 302 to 125, clock pins 10 to 8 (the slice pins above), data
+inputs 4,278 to 4,224. At FF the clock pins are 0 and the enables 168. The sign-off command's slack check reads
++12.7 ps of setup and +6.4 ps of hold, flat timing +9.6 and +6.4 ps, and the three buffer classes hold 13,469
+cells (9,352 repair, 26 planned repeaters, 4,091 hold). The global route reads 1 track over in 1 gcell.
+
+The rule's tracks were counted on the routed top before the ECO (``glitch_rule_tracks.txt`` of the route step,
+``scripts/rule_tracks.py``). Each ruled wire keeps the tracks on both sides free, two more tracks for its length.
+The most that the 389 nets take is 4.3 % of M6 in the margins and 2.0 % of M5 in the channels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - channels, ruled wire (um) and share of the tracks
+     - 1,092, 0.7 %
+     - 2,878, 1.4 %
+     - 2,044, 1.4 %
+     - 3,015, 2.0 %
+     - 513, 0.5 %
+     - 1,272, 1.1 %
+   * - margins
+     - 1,406, 0.7 %
+     - 2,073, 0.9 %
+     - 5,478, 3.1 %
+     - 1,594, 0.9 %
+     - 5,738, 4.3 %
+     - 560, 0.4 %
+
+No ruled wire runs over a slice. Routed under the rule the same nets took 31,678 um, against 27,661 um before it.
+
 The check in make signoff
 -------------------------
 
@@ -166,4 +285,9 @@ The top's cell area is 8,440.5 um2, its power on the workload at TT 123.23 mW, s
 Not run
 -------
 
-No new layout of the slice and no clock routing rule were tried, and no net was spaced, shielded or given a repeater for its glitch. The ECO's readings take no second reading with the clocks asynchronous, and rest on the flow's extraction, which reads a smaller change than the sign-off run's at the ends that top-43 leaves. The check's judgement of the flat run has no sign-off reading to compare with, so its ends are judged by the coupled reading alone.
+No new layout of the slice was tried, so its 828 nets over margin and its 15 clock nets among them stay. The
+rule of double spacing went only on the top's nets into clock-class receivers that the screen names. No rule went
+on the clock trees, no data net was spaced or shielded, and no net was given a repeater for its glitch. The flow's
+glitch screen sees no coupling across the slice boundary, which leaves the eight slice clock pins over margin. The
+ECO's readings take no second reading with the clocks asynchronous. The check's judgement of the flat run has no
+sign-off reading to compare with, so its ends are judged by the coupled reading alone.

@@ -8,7 +8,7 @@ The picture is the routed top of release 1.4 with its eight slices (run top-34),
 
 **Status: release 1.4 (commit c63a1fc) passes every check but one item, and is not signed off on that item.** Release 1.4 lays the top out again on a plan of its long nets, with release 1.3's function in its RTL and release 1.2's slice (specification, sections Long nets of the top and Release 1.4). From one clean-checkout `make signoff`, the slice (run slice-12) and the top (run top-34) end in SIGNOFF PASS, all 32 project steps pass and `signoff run --release` passes at both levels. The top's repair, planned repeater and hold cells fell from 20,283 to 11,059 (bound 14,000), its cell area from 9,155.9 to 8,289.3 um2 (goal 8,700), and the design's standard-cell power at full load from 21.80 to 20.40 mW at SS. The item open is the top's global route, which leaves 1 track over in 1 gcell (release 1.2 and 1.3: 20 in 19) after three attempts, so `make signoff` and `make handoff` still route with `ALLOW_ROUTE_CONGESTION=1` (`signoff/pending`); the detailed route closes it with no violation. Release 1.3 (commit ae40dfa, tag `v1.3`), 1.2 (83c0862, `v1.2`), 1.1 (2ced867, `v1.1`) and 1.0 (9a96917, `v1.0`) are kept as records (below). The release 1.4 record, with its generated before-and-after table against release 1.3, is `runs/release_1_4.rst`.
 
-**Crosstalk is judged by the project's own check, `make crosstalk`, and not by the sign-off command**, whose help names no crosstalk, coupling or noise check and whose timing reads the couplings of its extraction as ground (specification, section Crosstalk; `signoff/pending`, row `crosstalk`). The check's first figures, on release 1.4 (run xt-1) and release 1.3 (run xt-2), fail at both levels: with neighbours counted, the top's setup reads -416.1 ps, the slice's -35.3 ps and flat -310.5 ps, the top's hold -41.5 ps, and 4,690 of the top's nets and 828 of the slice's are over their glitch margin. The top that main now builds (run top-43, not a release) pads its hold against crosstalk in the routed ECO and gives stronger drivers to its clock-class nets over their glitch margin. The sign-off command reads setup +21.7 ps and hold +5.0 ps on it, flat setup reads +10.0 ps, and with neighbours counted (run xt-8) every top hold end in `func` and `mbist` meets zero, 5 in `shift` do not (-4.2 ps) and flat hold reads -0.3 ps at 1 end. Setup with neighbours counted (-436.8 ps at the top) and the glitch count (4,701 top nets) stay as in release 1.4. The delay half needs shorter paths than the RTL now has, because the layout tool's crosstalk term roughly doubles cell delays whatever the spacing, and stronger drivers for every data net over its glitch margin did not lower the count (run top-36). Release 1.5, which is to close the design against crosstalk, is therefore not recorded (`runs/crosstalk.rst`).
+**Crosstalk is judged by the project's own check, `make crosstalk`, and not by the sign-off command**, whose help names no crosstalk, coupling or noise check and whose timing reads the couplings of its extraction as ground (specification, section Crosstalk; `signoff/pending`, row `crosstalk`). The check's first figures, on release 1.4 (run xt-1) and release 1.3 (run xt-2), fail at both levels: with neighbours counted, the top's setup reads -416.1 ps, the slice's -35.3 ps and flat -310.5 ps, the top's hold -41.5 ps, and 4,690 of the top's nets and 828 of the slice's are over their glitch margin. The top that main now builds (run top-49, not a release) reads the sign-off run's extraction in its routed ECO, pads its hold against crosstalk there, and gives its clock-class nets over their glitch margin stronger drivers and a routing rule of double spacing. The sign-off command reads setup +12.7 ps and hold +6.4 ps on it, flat timing reads +9.6 and +6.4 ps, and with neighbours counted (run xt-13) every hold end of the top and of the flat run meets zero in every mode at both corners. Setup with neighbours counted (-436.6 ps at the top) stays as in release 1.4, and 4,526 top nets stay over their glitch margin, with the clock gate enables among them down from 341 to 125. The delay half needs shorter paths than the RTL now has, because the layout tool's crosstalk term roughly doubles cell delays whatever the spacing, and stronger drivers for every data net over its glitch margin did not lower the count (run top-36). Release 1.5, which is to close the design against crosstalk, is therefore not recorded (`runs/crosstalk.rst`).
 
 ## Targets
 
@@ -38,8 +38,8 @@ Figures are from the release run of 1.4 (runs slice-12 and top-34) at the slow c
 | scan chain length | 1,500 flops at most | 1,012 slice; 660 or 661 top `clk`, 85 `reg_clk`; spare flops on none | `make check-floorplan-top`, `make doc-tables` |
 | coverage and mutants | 90 % of lines and branches; mutants not below release 1.3 | 100 % and 100 % at both levels; mutants 96.7 % slice (1 survivor) and 100 % top, control 100 % at both | top-34, slice-12 |
 | global route overflow | none (release 1.4's target) | 1 track in 1 gcell, pending after three attempts (release 1.3: 20 in 19); detailed route clean | top-34 |
-| crosstalk delay, setup at SS and hold at SS and FF with neighbours counted (release 1.5's target) | 0 ps at both levels and flat | setup -35.3 ps slice, -416.1 ps top, -310.5 ps flat; hold +7.8 ps slice, -41.5 ps top, -22.6 ps flat (release 1.3's top: -295.6 and -36.7). Main's top: setup -436.8 ps, -337.0 ps flat; hold +4.5 ps at SS, -4.2 ps at FF (5 ends, all in `shift`), -0.3 ps flat (1 end) | `make crosstalk`, xt-1, xt-8 |
-| glitches (release 1.5's target) | no net over its margin (25 % of VDD at data inputs, 15 % at clock-class inputs) | 828 of 16,949 slice nets and 4,690 of 46,323 top nets at SS (release 1.3's top: 7,892); main's top: 4,701 of 48,350 | `make crosstalk`, xt-1, xt-8 |
+| crosstalk delay, setup at SS and hold at SS and FF with neighbours counted (release 1.5's target) | 0 ps at both levels and flat | setup -35.3 ps slice, -416.1 ps top, -310.5 ps flat; hold +7.8 ps slice, -41.5 ps top, -22.6 ps flat (release 1.3's top: -295.6 and -36.7). Main's top: setup -436.6 ps, -322.4 ps flat; hold +9.9 ps at SS, +3.7 ps at FF, +0.9 ps flat | `make crosstalk`, xt-1, xt-13 |
+| glitches (release 1.5's target) | no net over its margin (25 % of VDD at data inputs, 15 % at clock-class inputs) | 828 of 16,949 slice nets and 4,690 of 46,323 top nets at SS (release 1.3's top: 7,892); main's top: 4,526 of 48,733 | `make crosstalk`, xt-1, xt-13 |
 | cells | 44,000 slice, 32,000 top (1.5 times at synthesis) | 13,407 slice, 32,653 top synthesized; 45,291 placed in the top, 384 of them spare | slice-12, top-34 |
 
 ## Release 1.4
