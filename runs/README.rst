@@ -566,3 +566,13 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0 router
      - buffer classes 13,469; 4,526 top nets over margin at SS, 125 enables, 8 clock pins
      - ``crosstalk.rst``
+   * - xt-14
+     - both and flat
+     - clean-checkout ``make signoff`` of 4c1511b beside the specification's lock: top equal to top-49, SIGNOFF PASS at both levels, 1 of 33 steps failed (``crosstalk``); flat timing +9.6 ps setup, +6.4 ps hold
+     - +12.7 (sign-off), -436.6 with neighbours counted
+     - 0
+     - +6.4 ps FF (sign-off); with neighbours as xt-13
+     - 1 in 1 gcell
+     - 0 router, 0 beyond stock blocks
+     - cell area 8,469.3 um2; buffer classes 13,469; power 20.30 mW full, 2.32 mW idle at SS, 123.20 mW top at TT; ``clk`` insertion 552.9 ps at SS
+     - ``crosstalk.rst``

@@ -282,6 +282,25 @@ A clean checkout of 6ec1d30 (top-40's flow) ran ``make signoff``: both levels en
 
 The top's cell area is 8,440.5 um2, its power on the workload at TT 123.23 mW, setup +21.7 ps and hold +5.0 ps. The sign-off record (``runs/signoff.csv``) holds top-40's figures, which lie within the record's tolerance of these.
 
+A clean checkout of 4c1511b beside the specification's lock then ran ``make signoff`` (run xt-14). The top's final
+DEF equalled top-49's by digest, both levels ended in SIGNOFF PASS, and 1 of 33 steps failed, ``crosstalk``, with
+xt-13's figures::
+
+   SIGNOFF PASS dtu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sirente_dtu: 31 passed; not applicable: frozen, antenna, rebuilt
+   PASS top buffers: 9352 repair, 26 planned repeaters, 4091 hold, 13469 together, at most 14000
+   PASS full power at SS: 20.30 mW, at most 23.9 mW
+   PASS idle power at SS: 11.4 % of full load (2.32 of 20.30 mW), limit 15 %
+   PASS setup every path: +9.6 ps at slow in func (u_axi_master.axi_wvalid$_DFFE_PP_/D)
+   PASS hold every path: +6.4 ps at fast in func (g_dispatch[3].u_dispatch.entry[4][10]$_DFFE_PP_/SI)
+
+The top's cell area is 8,469.3 um2, its power on the workload at TT 123.20 mW, setup +12.7 ps and hold +6.4 ps, and
+its worst rail drops 1.23 %. The route step's clock report reads the top's ``clk`` insertion at SS as 552.9 ps, over
+the bound of 539 ps. The tree is that of top-43, which read 532.8 ps on the layout tool's own extraction, so the
+figure moved with the extraction, and the paths from the test pins into ``reg_clk`` that the bound protects pass in
+the sign-off command's timing (``signoff/pending``, row ``clk_insertion``). The picture is the routed top of this
+run, ``doc/images/sirente_dtu_routed_top49.png``.
+
 Not run
 -------
 

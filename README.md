@@ -8,7 +8,7 @@ The picture is the routed top of release 1.4 with its eight slices (run top-34),
 
 **Status: release 1.4 (commit c63a1fc) passes every check but one item, and is not signed off on that item.** Release 1.4 lays the top out again on a plan of its long nets, with release 1.3's function in its RTL and release 1.2's slice (specification, sections Long nets of the top and Release 1.4). From one clean-checkout `make signoff`, the slice (run slice-12) and the top (run top-34) end in SIGNOFF PASS, all 32 project steps pass and `signoff run --release` passes at both levels. The top's repair, planned repeater and hold cells fell from 20,283 to 11,059 (bound 14,000), its cell area from 9,155.9 to 8,289.3 um2 (goal 8,700), and the design's standard-cell power at full load from 21.80 to 20.40 mW at SS. The item open is the top's global route, which leaves 1 track over in 1 gcell (release 1.2 and 1.3: 20 in 19) after three attempts, so `make signoff` and `make handoff` still route with `ALLOW_ROUTE_CONGESTION=1` (`signoff/pending`); the detailed route closes it with no violation. Release 1.3 (commit ae40dfa, tag `v1.3`), 1.2 (83c0862, `v1.2`), 1.1 (2ced867, `v1.1`) and 1.0 (9a96917, `v1.0`) are kept as records (below). The release 1.4 record, with its generated before-and-after table against release 1.3, is `runs/release_1_4.rst`.
 
-**Crosstalk is judged by the project's own check, `make crosstalk`, and not by the sign-off command**, whose help names no crosstalk, coupling or noise check and whose timing reads the couplings of its extraction as ground (specification, section Crosstalk; `signoff/pending`, row `crosstalk`). The check's first figures, on release 1.4 (run xt-1) and release 1.3 (run xt-2), fail at both levels: with neighbours counted, the top's setup reads -416.1 ps, the slice's -35.3 ps and flat -310.5 ps, the top's hold -41.5 ps, and 4,690 of the top's nets and 828 of the slice's are over their glitch margin. The top that main now builds (run top-49, not a release) reads the sign-off run's extraction in its routed ECO, pads its hold against crosstalk there, and gives its clock-class nets over their glitch margin stronger drivers and a routing rule of double spacing. The sign-off command reads setup +12.7 ps and hold +6.4 ps on it, flat timing reads +9.6 and +6.4 ps, and with neighbours counted (run xt-13) every hold end of the top and of the flat run meets zero in every mode at both corners. Setup with neighbours counted (-436.6 ps at the top) stays as in release 1.4, and 4,526 top nets stay over their glitch margin, with the clock gate enables among them down from 341 to 125. The delay half needs shorter paths than the RTL now has, because the layout tool's crosstalk term roughly doubles cell delays whatever the spacing, and stronger drivers for every data net over its glitch margin did not lower the count (run top-36). Release 1.5, which is to close the design against crosstalk, is therefore not recorded (`runs/crosstalk.rst`).
+**Crosstalk is judged by the project's own check, `make crosstalk`, and not by the sign-off command**, whose help names no crosstalk, coupling or noise check and whose timing reads the couplings of its extraction as ground (specification, section Crosstalk; `signoff/pending`, row `crosstalk`). The check's first figures, on release 1.4 (run xt-1) and release 1.3 (run xt-2), fail at both levels: with neighbours counted, the top's setup reads -416.1 ps, the slice's -35.3 ps and flat -310.5 ps, the top's hold -41.5 ps, and 4,690 of the top's nets and 828 of the slice's are over their glitch margin. The top that main now builds (run top-49, not a release) reads the sign-off run's extraction in its routed ECO, pads its hold against crosstalk there, and gives its clock-class nets over their glitch margin stronger drivers and a routing rule of double spacing. The sign-off command reads setup +12.7 ps and hold +6.4 ps on it, flat timing reads +9.6 and +6.4 ps, and with neighbours counted (run xt-13) every hold end of the top and of the flat run meets zero in every mode at both corners. A clean-checkout `make signoff` of it (run xt-14) ends in SIGNOFF PASS at both levels with `crosstalk` the one failed step of 33, and its `clk` insertion at SS reads 552.9 ps on the sign-off run's extraction, over the 539 ps bound (pending, row `clk_insertion`). Setup with neighbours counted (-436.6 ps at the top) stays as in release 1.4, and 4,526 top nets stay over their glitch margin, with the clock gate enables among them down from 341 to 125. The delay half needs shorter paths than the RTL now has, because the layout tool's crosstalk term roughly doubles cell delays whatever the spacing, and stronger drivers for every data net over its glitch margin did not lower the count (run top-36). Release 1.5, which is to close the design against crosstalk, is therefore not recorded (`runs/crosstalk.rst`).
 
 ## Targets
 
@@ -26,7 +26,7 @@ Figures are from the release run of 1.4 (runs slice-12 and top-34) at the slow c
 | standard-cell power at full load (release 1.2's bound) | 23.9 mW SS, 28.9 mW TT | 20.40 mW SS, 24.90 mW TT (release 1.3: 21.80 and 26.50) | `make idle-power`, top-34 |
 | idle standard-cell power | 2.78 mW SS (release 1.2's bound), 15 % of full load | 2.30 mW, 11.3 % at SS (release 1.3: 2.61 mW, 12.0 %) | `make idle-power`, top-34 |
 | power of the top on the workload at TT, macros included (release 1.2's goal) | 125.8 mW | 123.17 mW (release 1.3: 124.35) | top-34 |
-| top `clk` insertion at SS (release 1.2's bound) | 539 ps | 532.0 ps mean, skew 68.7 ps (release 1.3: 496.0 and 65.3) | top-34 |
+| top `clk` insertion at SS (release 1.2's bound) | 539 ps | 532.0 ps mean, skew 68.7 ps (release 1.3: 496.0 and 65.3); main's top 552.9 ps on the sign-off run's extraction, pending | top-34, xt-14 |
 | slice utilization | 52 % | 52.2 % of the core | slice-12 |
 | channels and margins | 12 um at most | 11.664 um vertical, 11.880 um central, margins 10.368 to 11.664 um | `make outline` |
 | die area | 143,480 um2 top, 14,025 um2 slice | 143,477 um2 and 14,022 um2 | top-34, slice-12 |
