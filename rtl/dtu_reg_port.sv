@@ -112,8 +112,10 @@ module dtu_reg_port (
             state <= PORT_RELEASE;
           end
         end
+        // Leave only once the acknowledge pulse has passed too. A core reset can cut ack_seen to one cycle,
+        // and request_in would then still hold the request just answered.
         default: begin
-          if (!ack_seen)
+          if (!ack_seen && !ack_pulse)
             state <= PORT_IDLE;
         end
       endcase
