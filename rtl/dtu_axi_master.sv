@@ -93,6 +93,7 @@ module dtu_axi_master
   logic response_valid;
   logic response_error;
   logic rearm_pending;
+  logic rearm_ready;
 
   // response port register
   always_ff @(posedge clk) begin
@@ -205,7 +206,9 @@ module dtu_axi_master
   assign boundary_issues = !issue && (!axi_awvalid || axi_awready)
                            && outstanding != OUTSTANDING_BITS'(MAX_OUTSTANDING);
   assign crossing = (open_next != '0) && (fill_offset_next == 6'd0) && !boundary_issues;
-  assign held = !init_done || reload || pointer_write || settle != 2'd0;
+  // Nothing is granted at the re-arm edge either, because a grant registered there would still follow the
+  // log-lost rule and let a beat into the restarted log whatever the ring room.
+  assign held = !init_done || reload || pointer_write || settle != 2'd0 || rearm_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -377,8 +380,6 @@ module dtu_axi_master
   end
 
   // ring pointers, log-lost state and re-arm
-  logic rearm_ready;
-
   assign config_write = bus_valid && bus_write
                         && (bus_addr == REGISTER_RING_BASE_LO || bus_addr == REGISTER_RING_BASE_HI
                             || bus_addr == REGISTER_RING_SIZE);
