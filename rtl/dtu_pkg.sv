@@ -19,7 +19,7 @@ package dtu_pkg;
   localparam int WAYS = 4;
   localparam int BITMAPS = 64;
 
-  localparam int REC_CREDITS = 4;
+  localparam int REC_CREDITS = 5;
   localparam int EV_CREDITS = 4;
   localparam int EV_BUFFER_DEPTH = 3;
   localparam int WORD_BITS = 128;

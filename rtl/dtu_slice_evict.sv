@@ -6,6 +6,8 @@ module dtu_slice_evict (
   output logic         reserve_ok,
 
   input  logic         release_valid,
+  input  logic         keep_one,
+  input  logic         keep_five,
   input  logic         write_one,
   input  logic         write_five,
   input  logic [127:0] first_word,
@@ -32,6 +34,7 @@ module dtu_slice_evict (
   logic [127:0] source_word [8];
   logic [7:0] source_last;
   logic [2:0] written;
+  logic [2:0] kept;
   logic [4:0] committed_up;
   logic [4:0] committed_down;
 
@@ -41,12 +44,13 @@ module dtu_slice_evict (
   assign head_last = last[read_pointer[3:0]];
   assign busy = ~empty;
 
-  // Every issued record holds five words of space until its write stage, so a
-  // record never waits for space after issue.
+  // Every issued record holds five words of space until its decision performs, and from then on only the
+  // words that it writes, so a record never waits for space after issue.
   assign reserve_ok = (committed <= 5'(DEPTH - RESERVE_WORDS));
   assign written = write_five ? 3'd5 : write_one ? 3'd1 : 3'd0;
+  assign kept = keep_five ? 3'd5 : keep_one ? 3'd1 : 3'd0;
   assign committed_up = reserve ? 5'(RESERVE_WORDS) : 5'd0;
-  assign committed_down = (release_valid ? 5'(RESERVE_WORDS) - {2'b00, written} : 5'd0) + {4'd0, pop};
+  assign committed_down = (release_valid ? 5'(RESERVE_WORDS) - {2'b00, kept} : 5'd0) + {4'd0, pop};
 
   always_ff @(posedge clk) begin
     if (reset)

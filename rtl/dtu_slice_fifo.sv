@@ -1,4 +1,6 @@
-module dtu_slice_fifo (
+module dtu_slice_fifo
+  import dtu_pkg::*;
+(
   input  logic        clk,
   input  logic        reset,
   input  logic        in_valid,
@@ -17,17 +19,22 @@ module dtu_slice_fifo (
 
   localparam int ENTRY_BITS = 1 + 1 + 27 + 9;
 
-  logic [ENTRY_BITS-1:0] entries [4];
-  logic [1:0] write_pointer;
-  logic [1:0] read_pointer;
-  logic [2:0] count;
+  // one entry for each record credit of the top
+  localparam int DEPTH = REC_CREDITS;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic [ENTRY_BITS-1:0] entries [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [COUNT_BITS-1:0] count;
 
   logic empty;
   logic push;
   logic pop_entry;
   logic [ENTRY_BITS-1:0] head;
 
-  assign empty = (count == 3'd0);
+  assign empty = (count == '0);
 
   // an empty queue passes the input register straight to issue
   assign push = in_valid & ~(pop & empty);
@@ -45,15 +52,15 @@ module dtu_slice_fifo (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
-      count <= 3'd0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
     end else begin
       if (push)
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       if (pop_entry)
-        read_pointer <= read_pointer + 2'd1;
-      count <= count + {2'b00, push} - {2'b00, pop_entry};
+        read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop_entry);
     end
   end
 
