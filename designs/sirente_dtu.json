@@ -64,12 +64,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=pipeline",
+      "+test=pipeline+slice_rate",
       "+test=registers",
       "+test=harvest_idle",
       "+test=harvest_traffic",
-      "+test=reset_core",
-      "+test=reset_reg",
+      "+test=reset_core+reset_access",
+      "+test=reset_reg+rearm_full",
       "+test=ring_full",
       "+test=axi_error",
       "+test=mbist+mbist_fault",

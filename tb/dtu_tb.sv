@@ -266,6 +266,9 @@ module dtu_tb;
     int reg_acks = 0;
     longint unsigned rd_ptr_posted = 0;
 
+    // the idle pins carry a write to one of FUNC_MASK4 to FUNC_MASK7, so that a request the port makes up is seen
+    bit idle_writes = 1'b0;
+
     function void reg_step();
       if (!vif.reg_rst_n) begin
         reg_reset_edges++;
@@ -310,8 +313,8 @@ module dtu_tb;
           vif.reg_wdata <= reg_current.write ? reg_current.wdata : random32();
         end else if (reg_current == null) begin
           vif.reg_req <= 1'b0;
-          vif.reg_we <= 1'b0;
-          vif.reg_addr <= 16'(random32());
+          vif.reg_we <= idle_writes;
+          vif.reg_addr <= idle_writes ? REG_FUNC_MASK0 + 16'(4 * (4 + random_below(4))) : 16'(random32());
           vif.reg_wdata <= random32();
         end
       end
@@ -2290,6 +2293,40 @@ module dtu_tb;
       check_counters("after the pipeline cases");
     endtask
 
+    // Records that hit inside the range of their huge page write no macro, so one slice takes a write every cycle.
+    // Thirty-two huge pages in as many sets of slice 0 are grown to pages 0 to 63 first, one page a write.
+    task run_slice_rate();
+      logic [HPN_BITS-1:0] hpns[32];
+      real rate;
+      int window = 2048;
+      bring_up(12);
+      foreach (hpns[i])
+        hpns[i] = random_hpn(0, 2 * i + random_below(2));
+      for (int page = 0; page < 64; page++)
+        foreach (hpns[i])
+          push_page(hpns[i], page, tracked_func());
+      wait_writes_taken(8000);
+      wait_cycles(100);
+
+      // every write hits inside a range
+      for (int i = 0; i < window; i++)
+        push_page(hpns[i % 32], random_below(64), tracked_func());
+      window_cycles = 0;
+      window_writes = 0;
+      window_on = 1'b1;
+      wait_writes_taken(8 * window);
+      window_on = 1'b0;
+      rate = real'(window_writes) / real'(window_cycles);
+      $display("FIGURE writes_per_cycle_one_slice %0.4f", rate);
+      note($sformatf("%0d writes to one slice in %0d cycles with wr_valid high", window_writes, window_cycles));
+      if (rate < 0.98)
+        fail($sformatf("one slice took %0.4f writes a cycle on records that write no macro, expected at least 0.98",
+                       rate));
+      reg_expect(REG_CNT_WORDS, '1, 32'd0, "ranges grown and hit in one slice");
+      harvest();
+      check_counters("after one slice at full rate");
+    endtask
+
     task run_ring_full();
       logic [31:0] data;
       logic [HPN_BITS-1:0] hpn;
@@ -2808,6 +2845,183 @@ module dtu_tb;
       wait_writes_taken(4000);
       harvest();
       check_counters("after the register resets");
+    endtask
+
+    // The ring fills until the issue pointer leads RING_RD_PTR by the whole ring with the last bursts outstanding,
+    // they all fail, and REARM follows while the log path discards. The restarted log finds the ring full, so no
+    // burst may start until RING_RD_PTR moves.
+    task rearm_full_ring();
+      logic [31:0] data;
+      logic [31:0] restart;
+      longint unsigned expected_restart;
+      longint unsigned rearm_cycle;
+      int handshakes_before;
+      int low = 0;
+      int waited = 0;
+
+      // eviction traffic, with the responses held for the last lines of the ring
+      if (write_queue.size() < 1200)
+        push_evictions(1200 - write_queue.size());
+      while (low < 200) begin
+        @(posedge vif.clk);
+        if (((issue_ptr - rd_ptr_posted) & ptr_mask()) >= ring_lines() - 8)
+          axi_b_stall = 1'b1;
+        low = vif.wr_ready ? 0 : low + 1;
+        waited++;
+        if (waited > 20000)
+          fail("wr_ready did not fall with the ring filling");
+      end
+      if (((issue_ptr - rd_ptr_posted) & ptr_mask()) != ring_lines() || b_queue.size() == 0 || aw_queue.size() != 0)
+        fail($sformatf("ring not filled to %0d lines with bursts waiting for their responses: lines %0d to %0d issued, %0d bursts outstanding",
+                       ring_lines(), rd_ptr_posted, issue_ptr, outstanding));
+      reg_expect(REG_STATUS, 32'd1 << STATUS_RING_FULL, 32'd1 << STATUS_RING_FULL, "ring filled for the re-arm");
+
+      // SLVERR on every outstanding burst
+      foreach (b_queue[i])
+        error_for[b_queue[i].index] = 2'b10;
+      axi_b_stall = 1'b0;
+      waited = 0;
+      while (outstanding > 0) begin
+        @(posedge vif.clk);
+        waited++;
+        if (waited > 20000)
+          fail("responses released but bursts still outstanding");
+      end
+      lost_state = 1'b1;
+      ref_model.log_lost(harvests);
+
+      // REARM with the discarded traffic still flowing
+      rearm_cycle = error_cycle + 100 + random_below(401);
+      while (vif.cycle < rearm_cycle)
+        @(posedge vif.clk);
+      handshakes_before = aw_handshakes;
+      expected_restart = issue_ptr;
+      rearm_posted = 1'b1;
+      reg_write(REG_REARM, 32'd1);
+      waited = 0;
+      do begin
+        reg_read(REG_STATUS, data);
+        waited++;
+        if (waited > 200)
+          fail("LOG_LOST still set after REARM");
+      end while (data[STATUS_LOG_LOST]);
+      ref_model.rearmed(harvests);
+      error_seen = 1'b0;
+      rearm_posted = 1'b0;
+      lost_state = 1'b0;
+      error_for.delete();
+      reg_read(REG_RING_RESTART, restart);
+      if (longint'(restart) != expected_restart)
+        fail($sformatf("RING_RESTART %0d, expected the line after the last issued line, %0d", restart, expected_restart));
+      reg_expect(REG_RING_WR_PTR, '1, restart, "after REARM with the ring full");
+
+      // the restart line is a whole ring ahead of RING_RD_PTR
+      wait_cycles(3000);
+      if (aw_handshakes != handshakes_before)
+        fail($sformatf("%0d bursts after REARM with the ring full and RING_RD_PTR at %0d", aw_handshakes - handshakes_before,
+                       rd_ptr_posted));
+      reg_expect(REG_STATUS, 32'd1 << STATUS_RING_FULL, 32'd1 << STATUS_RING_FULL, "after REARM with the ring full");
+
+      // parsing resumes at the restart line
+      read_ptr = restart;
+      reg_write(REG_RING_RD_PTR, restart);
+      parser_restart(harvests);
+    endtask
+
+    // Whether the packer has a word at the edge where the re-arm takes effect depends on the traffic, so the
+    // episode runs six times.
+    task run_rearm_full();
+      bring_up(6);
+      consumer_on = 1'b0;
+      while (consumer_busy)
+        @(posedge vif.clk);
+      for (int i = 0; i < 6; i++)
+        rearm_full_ring();
+      consumer_on = 1'b1;
+      wait_writes_taken(40000);
+      harvest(40000);
+      check_counters("after REARM with the ring full");
+    endtask
+
+    // A core reset that falls delay cycles after a held access was presented, just after the clk side performed it,
+    // and stays low for 6 to 12 cycles. After the clear first_read is read, unless it is FUNC_MASK0, and then
+    // FUNC_MASK0 is written and read back. With back_to_back the write of FUNC_MASK0 follows the held access in the
+    // cycle after its reg_ack instead.
+    task access_through_reset(bit held_write, logic [15:0] held_addr, int delay, bit back_to_back,
+                              logic [15:0] first_read = REG_FUNC_MASK0);
+      reg_op held;
+      reg_op next;
+      int low_cycles = 6 + random_below(7);
+      logic [31:0] held_data = random32();
+      logic [31:0] data;
+      longint unsigned writes_before;
+      string what = $sformatf("%s held through a core reset %0d cycles after its request, %0d cycles low",
+                              reg_name(held_addr), delay, low_cycles);
+
+      what = held_write ? {"write of ", what} : {"read of ", what};
+
+      // a few writes for CNT_WRITES to count
+      for (int i = 0; i < 3; i++)
+        push_page(HPN_BITS'(random32()), random_below(512), tracked_func());
+      wait_writes_taken(200);
+      writes_before = ref_model.writes;
+
+      held = reg_post(held_write, held_addr, held_data);
+      if (back_to_back)
+        next = reg_post(1'b1, REG_FUNC_MASK0, 32'hA5A5_A5A5);
+
+      // rst_n falls delay cycles after the request
+      while (!held.started)
+        @(posedge vif.clk);
+      while (vif.cycle + 1 < held.start_cycle + longint'(delay))
+        @(posedge vif.clk);
+      core_reset(1'b0, low_cycles - 2);
+      wait_init();
+      reg_wait(held);
+      if (held.abandoned)
+        fail($sformatf("%s: abandoned", what));
+      if (!held_write && held_addr == REG_ID && held.rdata != ID_VALUE)
+        fail($sformatf("%s: returned 0x%08h", what, held.rdata));
+      if (!held_write && held_addr == REG_CNT_WRITES && held.rdata != 32'(writes_before) && held.rdata != 0)
+        fail($sformatf("%s: returned 0x%08h, expected %0d from before the reset or 0 after it", what, held.rdata,
+                       writes_before));
+
+      // the accesses after the clear take their own fields
+      if (back_to_back) begin
+        reg_wait(next);
+        if (next.ack_cycle < reset_release_cycle + 64)
+          fail($sformatf("%s: the write of FUNC_MASK0 behind it answered before the clear", what));
+      end else begin
+        if (first_read != REG_FUNC_MASK0)
+          reg_expect(first_read, '1, (first_read == REG_STATUS) ? STATUS_IDLE : reg_reset(first_read),
+                     $sformatf("first access after the %s", what));
+        reg_write(REG_FUNC_MASK0, 32'hA5A5_A5A5);
+      end
+      reg_expect(REG_FUNC_MASK0, '1, 32'hA5A5_A5A5, $sformatf("after the %s", what));
+      if (held_write) begin
+        reg_read(held_addr, data);
+        if (data != 0 && data != held_data)
+          fail($sformatf("%s: %s reads 0x%08h, neither 0 nor the value written", what, reg_name(held_addr), data));
+      end
+
+      // nobody addressed the registers on the idle pins
+      for (int k = 4; k < 8; k++)
+        reg_expect(REG_FUNC_MASK0 + 16'(4 * k), '1, 32'd0, $sformatf("after the %s", what));
+    endtask
+
+    task run_reset_access();
+      core_reset(1'b0, 8);
+      vif.reg_rst_n = 1'b1;
+      wait_init();
+      idle_writes = 1'b1;
+      for (int delay = 18; delay <= 22; delay++) begin
+        access_through_reset(1'b0, (delay % 2 == 0) ? REG_ID : REG_CNT_WRITES, delay, 1'b0);
+        access_through_reset(1'b0, (delay % 2 == 0) ? REG_CNT_WRITES : REG_ID, delay, 1'b0, REG_STATUS);
+        access_through_reset(1'b1, REG_FUNC_MASK0 + 16'hC, delay, 1'b0, REG_ID);
+        access_through_reset(1'b0, REG_ID, delay, 1'b1);
+      end
+      idle_writes = 1'b0;
+      check_counters("after the core resets during register accesses");
     endtask
 
     task run_registers();
@@ -3850,6 +4064,9 @@ module dtu_tb;
         "harvest_traffic": run_harvest_traffic();
         "reset_core": run_reset_core();
         "reset_reg": run_reset_reg();
+        "reset_access": run_reset_access();
+        "rearm_full": run_rearm_full();
+        "slice_rate": run_slice_rate();
         "ring_full": run_ring_full();
         "axi_error": run_axi_error();
         "pipeline": run_pipeline();
