@@ -117,7 +117,7 @@ Both reset pins are active low and asynchronous at the pin. Each is synchronized
    * - ``rst_n``
      - ``clk``
      - 4 ``clk`` cycles
-     - tracking, the log path, the AXI master and every register. The slices then clear their summaries, and ``wr_ready`` and ``axi_bready`` stay low until the clear has finished. A register request held through the reset is kept and answered after the clear.
+     - tracking, the log path, the AXI master and every register. The slices then clear their summaries, and ``wr_ready`` and ``axi_bready`` stay low until the clear has finished.
    * - ``reg_rst_n``
      - ``reg_clk``
      - 4 ``reg_clk`` cycles

@@ -29,7 +29,9 @@ Clocks and resets
 
 ``rst_n`` must be asserted together with the reset of the AXI interconnect port, because a burst cut short by a reset cannot be finished. ``rst_n`` must be held low for at least 4 ``clk`` cycles and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles.
 
-While ``rst_n`` is low, and afterwards until every slice has cleared its summaries (64 cycles), ``wr_ready`` and ``axi_bready`` are low, ``axi_awvalid`` and ``axi_wvalid`` are low, and no ``reg_ack`` is given. A register request that is held through the reset is answered once the clear has finished. Status and configuration return to their reset values, so software must program the mask, the ring and ``CONTROL`` again.
+``rst_n`` reaches the ``clk`` domain through two synchronizer flops. ``wr_ready``, ``axi_bready``, ``axi_awvalid`` and ``axi_wvalid`` fall at the third ``clk`` edge after ``rst_n`` falls and stay low until every slice has cleared its summaries (64 cycles) after the release. A write accepted in those cycles, at that edge included, is lost with the tracking state. Status and configuration return to their reset values, so software must program the mask, the ring and ``CONTROL`` again.
+
+A register request that is held through the reset is performed once the clear has finished, and ``reg_ack`` is given then. That includes a request that the ``clk`` domain had already performed but not yet acknowledged, and the first effect of such a request is lost in the reset. The exception is an acknowledge that has already entered the ``reg_clk`` synchronizer at the third ``clk`` edge after ``rst_n`` falls, where the reset takes hold. It cannot be recalled, so ``reg_ack`` is still given for it, up to 4 ``reg_clk`` edges after ``rst_n`` falls. Its access took effect before the reset and is not performed again. No other ``reg_ack`` is given until the clear has finished.
 
 ``reg_rst_n`` alone returns the register port to idle. A request in flight is abandoned: its write may or may not have taken effect in the ``clk`` domain, and no ``reg_ack`` is given for it. Tracking, logging and harvests continue. The first request after ``reg_rst_n`` is released is served normally, including one presented in the first ``reg_clk`` cycle after release.
 
@@ -66,7 +68,7 @@ Write-record port (south edge)
 
 A record is accepted in a cycle where ``wr_valid`` and ``wr_ready`` are both high. The block never drops an accepted write that its filter passes. A write is tracked when ``CONTROL.TRACK_EN`` is 1 and bit ``wr_func`` of ``FUNC_MASK`` is 1. Other writes are accepted and counted in ``CNT_DROPPED``. A length of zero is accepted, counted in ``CNT_DROPPED`` and records no page. A length above 4096 is taken as 4096.
 
-A tracked write dirties every 4 KB page from ``wr_addr[47:12]`` to ``(wr_addr + wr_len - 1)[47:12]``, which is one or two pages. The second page can lie in the next huge page, and then goes to whichever slice that huge page hashes to.
+A tracked write dirties every 4 KB page from ``wr_addr[47:12]`` to ``(wr_addr + wr_len - 1)[47:12]``, which is one or two pages. The second page can lie in the next huge page, and then goes to whichever slice that huge page hashes to. The page range is taken modulo 2^48, so a write that runs past the top of the address space dirties page 0 of huge page 0.
 
 ``wr_ready`` is low during reset and the summary clear, while a harvest waits for the write buffer to drain (at most a few cycles), and when a target slice's queue is full. Back-pressure reaches this port only through a full log ring or a stalled AXI write channel, or when the log words owed exceed the log path's rate (Sustained rate).
 
@@ -105,7 +107,7 @@ Above capacity ``wr_ready`` is held low for as many cycles as the log needs. No 
      - 0.6476
      - 0.6673
 
-The specified envelope is at least 0.999 writes a cycle for f up to 1/5, which ``make rate-envelope`` checks. The points at 1/4 and 1/2 are reported and not judged. Each point is a window of 8,192 writes, each to a new huge page, and the bench's AXI slave holds ``awready`` and ``wready`` high and answers each burst about 3 cycles after its last beat.
+The specified envelope is at least 0.999 writes a cycle for f up to 1/5, which ``make rate-envelope`` checks. The points at 1/4 and 1/2 are reported and not judged. Each point starts from four single-page ranges in every set and is a window of 8,192 writes, each of which takes one new huge page and evicts one victim. The bitmap victims come from two-page writes that run from page 511 of the resident entry that its set will evict next into page 0 of the next huge page. The first page splits that entry, which then leaves as a bitmap record when its way is reused, and the second page takes the new huge page. Every other write is a single page of a new huge page. The bench's AXI slave holds ``awready`` and ``wready`` high and answers each burst about 3 cycles after its last beat.
 
 AXI4 write master (north edge)
 ------------------------------
@@ -164,14 +166,14 @@ AXI4 write master (north edge)
 
 The signals that the block never varies are not pins. Integration ties them as follows: AWID 0, AWSIZE 6 (64 bytes), AWBURST INCR, AWLOCK 0, AWCACHE 0, AWPROT 0, AWQOS 0 and WSTRB all ones. The master uses one ID, so responses return in order.
 
-Each burst is INCR of 1 to 4 beats, never crosses a 4 KB boundary or the end of the ring, and has its address sent before its first data beat. The block buffers 4 beats. At most eight bursts are outstanding (address sent, response not yet received), so up to 32 beats can be in flight. ``axi_wvalid`` stays high from the first to the last beat of a burst unless ``axi_wready`` is low. A burst is issued when 2 beats wait to be issued (4 while seven bursts are outstanding), when the last buffered line ends a 4 KB block or the ring, after the beat that holds a harvest marker, or when buffered beats have waited 16 cycles with no new beat. A burst that the address channel or the outstanding limit holds back takes further beats, up to 4.
+Each burst is INCR of 1 to 4 beats, never crosses a 4 KB boundary or the end of the ring, and has its address sent before its first data beat. The block buffers 4 beats. At most eight bursts are outstanding (address sent, response not yet received), so up to 32 beats can be in flight. The beats of a burst follow each other with no idle cycle. A burst is issued when 2 beats wait to be issued (4 while seven bursts are outstanding), when the last buffered line ends a 4 KB block or the ring, after the beat that holds a harvest marker, or when buffered beats have waited 16 cycles with no new beat. A burst that the address channel or the outstanding limit holds back takes further beats, up to 4.
 
 Log ring
 --------
 
 The ring is a power-of-two number of 64-byte lines at ``RING_BASE`` in host memory. The hardware writes lines and software reads them. Pointers count lines modulo twice the ring size, so that a full ring (write pointer minus read pointer equal to the size) differs from an empty one (equal pointers).
 
-The master keeps an internal issue pointer for addresses and the full check, and never issues a line that would make the issue pointer lead ``RING_RD_PTR`` by more than the size. ``RING_WR_PTR`` moves only when the B response of a burst returns OKAY, and then by that burst's lines, so software never sees a line that has not been written. A full ring stops the packer, then the eviction paths, then the slices and finally ``wr_ready``. No record is dropped while the ring is full. With the consumer stopped, the block fills the ring until ``RING_WR_PTR`` equals the ring size and ``STATUS.RING_FULL`` is set. ``RING_FULL`` is set when the issued lines and the completed beats still waiting to be issued together fill the ring, and it can follow the pointers up to 2 cycles late.
+The master keeps an internal issue pointer for addresses and the full check, and never issues a line that would make the issue pointer lead ``RING_RD_PTR`` by more than the size. ``RING_WR_PTR`` moves only when the B response of a burst returns OKAY or EXOKAY, and then by that burst's lines, so software never sees a line that has not been written. It takes its new value one ``clk`` edge after the edge that completes the burst's B handshake. A full ring stops the packer, then the eviction paths, then the slices and finally ``wr_ready``. No record is dropped while the ring is full. With the consumer stopped, the block fills the ring until ``RING_WR_PTR`` equals the ring size and ``STATUS.RING_FULL`` is set. ``RING_FULL`` is set when the issued lines and the completed beats still waiting to be issued together fill the ring, with the delay given in Ring-full event.
 
 A line holds four log words. Bursts end at line boundaries and records do not, so a bitmap record can be split between two bursts. Software parses a record only once all its words lie before ``RING_WR_PTR``. After an AXI error the record that runs past ``RING_WR_PTR`` is never completed, and software drops it (below).
 
@@ -301,11 +303,11 @@ Harvests and epochs
 
 The block keeps a current epoch E, 0 after reset. A write to ``HARVEST`` starts a harvest, and ``STATUS.HARVEST_BUSY`` is then set. The block stops accepting writes, waits until every write already accepted has been split into its page records and queued, flips E, and then accepts writes again. Every page of a write accepted before the flip is logged with the old epoch and every page of a later write with the new one.
 
-Each slice then writes out every entry of the old epoch, in range or bitmap records. Records of the new epoch continue meanwhile. Once every slice has finished, the block writes the harvest marker for the old epoch, pads the line with null words and issues the burst. When that burst's B response returns, ``HARVEST_BUSY`` clears and ``EVENTS.HARVEST_DONE`` is set. At that point every page of every write accepted before the flip is in a record with the old epoch that lies before the marker in the ring, and no page of a write accepted after the flip carries the old epoch.
+Each slice then writes out every entry of the old epoch, in range or bitmap records. Records of the new epoch continue meanwhile. Once every slice has finished, the block writes the harvest marker for the old epoch, pads the line with null words and issues the burst. ``HARVEST_BUSY`` clears and ``EVENTS.HARVEST_DONE`` is set at the third ``clk`` edge after the edge that completes that burst's B handshake. At that point every page of every write accepted before the flip is in a record with the old epoch that lies before the marker in the ring, and no page of a write accepted after the flip carries the old epoch.
 
 The invariant that verification checks is this: for each epoch e, the set of pages in records of epoch e equals the set of pages of tracked writes accepted while e was current. The only exception is the log-lost state below.
 
-A write to ``HARVEST`` while a harvest is running is refused: the running harvest is not affected, and ``EVENTS.HARVEST_REFUSED`` is set. A harvest works whatever ``CONTROL.TRACK_EN`` is, and also with no traffic.
+A write to ``HARVEST`` that takes effect while a harvest runs, up to and including the edge at which ``HARVEST_BUSY`` clears, is refused. The running harvest is not affected, and ``EVENTS.HARVEST_REFUSED`` is set. A harvest works whatever ``CONTROL.TRACK_EN`` is, and also with no traffic.
 
 AXI errors and the log-lost state
 ---------------------------------
@@ -430,7 +432,7 @@ All registers are 32 bits in the ``clk`` domain. Bits not listed read 0.
      - RING_RD_PTR
      - RW
      - 0
-     - [20:0] lines consumed by software, modulo twice the size
+     - [20:0] lines consumed by software, modulo twice the size; all 21 bits read back as written, and only the bits below twice the size (bits ``RING_SIZE``:0) are used
    * - 0x0054
      - RING_RESTART
      - RO
@@ -450,7 +452,7 @@ All registers are 32 bits in the ``clk`` domain. Bits not listed read 0.
      - CNT_DROPPED
      - RO
      - 0
-     - accepted writes not tracked (filtered or zero length), wrapping
+     - accepted writes not tracked (filtered or zero length), wrapping; a write is counted when it leaves the two-entry input buffer, so the count can lag ``CNT_WRITES`` while back-pressure holds that buffer
    * - 0x0068
      - CNT_WORDS
      - RO
@@ -503,12 +505,12 @@ Where requests meet
    * - a write to a page of a huge page held as a range, outside the range
      - the summary becomes a sub-bitmap if one is free; otherwise the old range is logged and the entry restarts at the new page
    * - writes to more than four huge pages of one set in one slice
-     - the least recently allocated way is logged and reused (round-robin per set)
+     - a miss takes the lowest-numbered invalid way if there is one, and otherwise the way that the set's round-robin pointer names is logged and reused
    * - a write accepted in the cycle before a ``HARVEST`` write takes effect
      - its pages are logged with the old epoch, before that harvest's marker
    * - a write racing a sweep of the same set or a split in flight
      - the write's pages carry the new epoch; old-epoch entries are logged exactly once by the sweep or by the write's eviction, never both
-   * - ``HARVEST`` while a harvest runs, or in the cycle that ``HARVEST_DONE`` is set
+   * - ``HARVEST`` while a harvest runs, or taking effect at the edge at which ``HARVEST_DONE`` is set
      - refused, ``HARVEST_REFUSED`` set
    * - ring full
      - back-pressure to ``wr_ready``; nothing is lost, and logging resumes when software moves ``RING_RD_PTR``
@@ -519,7 +521,7 @@ Where requests meet
    * - ``reg_rst_n`` during a request
      - request abandoned with no ``reg_ack``; the port is idle at release
    * - ``rst_n`` alone during traffic
-     - tracking state and the ring pointers are lost; the register port keeps any held request and answers it after the clear
+     - tracking state and the ring pointers are lost, and a held register request is answered as given in Clocks and resets
    * - write of 1 to ``EVENTS.RING_WATERMARK`` at the edge where ``RING_ABOVE_WATERMARK`` rises
      - the event stays set
    * - write of 1 to ``EVENTS.RING_FULL`` at the edge where ``STATUS.RING_FULL`` rises

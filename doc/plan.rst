@@ -298,7 +298,7 @@ Harvest and epochs
 
 The block keeps a current epoch E, and every write is tagged with the epoch current at its acceptance. A harvest closes the current epoch and writes out every summary that belongs to it.
 
-A write to ``HARVEST`` reaches the ``clk`` domain through the register port crossing, and ``wr_ready`` falls three ``clk`` edges after the register bus strobes it. The ingest waits until the skid buffer has dispatched every write accepted so far into the dispatch queues, then flips E and puts one marker record, carrying the new epoch, into every slice's dispatch queue behind the records already queued. Then ``wr_ready`` rises again. The epoch of a write at its acceptance therefore equals the epoch at its dispatch. The wait is a few cycles in normal traffic, but it lasts as long as back-pressure holds the skid buffer.
+A write to ``HARVEST`` reaches the ``clk`` domain through the register port crossing. ``wr_ready`` falls one ``clk`` edge after the edge at which the write takes effect, which is the edge at which a ``CONTROL`` write would take its new value. The ingest waits until the skid buffer has dispatched every write accepted so far into the dispatch queues, then flips E and puts one marker record, carrying the new epoch, into every slice's dispatch queue behind the records already queued. Then ``wr_ready`` rises again. The epoch of a write at its acceptance therefore equals the epoch at its dispatch. The wait is a few cycles in normal traffic, but it lasts as long as back-pressure holds the skid buffer.
 
 The marker passes through its slice's pipeline in order, so every record of the old epoch in that slice has performed before the sweep starts. The sweep then evicts every entry of the old epoch that remains. A record of the new epoch that meets an old-epoch entry of its own tag evicts it first (same tag, other epoch), so each old-epoch entry is logged exactly once, by the sweep or by that record. The token follows the sweep's last eviction word in the slice's eviction stream.
 
@@ -412,7 +412,7 @@ Resets and mode changes
 
 After a core reset each slice's clear controller, which resets into its clearing state, writes zeros into the 64 summary rows, one a cycle, and raises ``ctl_init_done`` one cycle after the last (66 cycles after the release of the core reset in the testbench). The top ignores ``ctl_init_done`` for 8 cycles after the core reset, and ``wr_ready`` stays low until every slice is done. The sub-bitmaps need no clear, because a split writes both rows whole.
 
-The outcome of each reset alone is specified in Interface, section Clocks and resets. A register request that is held through a core reset stays in the ``reg_clk`` side and is served after the clear. If the ``clk`` side had already performed it but its acknowledge had not yet crossed, the reset returns the acknowledge level to zero and the request is performed again after the clear. Its first effect was lost in the reset. ``reg_rst_n`` alone returns the request flop and the holding registers to idle. The ``clk`` side completes any access that it had already seen and drops its acknowledge when the request level falls. The ``reg_clk`` side accepts its next request once the synchronized acknowledge is zero, which covers a request in the first cycle after the release.
+The outcome of each reset alone is specified in Interface, section Clocks and resets. A register request that is held through a core reset stays in the ``reg_clk`` side. The reset returns the ``clk`` side's acknowledge level to zero. If the ``reg_clk`` synchronizer has already sampled that level high, the handshake completes, ``reg_ack`` is given and the request ends without being performed again. Otherwise the request level stays high, and the ``clk`` side performs the request after the clear, a second time where it had performed it before the reset. ``reg_rst_n`` alone returns the request flop and the holding registers to idle. The ``clk`` side completes any access that it had already seen and drops its acknowledge when the request level falls. The ``reg_clk`` side accepts its next request once the synchronized acknowledge is zero, which covers a request in the first cycle after the release.
 
 ``test_mode`` and ``bist_mode`` change only while ``rst_n`` is asserted. A core reset follows every BIST run, because the summaries then hold test patterns.
 
@@ -1094,7 +1094,7 @@ Resets, clocks and scan
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 - Synchronous resets behind two-flop reset synchronizers, the registered reset in every clock gate enable, and the clear controller resetting into its clearing state (Resets and mode changes).
-- A request that the ``clk`` side performed just before a core reset is performed again after the clear (Resets and mode changes).
+- A request that the ``clk`` side performed just before a core reset is performed again after the clear, unless its acknowledge had already entered the ``reg_clk`` synchronizer (Resets and mode changes).
 - SRAMs, clock gates, synchronizers and reset synchronizers stand behind the wrappers ``dtu_sram_64x256``, ``dtu_clock_gate``, ``dtu_sync`` and ``dtu_reset_sync``.
 - The macro clock pins are placed about 50 ps ahead of their drivers (Clocks and gating).
 - Slice chains go straight to the top's scan pins, the top's own chains are tied low in the RTL until the flow stitches them, and the flow builds as many top ``clk`` chains as the RTL has scan ports for (Scan).
