@@ -79,7 +79,7 @@ With addresses spread over slices the block takes one write per cycle as long as
 
 Above capacity ``wr_ready`` is held low for as many cycles as the log needs. No write is lost and none is logged twice: every accepted write's pages appear in exactly one record of its epoch.
 
-.. list-table:: Rate with a full cache and every write to a new huge page (bench run ``+test=rate_envelope``, ``make rate-envelope``, run rate-1)
+.. list-table:: Rate with a full cache and every write to a new huge page (bench run ``+test=rate_envelope``, ``make rate-envelope``, run rate-2)
    :header-rows: 1
 
    * - share of bitmap victims f
@@ -96,16 +96,16 @@ Above capacity ``wr_ready`` is held low for as many cycles as the log needs. No 
      - 1.0000
    * - 0.2009
      - 1.80
-     - 0.9994
+     - 0.9998
      - 1.0000
-   * - 0.2499
-     - 2.00
-     - 0.9442
+   * - 0.2478
+     - 1.99
+     - 0.9641
      - 1.0000
-   * - 0.4993
+   * - 0.4999
      - 3.00
-     - 0.6476
-     - 0.6673
+     - 0.6367
+     - 0.6668
 
 The specified envelope is at least 0.999 writes a cycle for f up to 1/5, which ``make rate-envelope`` checks. The points at 1/4 and 1/2 are reported and not judged. Each point starts from four single-page ranges in every set and is a window of 8,192 writes, each of which takes one new huge page and evicts one victim. The bitmap victims come from two-page writes that run from page 511 of the resident entry that its set will evict next into page 0 of the next huge page. The first page splits that entry, which then leaves as a bitmap record when its way is reused, and the second page takes the new huge page. Every other write is a single page of a new huge page. The bench's AXI slave holds ``awready`` and ``wready`` high and answers each burst about 3 cycles after its last beat.
 
@@ -516,6 +516,8 @@ Where requests meet
      - back-pressure to ``wr_ready``; nothing is lost, and logging resumes when software moves ``RING_RD_PTR``
    * - AXI error response
      - log-lost state, above
+   * - ``REARM`` where the restart line is the ring size ahead of ``RING_RD_PTR``
+     - the ring is full, and no burst is issued until software moves ``RING_RD_PTR``
    * - register request while ``rst_n`` is low or the summaries are clearing
      - held, answered after the clear
    * - ``reg_rst_n`` during a request
@@ -607,7 +609,7 @@ Every slice pin is driven from a register on one side and captured in a register
    * - ``rec_credit``
      - out
      - 1
-     - one pulse a cycle after each record issues from the slice's four-entry record FIFO, a record that bypasses it included
+     - one pulse a cycle after each record issues from the slice's five-entry record FIFO, a record that bypasses it included; the top holds five credits a slice
    * - ``ev_valid``
      - out
      - 1

@@ -164,7 +164,7 @@ All three macros are single-ported, with one read or one write at each clock edg
 Stages
 ~~~~~~
 
-The slice input register, behind the input gate that ``rec_valid`` opens, captures ``rec_*`` from the top. Behind it stands a four-entry record FIFO, which is bypassed when empty. A record issued at edge I then goes through the following stages.
+The slice input register, behind the input gate that ``rec_valid`` opens, captures ``rec_*`` from the top. Behind it stands a five-entry record FIFO (Flow control and credits), which is bypassed when empty. A record issued at edge I then goes through the following stages.
 
 .. list-table::
    :header-rows: 1
@@ -202,11 +202,13 @@ These are the only stalls.
    * - S2, sub-bitmap port
      - A record in D waits one cycle when its action would read or write a bitmap macro that the record in E writes at that edge.
    * - S3, eviction space
-     - A record issues only if the slice's 16-word eviction buffer can reserve 5 words for it. Every issued record except a clear write reserves. The part of the reservation that it does not use is returned at W.
+     - A record issues only if the slice's 16-word eviction buffer can reserve 5 words for it. Every issued record except a clear write reserves. At the edge where D performs the record's action, the record keeps 5 words for a bitmap eviction, 1 for a range eviction or the end-of-sweep token and none otherwise, and returns the rest. The words that it keeps are held until they leave the buffer.
    * - sweep share
      - While a sweep or its token is pending, its pseudo-records take idle issue slots. After three page records in a row, the next slot goes to the sweeper.
 
-A wait under S2 lasts at most one cycle, because E is empty at the next edge. Together with S1, this means that a record issued at edge X always finds D free at X + 1. Under S3 no record ever waits in D for eviction space. A slice issues a record every cycle while no record writes a macro, and every second cycle while each record does. S3 is evaluated on the buffer as it stood before the edge, and a record holds its reservation from I to W, so four reservations are live when a record issues behind three in flight. Issue at full rate would need 20 free words. The 16-word buffer is safe but can hold issue back.
+A wait under S2 lasts at most one cycle, because E is empty at the next edge. Together with S1, this means that a record issued at edge X always finds D free at X + 1. Under S3 no record ever waits in D for eviction space. S3 is evaluated on the buffer as it stood before the edge. A page record that writes no macro evicts nothing and keeps no words, so behind a stream of such records only the two issued at the two edges before an issue still hold their reservations, 10 words. The new record takes the total to 15 of the 16, and S3 never holds back the stream. A slice therefore issues a record every cycle while no record writes a macro, and every second cycle while each record does.
+
+The bench's ``slice_rate`` test (run ``pipeline+slice_rate``) grows 32 huge pages in 32 sets of slice 0 to pages 0 to 63, then offers 2,048 one-page writes round robin over them, each inside its range, with ``wr_valid`` held high. It fails below 0.98 writes a cycle and measured 1.0000 (``writes_per_cycle_one_slice``).
 
 Bypass
 ~~~~~~
@@ -281,11 +283,13 @@ Every signal between the top and a slice is a register output on one side and a 
      - eight-entry dispatch queue per slice in the top, two records written a cycle
      - none
    * - top to slice records
-     - four-entry record FIFO in the slice
-     - 4 per slice held by the top (``REC_CREDITS``). The slice pulses ``rec_credit`` one cycle after each record issues, a bypassed issue included.
+     - five-entry record FIFO in the slice
+     - 5 per slice held by the top (``REC_CREDITS``). The slice pulses ``rec_credit`` one cycle after each record issues, a bypassed issue included.
    * - slice to top eviction words
      - three-word buffer per slice in the top, behind a port register that holds a fourth word while the buffer is full
      - 4 held by the slice after reset (``EV_CREDITS``). The top pulses ``ev_credit`` for each word that its arbiter takes.
+
+A record sent to an idle slice is captured at the next edge and issues at the edge after. Its ``rec_credit`` pulse follows the issue, and the top registers the pulse before its count takes the credit back, so a credit can be spent again 5 cycles after its record was sent. With 5 credits a slice can therefore take a record every cycle. The slice never holds more records than the top has credits, so the FIFO cannot overflow.
 
 The ingest holds a write in the skid buffer while any target queue has fewer free entries than the write's records plus one. The spare entry is kept for a harvest marker, so the marker never waits behind a write and no write is ever overwritten. To keep this decision within one cycle, the ingest keeps a registered free count for each queue. The count is lowered by the records that the ingest sends, including those still in the lane register, and raised by a registered ``released`` pulse from each queue. It is conservative by about 3 cycles and is never optimistic.
 
@@ -319,7 +323,7 @@ Packer
 
 The packer keeps every record whole and contiguous in the ring. It moves up to two words a cycle into 512-bit beats of four words. The second word of a cycle is the next word of the same record or, when the first word ends its record, the first word of the next record from either half, preferring the other half. A bitmap record starts once three words of its half are at the centre, the last word of the record before it included when both leave in one cycle. Its remaining words come up the same merge chain from its slice's buffer, so it moves whole and contiguous, and a word that arrives late costs a cycle, never the order. Harvest tokens move alone. A part-filled beat waits for further words and is not padded, except after a harvest marker, where the line is padded with null words. The packer counts tokens, and the eighth releases the marker. The AXI W beat buffer holds 4 beats.
 
-In a full cache every new huge page evicts a victim. A range victim costs one word and a bitmap victim five, so with a fraction f of bitmap victims an eviction costs 1 + 4f words. Each half delivers half the evictions on a stream of one word a cycle, so at one write a cycle the streams keep up while f is at most one quarter. At f of one quarter the streams and the packer run at exactly their capacity of two words a cycle, so any cycle in which a half stream or the packer moves fewer words lowers the write rate. The workload run's second window measures this case (``writes_per_cycle_bitmap_quarter``, 0.943), and the bench's rate envelope measures one write a cycle up to a fifth of bitmap victims, which the Interface states as the block's sustained rate (section Sustained rate, Design review R3-6). The workload run measures the write rate (``writes_per_cycle``, at least 1.0) over a window that includes a full cache.
+In a full cache every new huge page evicts a victim. A range victim costs one word and a bitmap victim five, so with a fraction f of bitmap victims an eviction costs 1 + 4f words. Each half delivers half the evictions on a stream of one word a cycle, so at one write a cycle the streams keep up while f is at most one quarter. At f of one quarter the streams and the packer run at exactly their capacity of two words a cycle, so any cycle in which a half stream or the packer moves fewer words lowers the write rate. The workload run's second window measures this case (``writes_per_cycle_bitmap_quarter``, 0.9443), and the bench's rate envelope measures one write a cycle up to a fifth of bitmap victims, which the Interface states as the block's sustained rate (section Sustained rate, Design review R3-6). The workload run measures the write rate (``writes_per_cycle``, at least 1.0) over a window that includes a full cache.
 
 AXI master and log ring
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -332,14 +336,16 @@ Eight bursts may be outstanding, so that 32 beats can be in flight. While seven 
 
 The ring room and the room left in the current 4 KB block are held in registers. Their registered pointers make them two edges late, and the beats completed since are taken off, so the check is exact. A write of ``RING_RD_PTR`` or of the ring configuration holds new beats for 3 cycles while these registers settle. In the first top the ring room was compared combinationally, and that compare was its worst placed path.
 
-Once an error response is registered no new burst starts, not even one whose issue condition is met in that same cycle (Design review, R3-3). The issued bursts are finished, and the packer discards records in place of writing them (Interface, section AXI errors and the log-lost state). The choice to discard or keep is made at record boundaries at the packer's input, so only whole records are dropped. ``REARM`` takes effect one cycle after every issued burst has its response, the address and data channels are idle, every issued beat has been sent and the packer is empty at a record boundary. Logging then restarts at the line after the last issued line, and that line's pointer is written to ``RING_WR_PTR`` and ``RING_RESTART``, so the first word after ``RING_RESTART`` is always the first word of a record.
+Once an error response is registered no new burst starts, not even one whose issue condition is met in that same cycle (Design review, R3-3). The issued bursts are finished, and the packer discards records in place of writing them (Interface, section AXI errors and the log-lost state). The choice to discard or keep is made at record boundaries at the packer's input, so only whole records are dropped. ``REARM`` takes effect one cycle after every issued burst has its response, the address and data channels are idle, every issued beat has been sent and the packer is empty at a record boundary. Logging then restarts at the line after the last issued line, and that line's pointer is written to ``RING_WR_PTR`` and ``RING_RESTART``, so the first word after ``RING_RESTART`` is always the first word of a record. No beat or spill grant is registered at the edge where the re-arm takes effect, because a grant registered there would still follow the log-lost rule, which grants whatever the ring room. Grants resume at the next edge under the ring-room rule, with the fill pointer already at the restart line, so where the ring was full at the error no burst follows the re-arm until software moves ``RING_RD_PTR``.
+
+The bench's ``rearm_full`` test (run ``reset_reg+rearm_full``) fills a ring of 64 lines with the consumer stopped until the issue pointer leads ``RING_RD_PTR`` by exactly 64 lines, answers every outstanding burst with SLVERR and writes ``REARM`` 100 to 500 cycles after the first error, with discarded traffic still flowing. It checks ``RING_RESTART`` and ``RING_WR_PTR``, that no burst starts in the 3,000 cycles after the re-arm while ``RING_RD_PTR`` stands, and that no burst makes the issue pointer lead ``RING_RD_PTR`` by more than the ring. Whether the packer holds a word at the re-arm edge depends on the traffic, so the episode runs six times.
 
 Registers and the register port crossing
 ----------------------------------------
 
 The registers (Interface, section Registers) are in the ``clk`` domain and are loaded over one register bus from the decode at the west end. Configuration registers stand beside their users, the function mask at the ingest and the ring registers at the AXI master, so that wide configuration never runs along the central channel. In the layout the placer puts the function mask beside the register decode, in the north margin at its west end, and the skid buffer's function registers, which select in it, are kept beside it after global placement. A placement region that held the mask at the ingest overflowed the south margin (run top-26).
 
-The crossing is a four-phase level handshake through two-flop synchronizers (``dtu_sync``). On the ``reg_clk`` side a request flop accepts a request, and ``reg_we``, ``reg_addr`` and ``reg_wdata`` are captured into holding registers at acceptance. They stay stable while the request level is high, so the ``clk`` side reads them as a qualified crossing once it sees the synchronized level. The ``clk`` side performs the access and raises its acknowledge level, with the read data in a ``clk`` register that is stable while that level is high. The ``reg_clk`` side then captures the read data into its own register, drives ``reg_ack`` for one cycle and returns its request flop to zero. It accepts the next request only after the synchronized acknowledge has returned to zero as well. ``reg_req`` high in the ``reg_clk`` cycle after ``reg_ack`` is a new request, and it waits for that return before it is accepted. The ``clk`` side does not acknowledge while the core is in reset or clearing its summaries.
+The crossing is a four-phase level handshake through two-flop synchronizers (``dtu_sync``). On the ``reg_clk`` side a request flop accepts a request, and ``reg_we``, ``reg_addr`` and ``reg_wdata`` are captured into holding registers at acceptance. They stay stable while the request level is high, so the ``clk`` side reads them as a qualified crossing once it sees the synchronized level. The ``clk`` side performs the access and raises its acknowledge level, with the read data in a ``clk`` register that is stable while that level is high. The ``reg_clk`` side then captures the read data into its own register, drives ``reg_ack`` for one cycle and returns its request flop to zero. It leaves its release state only when both the synchronized acknowledge and its own acknowledge pulse are low, and accepts the next request from there. The sampled ``reg_req`` still holds the request just answered until the edge after the requester has seen ``reg_ack``, and a core reset can cut the synchronized acknowledge to one cycle, so waiting for the pulse to pass as well keeps that request from being taken again. ``reg_req`` high in the ``reg_clk`` cycle after ``reg_ack`` is a new request, and it is accepted once the release state has ended. The ``clk`` side does not acknowledge while the core is in reset or clearing its summaries.
 
 Memory BIST
 -----------
@@ -412,7 +418,9 @@ Resets and mode changes
 
 After a core reset each slice's clear controller, which resets into its clearing state, writes zeros into the 64 summary rows, one a cycle, and raises ``ctl_init_done`` one cycle after the last (66 cycles after the release of the core reset in the testbench). The top ignores ``ctl_init_done`` for 8 cycles after the core reset, and ``wr_ready`` stays low until every slice is done. The sub-bitmaps need no clear, because a split writes both rows whole.
 
-The outcome of each reset alone is specified in Interface, section Clocks and resets. A register request that is held through a core reset stays in the ``reg_clk`` side. The reset returns the ``clk`` side's acknowledge level to zero. If the ``reg_clk`` synchronizer has already sampled that level high, the handshake completes, ``reg_ack`` is given and the request ends without being performed again. Otherwise the request level stays high, and the ``clk`` side performs the request after the clear, a second time where it had performed it before the reset. ``reg_rst_n`` alone returns the request flop and the holding registers to idle. The ``clk`` side completes any access that it had already seen and drops its acknowledge when the request level falls. The ``reg_clk`` side accepts its next request once the synchronized acknowledge is zero, which covers a request in the first cycle after the release.
+The outcome of each reset alone is specified in Interface, section Clocks and resets. A register request that is held through a core reset stays in the ``reg_clk`` side. The reset returns the ``clk`` side's acknowledge level to zero. If the ``reg_clk`` synchronizer has already sampled that level high, the handshake completes, ``reg_ack`` is given and the request ends without being performed again, and the next request is taken with its own fields (Registers and the register port crossing). Otherwise the request level stays high, and the ``clk`` side performs the request after the clear, a second time where it had performed it before the reset. ``reg_rst_n`` alone returns the request flop and the holding registers to idle. The ``clk`` side completes any access that it had already seen and drops its acknowledge when the request level falls. The ``reg_clk`` side accepts its next request once the synchronized acknowledge is zero, which covers a request in the first cycle after the release.
+
+The bench's ``reset_access`` test (run ``reset_core+reset_access``) holds a read of ``ID`` or ``CNT_WRITES``, or a write of ``FUNC_MASK3``, and drops ``rst_n`` 18 to 22 cycles after the request, just after the ``clk`` side has performed it, for 6 to 12 cycles. Meanwhile the idle register pins carry a write to one of ``FUNC_MASK4`` to ``FUNC_MASK7``. After the clear it reads ``STATUS`` or ``ID`` where the case asks for it, then writes ``FUNC_MASK0`` and reads it back. It checks that the held access is answered once with its own data, that every later access is answered with its own data and takes effect, and that no register on the idle pins is written. Four cases run at each delay, twenty resets in all, and in one of them the write of ``FUNC_MASK0`` follows in the cycle after the held access's ``reg_ack`` and must be served as a new request.
 
 ``test_mode`` and ``bist_mode`` change only while ``rst_n`` is asserted. A core reset follows every BIST run, because the summaries then hold test patterns.
 
@@ -1071,13 +1079,13 @@ Top level
 ~~~~~~~~~
 
 - A harvest drains the skid buffer before the epoch flips, and every write carries the epoch of its acceptance (Harvest and epochs).
-- Record credits of four against the slice's FIFO, and eviction credits of four against the top's three-word buffer and its port register (Flow control and credits).
+- Record credits of five, one for each entry of the slice's FIFO, and eviction credits of four against the top's three-word buffer and its port register (Flow control and credits).
 - The slice numbering and the order of the eviction merge chains (Eviction path, packer and log ring).
 - The packer keeps records whole and contiguous and pads only after a harvest marker (Eviction path, packer and log ring).
 - The marker word is written after a token from every slice, and ``HARVEST_DONE`` follows its burst's B response (Harvest and epochs).
 - ``RING_WR_PTR`` moves on B responses only, and a separate issue pointer drives the addresses and the full check (Eviction path, packer and log ring).
-- ``REARM`` waits for every response, a record boundary and an empty packer, and restarts at a new line. Discard drops whole records (Eviction path, packer and log ring).
-- The register port crossing uses a request flop that returns to zero, holding registers and registered read data on each side (Registers and the register port crossing).
+- ``REARM`` waits for every response, a record boundary and an empty packer, restarts at a new line and grants no beat at the edge where it takes effect. Discard drops whole records (Eviction path, packer and log ring).
+- The register port crossing uses a request flop that returns to zero, holding registers and registered read data on each side, and its ``reg_clk`` side leaves its release state only once the acknowledge pulse has passed (Registers and the register port crossing).
 - Ring configuration is allowed on a registered copy of ``LOG_IDLE``.
 - AXI signals that the block never varies are not pins (Interface, section AXI4 write master (north edge)).
 

@@ -34,7 +34,7 @@ Figures are from the release run of 1.4 (runs slice-12 and top-34) at the slow c
 | static IR drop | 1.0 % slice, 2.0 % top | 0.20 % slice; 1.23 % top, worst rail | slice-12, top-34 |
 | page record to summary write | 8 cycles at most | 7 (summary write at 6, sub-bitmap write at 7) | `tests/latency` |
 | March test | 5,000 cycles, names a faulty macro | 1,433 cycles; the injected fault is named | bench `mbist+mbist_fault`, on RTL and netlists |
-| sustained writes | 1.0 per cycle | 1.000; 0.943 at a quarter of bitmap victims, where the log is at capacity | bench `workload`, `make rate-envelope` |
+| sustained writes | 1.0 per cycle | 1.000; 0.943 at a quarter of bitmap victims, where the log is at capacity. Main's RTL: 1.000, 0.9443 at a quarter in the workload, 0.9998 at a fifth and 0.9641 at f = 0.2478 in the envelope, and 1.000 on one slice with no macro write | bench `workload`, `make rate-envelope`; main's RTL: bench `workload` and `pipeline+slice_rate`, rate-2 |
 | scan chain length | 1,500 flops at most | 1,012 slice; 660 or 661 top `clk`, 85 `reg_clk`; spare flops on none | `make check-floorplan-top`, `make doc-tables` |
 | coverage and mutants | 90 % of lines and branches; mutants not below release 1.3 | 100 % and 100 % at both levels; mutants 96.7 % slice (1 survivor) and 100 % top, control 100 % at both | top-34, slice-12 |
 | global route overflow | none (release 1.4's target) | 1 track in 1 gcell, pending after three attempts (release 1.3: 20 in 19); detailed route clean | top-34 |
