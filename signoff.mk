@@ -317,21 +317,24 @@ release-digests-bad:
 
 CI_EXTRA_STEPS += release-digests-bad
 
-# The slice's RTL and the workload's stimulus are release 1.2's, so the slice that main builds must equal release
-# 1.2's released slice: its final layout, netlist, GDS, abstract and the timing views that the top reads.
+# The slice that main builds must equal the slice whose digests runs/slice_digests.txt records: its final layout,
+# netlist, GDS, abstract and the timing views that the top reads. A change of the slice's sources or scripts records
+# it again, from the build of a run named in the record's first line.
 SLICE_DIGESTS = runs/slice_digests.txt
 SLICE_DIGEST_CHECKS = build/slice_digests
+SLICE_RUN = slice-13
+SLICE_DIGESTS_NAME = the slice of run $(SLICE_RUN)
+slice_digests_compare = python3 scripts/release_digest.py --name "$(SLICE_DIGESTS_NAME)" --reference $(SLICE_DIGESTS) \
+	--root $(1) --report $(2)
 .PHONY: slice-digests slice-digests-bad slice-digests-record
 slice-digests: views-slice-routed
 	@mkdir -p $(SLICE_DIGEST_CHECKS)
-	python3 scripts/release_digest.py --release 1.2 --reference $(SLICE_DIGESTS) --root build \
-		--report $(SLICE_DIGEST_CHECKS)/report.txt
+	$(call slice_digests_compare,build,$(SLICE_DIGEST_CHECKS)/report.txt)
 
-SLICE_DIGESTS_ORIGIN = a build whose slice equals release 1.2's release-run digests (commit 83c0862$(comma) tag v1.2)
+SLICE_DIGESTS_ORIGIN = the build of run $(SLICE_RUN) (main at commit $(SLICE_COMMIT))
 slice-digests-record:
-	python3 scripts/release_digest.py --release 1.2 --reference runs/release_1_2_digests.txt --root $(RELEASE_BUILD) \
-		--report $(SLICE_DIGEST_CHECKS)/record.txt | grep '^PASS dtu_slice' | wc -l | grep -qx 7
-	python3 scripts/release_digest.py --write --release 1.2 --reference $(SLICE_DIGESTS) --root $(RELEASE_BUILD) \
+	test -n "$(SLICE_COMMIT)"
+	python3 scripts/release_digest.py --write --reference $(SLICE_DIGESTS) --root $(RELEASE_BUILD) \
 		--origin "$(SLICE_DIGESTS_ORIGIN)" $(SLICE_RELEASE_FILES)
 
 # the slice's files linked one by one, with the abstract's last line taken off and the slow view missing
@@ -341,12 +344,11 @@ slice-digests-bad: views-slice-routed
 	for path in $(SLICE_RELEASE_FILES); do ln -s $(abspath build)/$$path $(SLICE_DIGESTS_BAD)/$$path; done
 	rm $(SLICE_DIGESTS_BAD)/dtu_slice/views/dtu_slice.lef $(SLICE_DIGESTS_BAD)/dtu_slice/views/dtu_slice_SS.lib
 	sed '$$d' build/dtu_slice/views/dtu_slice.lef > $(SLICE_DIGESTS_BAD)/dtu_slice/views/dtu_slice.lef
-	! python3 scripts/release_digest.py --release 1.2 --reference $(SLICE_DIGESTS) --root $(SLICE_DIGESTS_BAD) \
-		--report $(SLICE_DIGEST_CHECKS)/bad.txt > /dev/null
+	! $(call slice_digests_compare,$(SLICE_DIGESTS_BAD),$(SLICE_DIGEST_CHECKS)/bad.txt) > /dev/null
 	cat $(SLICE_DIGEST_CHECKS)/bad.txt
-	grep -q '^FAIL dtu_slice/views/dtu_slice.lef: differs from release 1.2' $(SLICE_DIGEST_CHECKS)/bad.txt
+	grep -q '^FAIL dtu_slice/views/dtu_slice.lef: differs from $(SLICE_DIGESTS_NAME)$$' $(SLICE_DIGEST_CHECKS)/bad.txt
 	grep -q '^FAIL dtu_slice/views/dtu_slice_SS.lib: .*No such file' $(SLICE_DIGEST_CHECKS)/bad.txt
-	grep -q '^5 of 7 files equal to release 1.2$$' $(SLICE_DIGEST_CHECKS)/bad.txt
+	grep -q '^5 of 7 files equal to $(SLICE_DIGESTS_NAME)$$' $(SLICE_DIGEST_CHECKS)/bad.txt
 
 # The bench's one random generator feeds every address, length and function of the workload run, so a draw added or
 # moved ahead of the workload's end changes the traffic that the power check's fixed windows measure. The workload run

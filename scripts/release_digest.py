@@ -48,7 +48,8 @@ def main():
     parser.add_argument("--write", action="store_true", help="write the reference from the files it names")
     parser.add_argument("--root", default=".", help="folder that the paths count from")
     parser.add_argument("--origin", help="with --write, the build that the files come from, for the first line")
-    parser.add_argument("--release", required=True, help="the release's number, for the report")
+    parser.add_argument("--release", help="the release's number, for the report")
+    parser.add_argument("--name", help="what the files are compared with, for the report, in place of the release")
     parser.add_argument("--report")
     parser.add_argument("paths", nargs="*", help="with --write, the files to record")
     arguments = parser.parse_args()
@@ -63,6 +64,9 @@ def main():
         return 0
     if not arguments.report:
         parser.error("--report is needed unless --write is given")
+    if not arguments.release and not arguments.name:
+        parser.error("--release or --name is needed")
+    name = arguments.name or f"release {arguments.release}"
 
     results = []
     failed = 0
@@ -89,11 +93,11 @@ def main():
             failed += 1
             continue
         if found == expected:
-            results.append(f"PASS {path}: equal to release {arguments.release}")
+            results.append(f"PASS {path}: equal to {name}")
         else:
-            results.append(f"FAIL {path}: differs from release {arguments.release}")
+            results.append(f"FAIL {path}: differs from {name}")
             failed += 1
-    results.append(f"{len(rows) - failed if len(rows) >= failed else 0} of {len(rows)} files equal to release {arguments.release}")
+    results.append(f"{len(rows) - failed if len(rows) >= failed else 0} of {len(rows)} files equal to {name}")
     with open(arguments.report, "w") as handle:
         handle.write("\n".join(results) + "\n")
     print("\n".join(results))
