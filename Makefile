@@ -141,6 +141,42 @@ TOP_FLOORPLAN = $(call routed_floorplan,build/sirente_dtu)
 check-floorplan-top: route-top
 	@$(TOP_FLOORPLAN) floorplan-check
 
+# the placed top as CI builds it, its chain list and netlist from the place step. $(1): folder of the placed top
+placed_floorplan = $(MAKE) --no-print-directory LEVEL=sirente_dtu FLOORPLAN_STEP= FLOORPLAN_DEF=$(1)/place.def \
+	FLOORPLAN_NETLIST=$(1)/place.v FLOORPLAN_CHAINS=$(1)/scan_chains.txt
+.PHONY: check-floorplan-top-placed check-floorplan-top-pins-bad check-floorplan-top-layers-bad
+check-floorplan-top-placed: place-top
+	@$(call placed_floorplan,build/sirente_dtu) FLOORPLAN_REPORT=build/sirente_dtu/check_floorplan_placed.txt floorplan-check
+
+# A copy of the placed top's DEF with a fault, checked with more settings.
+# $(1): folder of the placed top, $(2): folder of the case, $(3): fault, $(4): settings
+TOP_FLOORPLAN_FAULTS = tests/cases/floorplan_top_bad/make_bad.py
+define floorplan_top_fault
+	@rm -rf $(2) && mkdir -p $(2)
+	python3 $(TOP_FLOORPLAN_FAULTS) --def $(1)/place.def --fault $(3) --out $(2)/place.def
+	! $(call placed_floorplan,$(1)) FLOORPLAN_DEF=$(2)/place.def FLOORPLAN_REPORT=$(2)/report.txt $(4) \
+		floorplan-check > /dev/null
+	grep -v '^PASS' $(2)/report.txt
+endef
+
+# the axi_ pins moved to the south edge and the reg_ pins to the north edge
+check-floorplan-top-pins-bad: place-top
+	$(call floorplan_top_fault,build/sirente_dtu,build/sirente_dtu/check_floorplan_pins_bad,pins,)
+	grep -q '^FAIL axi_ pins: 577 of 577 misplaced, such as axi_[^ ]* on the south edge' \
+		build/sirente_dtu/check_floorplan_pins_bad/report.txt
+	grep -q '^FAIL west pins: 85 of [0-9]* misplaced, such as reg_[^ ]* on the north edge' \
+		build/sirente_dtu/check_floorplan_pins_bad/report.txt
+
+# M8 as the top routing layer, a signal wire that climbs to M8 and the VDD straps of M8 drawn on M4
+check-floorplan-top-layers-bad: place-top
+	$(call floorplan_top_fault,build/sirente_dtu,build/sirente_dtu/check_floorplan_layers_bad,layers,MAX_ROUTING_LAYER=M8)
+	grep -q '^FAIL routing layers: signals M2 to M8' build/sirente_dtu/check_floorplan_layers_bad/report.txt
+	grep -q '^FAIL signal wires: 2 wires or vias reach above M7' build/sirente_dtu/check_floorplan_layers_bad/report.txt
+	grep -q '^FAIL power layers: 21 off .* VDD stripe on M4' build/sirente_dtu/check_floorplan_layers_bad/report.txt
+	grep -q '^FAIL power mesh: no VDD straps on M8' build/sirente_dtu/check_floorplan_layers_bad/report.txt
+
+CI_EXTRA_STEPS += check-floorplan-top-placed check-floorplan-top-pins-bad check-floorplan-top-layers-bad
+
 # A copy of the routed top with its first scan flop turned into a flop without scan, and a copy of its chain list
 # without the last flop of its last chain and with the first two flops of its first chain exchanged.
 # $(1): folder of the routed top, $(2): folder of the case
