@@ -80,7 +80,19 @@ Release 1.0 is commit 9a96917 (tag `v1.0`). From a clean checkout of that commit
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the sign-off command's lock, design, bench, mutant and coverage checks on both levels, the slice flow through placement with its equivalence proof and early sign-off, the top flow through placement with its equivalence proof against the top's synthesized netlist and its early sign-off, the floorplan check, and the failure cases of the project's own checks. `make signoff` rebuilds both levels to GDS from the sources on main, runs the sign-off command on each and runs the project's own checks. Other targets: `make place-slice`, `make views-slice-routed` (the slice to GDS and its views), `make place-top`, `make equivalence-top`, `make cts-top`, `make groute-top`, `make route-top` (which stops before detailed routing while the global route reports overflow, unless `ALLOW_ROUTE_CONGESTION=1` lets it through), `make channel-cuts` (a reported figure), the project's own checks `make flat-timing`, `make idle-power` with `make power-breakdown`, `make rate-envelope`, `make slvt-share`, `make outline`, `make check-floorplan-top`, `make scan-shift-slice scan-shift-top` and `make reset-sim-netlist`, `make handoff` with `make handoff-check` (below), `make doc-tables` (the generated tables of the integration manual and the test pin description), `make release-digests` (a release's rebuilt files against its recorded digests), `make slice-digests` (the slice against release 1.2's), `make workload-windows` and `make port-activity` (the workload's stimulus against release 1.2's), the plan's derivations `make net-inventory` (the routed top's nets by class), `make repeater-pitch` (repeated lines at SS) and `make repair-causes` (what each repair buffer answers), `make release-table` and `make congestion-picture` (a run record's before-and-after table and global-route picture), `make crosstalk` (crosstalk of both levels and flat, after the sign-off runs; `make crosstalk-bad` runs it on built victims, which must fail, and `make crosstalk-classes` writes its tables by class), `make noise-margins` (the receivers' noise margins in circuit simulation), `make model` (the protocol models, outside CI), and `python3 tests/latency/run_latency.py`.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the sign-off command's lock, design, bench, mutant and coverage checks on both levels beside the steps below. In CI the top reads slice views written from the placed slice.
+
+| steps | what they run |
+|---|---|
+| `place-slice`, `equivalence-slice`, `early-slice` | the slice flow through placement, its equivalence proof and its early sign-off on the placed DEF |
+| `check-floorplan` | the slice's floorplan check on the placed slice |
+| `scan-shift-slice`, `scan-shift-top` | the scan shift through every chain of the placed slice and of the placed top |
+| `reset-sim` | the reset simulation of both levels' RTL |
+| `place-top`, `equivalence-top`, `early-top` | the top flow through placement, its equivalence proof against the top's synthesized netlist and its early sign-off on the placed DEF |
+| `check-floorplan-top-placed` | the top's floorplan check on the placed top: pin groups on their edges and in their bands, routing layers in the settings and the DEF, the power grid's layers, the slices and the chains |
+| `check-floorplan-bad`, `check-clock-report-bad`, `check-flow-faults`, `scan-shift-bad`, `reset-sim-bad`, `reset-sim-scan-bad`, `equivalence-top-bad`, `channel-cuts-bad`, `route-overflow-bad`, `power-bounds-bad`, `slvt-share-bad`, `outline-bad`, `power-breakdown-bad`, `rate-envelope-bad`, `release-digests-bad`, `repeater-pitch-bad`, `net-inventory-bad`, `release-table-bad`, `noise-margins-bad`, `crosstalk-bad`, `check-floorplan-top-pins-bad`, `check-floorplan-top-layers-bad`, `doc-tables-bad` | the failure cases of the project's own checks, each of which must see its check fail on a bad input |
+
+`make signoff` rebuilds both levels to GDS from the sources on main, runs the sign-off command on each and runs the project's own checks. Other targets: `make place-slice`, `make views-slice-routed` (the slice to GDS and its views), `make place-top`, `make equivalence-top`, `make cts-top`, `make groute-top`, `make route-top` (which stops before detailed routing while the global route reports overflow, unless `ALLOW_ROUTE_CONGESTION=1` lets it through), `make channel-cuts` (a reported figure), the project's own checks `make flat-timing`, `make idle-power` with `make power-breakdown`, `make rate-envelope`, `make slvt-share`, `make outline`, `make check-floorplan-top` (the top's floorplan check on the routed top), `make scan-shift-slice scan-shift-top` and `make reset-sim-netlist`, `make handoff` with `make handoff-check` (below), `make doc-tables` (the generated tables of the integration manual and the test pin description), `make release-digests` (a release's rebuilt files against its recorded digests), `make slice-digests` (the slice against release 1.2's), `make workload-windows` and `make port-activity` (the workload's stimulus against release 1.2's), the plan's derivations `make net-inventory` (the routed top's nets by class), `make repeater-pitch` (repeated lines at SS) and `make repair-causes` (what each repair buffer answers), `make release-table` and `make congestion-picture` (a run record's before-and-after table and global-route picture), `make crosstalk` (crosstalk of both levels and flat, after the sign-off runs; `make crosstalk-bad` runs it on built victims, which must fail, and `make crosstalk-classes` writes its tables by class), `make noise-margins` (the receivers' noise margins in circuit simulation), `make model` (the protocol models, outside CI), and `python3 tests/latency/run_latency.py`.
 
 The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform, the ASAP7 kit's cell netlists and transistor models with ngspice for the noise margins, Verilator, Python 3 with NumPy and the synthesis, layout, simulation and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst). Only a `signoff run` that ends in SIGNOFF PASS signs a level off.
 
