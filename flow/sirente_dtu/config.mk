@@ -133,6 +133,11 @@ export SLICE_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
 # most by which its extracted hold slack read above the sign-off slack at any end under 10 ps.
 export HOLD_SLACK_MARGIN = 0
 export ECO_HOLD_SLACK_MARGIN = 6
+# Flat timing takes the port budgets' reference at the mean arrival over every register of clk, the slices' among
+# them, and at FF that mean lies earlier than the mean over the top's own registers, which the top's sessions take.
+# In run top-50 the write record ports' ends read 15.3 ps less hold flat than in the top, so the ECO's hold repair
+# reads the ends launched from the clk input ports with this much more.
+export ECO_HOLD_PORT_ALLOWANCE = 20
 # The hold pass keeps the size of every cell on a path with less setup slack at SS than this. The ECO's own timing
 # read such paths up to 20 ps better than sign-off and flat timing do, and a delay cell swapped in cost 45 ps.
 export ECO_HOLD_KEEP_SLACK = 80

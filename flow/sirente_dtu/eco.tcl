@@ -253,6 +253,10 @@ proc keep_paths {entries limit} {
 
 set keep_file $results/eco_setup_keep.txt
 if {$restore} {
+    # The fast pass's padding can leave a net that is within the slew limit at FF and over it at SS (run top-50,
+    # hold22867, an HB1xp67 on 80 um of wire to three loads, 377 ps against 320). Such nets are repaired here, as the
+    # slow pass repairs the stages behind the glitch sizing, before the setup margin is read.
+    repair_design
     # A padding cell of the fast pass costs at SS about twice its delay at FF, and once routed it can be slower than
     # the pass estimated (run top-46: an HB2xp67 of 135.5 ps at SS took u_ingest.entry_func[0][7] from +112.3 to
     # -13.3 ps of setup). Each end under the setup margin here has the fast pass's padding cells in front of it made
@@ -312,7 +316,10 @@ if {$restore} {
     unset_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
     set kept [keep_paths $entries $::env(ECO_HOLD_KEEP_SLACK)]
     set hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
+    set clk_inputs [get_ports {wr_valid wr_addr[*] wr_len[*] wr_func[*] axi_awready axi_wready axi_bvalid axi_bresp[*]}]
+    set_input_delay [expr {-$::env(ECO_HOLD_PORT_ALLOWANCE)}] -min {*}[at_mean_arrival clk] $clk_inputs
     source $::env(HOLD_REPAIR_TCL)
+    set_input_delay 0 -min {*}[at_mean_arrival clk] $clk_inputs
     # the crosstalk padding takes larger delay cells, up to 139 ps at SS (HB4xp67 in run top-38)
     set kept [concat $kept [keep_paths $entries $::env(XT_HOLD_KEEP_SLACK)]]
     crosstalk_hold $hold_margin
