@@ -21,6 +21,17 @@ open(sys.argv[2], "w").write(head + ");" + body)
 PY
 cp -r "$results/hints" "$work/in/hints"
 
+# The reference holds x where the RTL reads the five-entry record FIFO past its end, which its pointers never reach
+# (gatesyn's SV-276, findings 'x MemRead'), and the netlist may hold any value there, so an x of the reference is
+# taken as don't care. Any other x or undriven net in the findings stops the proof, so that this covers that read and
+# the constant that the reference has always held.
+unexpected=$(grep -E '^(x|undriven|z) ' "$work/in/findings.txt" \
+    | grep -v -x -e "x MemRead in $DESIGN_NAME" -e "x Const in $DESIGN_NAME" || true)
+if [ -n "$unexpected" ]; then
+    echo "equivalence: the reference holds x that the proof would take as don't care: $unexpected" >&2
+    exit 1
+fi
+
 libs=$(printf "'%s', " $LIB_FILES)
 cat > "$work/job.yaml" <<YAML
 input_paths:
@@ -30,7 +41,7 @@ verilog_design1_top: '$DESIGN_NAME'
 verilog_design2_top: '$DESIGN_NAME'
 liberty_files: [${libs%, }]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: ['clk']
 clock_gates: as_enables
