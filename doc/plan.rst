@@ -399,7 +399,7 @@ Flops are swapped for ``SDFHx1`` of the same threshold voltage after the floorpl
    * - 3 in each slice
      - ``clk``
      - slice s owns ``scan_in`` and ``scan_out`` bits 3s to 3s + 2, which pass straight through the top
-     - 1,012
+     - 1,025 or 1,026 (run slice-13)
    * - 20 in the top
      - ``clk``
      - bits 24 to 43
@@ -1035,7 +1035,7 @@ The global route's overflow had fallen from 8,624 tracks to 5 with the layer adj
 Release 1.5: crosstalk
 ----------------------
 
-Release 1.5 judges crosstalk at both levels with the project's own check (section Crosstalk) and closes the design against it at its causes, in a new layout of the top. The RTL, the bench, the pins, the outline and the budgets stay, and the slice stays release 1.2's (``make slice-digests``) unless its own figures ask for a change. Its targets:
+Release 1.5 judges crosstalk at both levels with the project's own check (section Crosstalk) and closes the design against it at its causes, in a new layout of the top. The pins, the outline and the budgets stay. The RTL and the bench are main's, with the three mends of the register port, the re-arm and the slice's record rate, and the slice is the one that main builds, held by digest to run slice-13 (``make slice-digests``) unless its own figures ask for a change. Its targets:
 
 .. list-table:: Targets of release 1.5
    :header-rows: 1

@@ -101,7 +101,7 @@ The values are those that each mode requires. How each mode is entered and left 
 Scan
 ----
 
-Every flop is an ``SDFHx1`` scan flop of the threshold voltage of the flop that it replaced, except the two flops of each reset synchronizer and the first stage of the register port's request and acknowledge synchronizers. These six flops in the top are in no chain, nor are the top's free spare flops, whose inputs and clock are tied low until a change uses them (Integration, section Later changes). A spare flop that a change uses is a scan cell on a chain like any other. Every chain stays in one clock domain and holds at most 1,500 flops. The slice's chains go straight to the top's scan pins, so slice s owns chains 3s to 3s + 2, and the top's own chains are 24 to 43 on ``clk`` and 44 on ``reg_clk``. A slice's chains are vertical strips of equal count with both ends near its port edge, and the top's ``clk`` chains are strips walked in rows. In release 1.1 the ECO stitched the 66 flops of the fill watermark into chain 24, which held 723 cells. Release 1.2 stitches every chain afresh with the watermark's flops among them, so the top's ``clk`` chains hold 660 or 661 cells, shorter than the slices' chains of 1,012, which set the number of shift cycles. Release 1.3 stitches its two used spare flops into two of the 660-cell chains, chain 24 (``u_axi_master.room_stale`` in ``spare_04_sdfhx1_0``) and chain 26 (``u_registers.ring_full_event`` in ``spare_05_sdfhx1_0``), which then hold 661, so every ``clk`` chain of the top holds 660 or 661 cells.
+Every flop is an ``SDFHx1`` scan flop of the threshold voltage of the flop that it replaced, except the two flops of each reset synchronizer and the first stage of the register port's request and acknowledge synchronizers. These six flops in the top are in no chain, nor are the top's free spare flops, whose inputs and clock are tied low until a change uses them (Integration, section Later changes). A spare flop that a change uses is a scan cell on a chain like any other. Every chain stays in one clock domain and holds at most 1,500 flops. The slice's chains go straight to the top's scan pins, so slice s owns chains 3s to 3s + 2, and the top's own chains are 24 to 43 on ``clk`` and 44 on ``reg_clk``. A slice's chains are vertical strips of equal count with both ends near its port edge, and the top's ``clk`` chains are strips walked in rows. In release 1.1 the ECO stitched the 66 flops of the fill watermark into chain 24, which held 723 cells. Release 1.2 stitches every chain afresh with the watermark's flops among them, so the top's ``clk`` chains hold 660 or 661 cells, shorter than the slices' chains of 1,025 or 1,026 (run slice-13), which set the number of shift cycles. Release 1.3 stitches its two used spare flops into two of the 660-cell chains, chain 24 (``u_axi_master.room_stale`` in ``spare_04_sdfhx1_0``) and chain 26 (``u_registers.ring_full_event`` in ``spare_05_sdfhx1_0``), which then hold 661, so every ``clk`` chain of the top holds 660 or 661 cells.
 
 .. include:: generated/scan_chains.rst
 

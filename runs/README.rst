@@ -576,3 +576,83 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0 router, 0 beyond stock blocks
      - cell area 8,469.3 um2; buffer classes 13,469; power 20.30 mW full, 2.32 mW idle at SS, 123.20 mW top at TT; ``clk`` insertion 552.9 ps at SS
      - ``crosstalk.rst``
+   * - rate-2
+     - bench
+     - ``+test=rate_envelope`` on main's RTL with the three RTL mends
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.0000, 1.0000, 0.9998, 0.9641, 0.6367 writes a cycle at f = 0, 1/8, 1/5, 1/4, 1/2
+     - ``rtl_faults.rst``, Interface section Sustained rate
+   * - slice-13
+     - ``dtu_slice``
+     - routed and whole sign-off on main's RTL with the five-entry record FIFO and the earlier return of eviction space: SIGNOFF PASS
+     - +47.9 (extracted)
+     - 0
+     - +8.7 ps FF
+     - 
+     - 0 router
+     - 13,387 synthesized, cell area 2,597.1 um2, 52.7 % utilization, chains of 1,025 and 1,026
+     - ``rtl_faults.rst``
+   * - top-50
+     - ``sirente_dtu``
+     - routed on slice-13's views; sign-off command electrical check failed (4 pins over the 320 ps slew limit at SS behind the fast pass's padding cell hold22867), flat hold -5.0 ps at the write record ports' ends
+     - +14.1 (sign-off)
+     - 0
+     - +6.2 ps FF (sign-off), -5.0 ps flat
+     - 1 in 1 gcell
+     - 0 router
+     - ``clk`` insertion 520.9 ps at SS
+     - ``rtl_faults.rst``
+   * - top-51
+     - ``sirente_dtu``
+     - top-50's flow with the restore pass's slew repair and 20 ps more hold on the ends launched from the ``clk`` input ports; whole sign-off SIGNOFF PASS
+     - +19.2 (sign-off), +12.8 flat
+     - 0
+     - +6.2 ps FF (sign-off), +6.2 ps flat
+     - 1 in 1 gcell, north margin
+     - 0 router
+     - cell area 8,460.0 um2; buffer classes 13,349; ``clk`` insertion 520.7 ps at SS
+     - ``rtl_faults.rst``
+   * - xt-15
+     - both and flat
+     - ``make crosstalk`` on slice-13 and top-51
+     - -463.5 top, -33.5 slice, -322.3 flat, with neighbours counted
+     - 
+     - with neighbours -2.0 ps top (shift, FF), +2.4 ps slice, -8.9 ps flat at FF
+     - 
+     - 
+     - 4,156 top and 842 slice nets over their glitch margin at SS
+     - ``rtl_faults.rst``
+   * - stim-1
+     - bench
+     - ``make workload-windows port-activity`` with main's bench on release 1.4's RTL (rtl/ of f116297)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 windows and 32 of 32 ports equal to the references; main's RTL fails both (run mend-1)
+     - ``rtl_faults.rst``
+   * - xt-14r
+     - both
+     - rebuild of 4c1511b from a clean checkout on this machine, stopped after the top's sign-off run; flat timing, idle power, power breakdown and net inventory run on it
+     - +12.7 (sign-off), +9.6 flat
+     - 0
+     - +6.4 ps FF
+     - 1 in 1 gcell
+     - 0 router
+     - top equal to top-49 by digest, slice equal to release 1.2's (7 of 7); power 20.35 mW full, 2.32 mW idle at SS
+     - ``rtl_faults.rst``
+   * - mend-1
+     - both
+     - clean-checkout ``make signoff`` of c8145f5 beside the specification's lock: slice equal to slice-13, top equal to top-51, SIGNOFF PASS at both levels, 3 of 33 steps failed (``crosstalk``, ``workload-windows``, ``port-activity``)
+     - +19.2 (sign-off), +12.8 flat
+     - 0
+     - +6.2 ps FF (sign-off), +6.2 ps flat
+     - 1 in 1 gcell
+     - 0 router, 0 beyond stock blocks
+     - power 20.40 mW full, 2.45 mW idle (12.0 %) at SS, 123.23 mW top at TT; buffer classes 13,349; SLVT 5.5 % top
+     - ``rtl_faults.rst``, ``rtl_faults_table.rst``
