@@ -3009,6 +3009,96 @@ module dtu_tb;
         reg_expect(REG_FUNC_MASK0 + 16'(4 * k), '1, 32'd0, $sformatf("after the %s", what));
     endtask
 
+    // The core reset falls in each clk cycle of one held access in turn, from the first after reg_req rises until
+    // the access is answered before the fall. The access must be answered within 4 reg_clk edges of the fall, having
+    // taken effect before the reset, or else only after the clear, performed then.
+    task reset_sweep(bit held_write);
+      logic [15:0] held_addr = held_write ? REG_FUNC_MASK0 + 16'h4 : REG_ID;
+      string kind = held_write ? "write" : "read";
+      int before_reset = 0;
+      int in_window = 0;
+      int after_clear = 0;
+      int edges = -1;
+      int delay;
+
+      for (delay = 1; edges != 0; delay++) begin
+        reg_op held;
+        logic [31:0] held_data;
+        logic [31:0] expected;
+        logic [31:0] data;
+        realtime fall;
+        bit fallen;
+        bit acked;
+        string what;
+
+        held_data = random32() | 32'd1;
+        fall = 0.0;
+        fallen = 1'b0;
+        acked = 1'b0;
+        edges = 0;
+        what = $sformatf("%s of %s held with rst_n falling %0d clk cycles after reg_req",
+                         kind, reg_name(held_addr), delay);
+        if (delay > 60)
+          fail($sformatf("%s: the access is still not answered before the reset", what));
+
+        held = reg_post(held_write, held_addr, held_data);
+        fork
+          // The request can be presented at this same reg_clk edge, before or after this branch starts, so its
+          // start is polled on the falling clk edge, which leads to the same rising edge in both cases.
+          begin
+            while (!held.started)
+              @(negedge vif.clk);
+            repeat (delay - 1)
+              @(posedge vif.clk);
+            core_reset(1'b0, 4);
+            wait_init();
+            reg_wait(held);
+          end
+          begin
+            @(negedge vif.rst_n);
+            fall = $realtime;
+            fallen = 1'b1;
+          end
+          // rst_n can fall at a reg_clk edge, so reg_ack is read between edges and an edge at the fall is not counted
+          begin
+            while (!acked) begin
+              @(negedge vif.reg_clk);
+              acked = vif.reg_ack;
+              @(posedge vif.reg_clk);
+              if (fallen && $realtime > fall)
+                edges++;
+            end
+          end
+        join
+
+        // when it was answered
+        if (edges == 0)
+          before_reset++;
+        else if (edges <= 4)
+          in_window++;
+        else if (held.ack_cycle > init_done_cycle)
+          after_clear++;
+        else
+          fail($sformatf("%s: reg_ack %0d reg_clk edges after the fall and before wr_ready rose, expected within 4 edges or after the clear",
+                         what, edges));
+
+        // what it returned or left
+        if (!held_write && held.rdata != ID_VALUE)
+          fail($sformatf("%s: reg_rdata 0x%08h, expected 0x%08h", what, held.rdata, ID_VALUE));
+        // a write answered by the fall or within the window took effect before the reset, which undid it
+        if (held_write) begin
+          expected = (edges > 4) ? held_data : 32'd0;
+          reg_read(held_addr, data);
+          if (data != expected)
+            fail($sformatf("%s: %s reads 0x%08h after reg_ack %0d reg_clk edges after the fall, expected 0x%08h",
+                           what, reg_name(held_addr), data, edges, expected));
+        end
+      end
+
+      note($sformatf("held %s of %s, rst_n 1 to %0d clk cycles after reg_req: %0d answered after the clear, %0d within 4 reg_clk edges of the fall, %0d before it",
+                     kind, reg_name(held_addr), delay - 1, after_clear, in_window, before_reset));
+    endtask
+
     task run_reset_access();
       core_reset(1'b0, 8);
       vif.reg_rst_n = 1'b1;
@@ -3022,6 +3112,14 @@ module dtu_tb;
       end
       idle_writes = 1'b0;
       check_counters("after the core resets during register accesses");
+
+      // every clk cycle of a held read and a held write
+      idle_writes = 1'b1;
+      reset_sweep(1'b0);
+      reset_sweep(1'b1);
+      idle_writes = 1'b0;
+      for (int k = 4; k < 8; k++)
+        reg_expect(REG_FUNC_MASK0 + 16'(4 * k), '1, 32'd0, "after the reset sweeps");
     endtask
 
     task run_registers();
