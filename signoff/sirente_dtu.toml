@@ -123,9 +123,11 @@ max = 125.8
 figure = "cell_area_um2"
 max = 8700
 
-# Release 1.0's surviving mutants, each planted in the RTL, which the bench must catch. The slice FIFO's busy stuck
-# at 0 is left out: it feeds only the slice's entry gate, whose other terms hold it open in every state that the bench
-# reaches.
+# Mutants planted in the RTL that once passed every bench run and that the bench must now catch. The first four are
+# release 1.0's survivors. The last takes the register block's access_done off the core reset, which shows only when
+# the reset takes hold in the one cycle where access_done is high, and which the reset_access test's sweep catches.
+# Release 1.0's slice FIFO busy stuck at 0 is left out, because it feeds only the slice's entry gate, whose other terms
+# hold it open in every state that the bench reaches.
 [[fault]]
 patch = "tests/cases/survivors/entry_gate_open.patch"
 fails = "bench"
@@ -140,4 +142,8 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/cases/survivors/merge_first_choice.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/survivors/access_done_reset.patch"
 fails = "bench"
