@@ -420,7 +420,9 @@ After a core reset each slice's clear controller, which resets into its clearing
 
 The outcome of each reset alone is specified in Interface, section Clocks and resets. A register request that is held through a core reset stays in the ``reg_clk`` side. The reset returns the ``clk`` side's acknowledge level to zero. If the ``reg_clk`` synchronizer has already sampled that level high, the handshake completes, ``reg_ack`` is given and the request ends without being performed again, and the next request is taken with its own fields (Registers and the register port crossing). Otherwise the request level stays high, and the ``clk`` side performs the request after the clear, a second time where it had performed it before the reset. ``reg_rst_n`` alone returns the request flop and the holding registers to idle. The ``clk`` side completes any access that it had already seen and drops its acknowledge when the request level falls. The ``reg_clk`` side accepts its next request once the synchronized acknowledge is zero, which covers a request in the first cycle after the release.
 
-The bench's ``reset_access`` test (run ``reset_core+reset_access``) holds a read of ``ID`` or ``CNT_WRITES``, or a write of ``FUNC_MASK3``, and drops ``rst_n`` 18 to 22 cycles after the request, just after the ``clk`` side has performed it, for 6 to 12 cycles. Meanwhile the idle register pins carry a write to one of ``FUNC_MASK4`` to ``FUNC_MASK7``. After the clear it reads ``STATUS`` or ``ID`` where the case asks for it, then writes ``FUNC_MASK0`` and reads it back. It checks that the held access is answered once with its own data, that every later access is answered with its own data and takes effect, and that no register on the idle pins is written. Four cases run at each delay, twenty resets in all, and in one of them the write of ``FUNC_MASK0`` follows in the cycle after the held access's ``reg_ack`` and must be served as a new request.
+The bench's ``reset_access`` test (run ``reset_core+reset_access``) holds a read of ``ID`` or ``CNT_WRITES``, or a write of ``FUNC_MASK3``, and drops ``rst_n`` 18 to 22 cycles after the request, just after the ``clk`` side has performed it, for 6 to 12 cycles. Meanwhile the idle register pins carry a write to one of ``FUNC_MASK4`` to ``FUNC_MASK7``. After the clear it reads ``STATUS`` or ``ID`` where the case asks for it, then writes ``FUNC_MASK0`` and reads it back. It checks that the held access is answered once with its own data, that every later access is answered with its own data and takes effect, and that no register on the idle pins is written. Four cases run at each delay, twenty resets in all, and in one of them the write of ``FUNC_MASK0`` follows in the cycle after the held access's ``reg_ack`` and must be served as a new request. Counted as in the sweep below, ``rst_n`` falls 19 to 23 cycles after ``reg_req`` rises in these cases. The acknowledge has then already entered the ``reg_clk`` synchronizer when the reset takes hold, so every held access is answered at its usual time, 35 ``clk`` cycles after the request.
+
+The test then sweeps the core reset over every ``clk`` cycle of one held access, first a read of ``ID`` and then a write of ``FUNC_MASK1``. ``rst_n`` falls 1, 2, 3 and more cycles after ``reg_req`` rises, one reset for each delay and each 6 cycles low, until the access is answered before the fall (delay 35 in the testbench, 70 resets in all). At every delay the test counts the ``reg_clk`` edges after the fall up to the edge that samples ``reg_ack``, and an edge at the instant of the fall does not count. The held access must be answered within 4 edges, the exception of Interface, section Clocks and resets, or after ``wr_ready`` has risen at the end of the clear. The read must return ``ID``'s value. The write must read back as 0 when it was answered within 4 edges, because it took effect before the reset, and as the value written when it was answered after the clear. In the testbench delays 1 to 17 are answered after the clear, 18 to 34 within the window (4 edges at delay 18) and 35 before the fall. Delay 14 is the one at which the reset takes hold while the register block's ``access_done`` is high, and the only one at which a missing reset of that flop shows. The idle pins carry their writes to ``FUNC_MASK4`` to ``FUNC_MASK7`` throughout, and those registers must read 0 after the last reset.
 
 ``test_mode`` and ``bist_mode`` change only while ``rst_n`` is asserted. A core reset follows every BIST run, because the summaries then hold test patterns.
 
