@@ -656,3 +656,23 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0 router, 0 beyond stock blocks
      - power 20.40 mW full, 2.45 mW idle (12.0 %) at SS, 123.23 mW top at TT; buffer classes 13,349; SLVT 5.5 % top
      - ``rtl_faults.rst``, ``rtl_faults_table.rst``
+   * - mend-2
+     - both
+     - ``make signoff`` of 785c7bf from an empty build folder on a replaced machine: slice equal to slice-13, SIGNOFF PASS at both levels, 3 of 33 steps failed (``crosstalk``, ``workload-windows``, ``port-activity``)
+     - +19.2 (sign-off), +12.8 flat
+     - 0
+     - +6.2 ps FF (sign-off), +6.2 ps flat
+     - 1 in 1 gcell
+     - 0 router
+     - as mend-1
+     - ``register_reset_sweep.rst``
+   * - sweep-1
+     - both
+     - ``make signoff`` of the bench's sweep of the core reset over a held register access, on mend-2's build with no layout step redone: SIGNOFF PASS at both levels, the new cases passing on the synthesized and routed netlists, 5 of 5 planted faults caught, 3 of 33 steps failed as in mend-2
+     - +19.2 (sign-off), +12.8 flat
+     - 0
+     - +6.2 ps FF (sign-off), +6.2 ps flat
+     - 1 in 1 gcell
+     - 0 router
+     - as mend-1; coverage 100 %, mutants 100 % top and 29 of 30 slice
+     - ``register_reset_sweep.rst``

@@ -8,7 +8,7 @@ The picture is the routed top of release 1.4 with its eight slices (run top-34),
 
 **Status: release 1.4 (commit c63a1fc) passes every check but one item, and is not signed off on that item.** Release 1.4 lays the top out again on a plan of its long nets, with release 1.3's function in its RTL and release 1.2's slice (specification, sections Long nets of the top and Release 1.4). From one clean-checkout `make signoff`, the slice (run slice-12) and the top (run top-34) end in SIGNOFF PASS, all 32 project steps pass and `signoff run --release` passes at both levels. The top's repair, planned repeater and hold cells fell from 20,283 to 11,059 (bound 14,000), its cell area from 9,155.9 to 8,289.3 um2 (goal 8,700), and the design's standard-cell power at full load from 21.80 to 20.40 mW at SS. The item open is the top's global route, which leaves 1 track over in 1 gcell (release 1.2 and 1.3: 20 in 19) after three attempts, so `make signoff` and `make handoff` still route with `ALLOW_ROUTE_CONGESTION=1` (`signoff/pending`); the detailed route closes it with no violation. Release 1.3 (commit ae40dfa, tag `v1.3`), 1.2 (83c0862, `v1.2`), 1.1 (2ced867, `v1.1`) and 1.0 (9a96917, `v1.0`) are kept as records (below). The release 1.4 record, with its generated before-and-after table against release 1.3, is `runs/release_1_4.rst`.
 
-**Main is not a release.** Since release 1.4, main mends three faults of the RTL, each with a directed test in the bench (`runs/rtl_faults.rst`): a core reset during a register access's acknowledge no longer makes the register port start a request of its own (commit 3e05ce2), a re-arm with the log ring exactly full no longer lets the AXI master write past `RING_RD_PTR` (72b0181), and a slice takes a record every cycle while no record writes a macro, with five record credits a slice, a five-entry record FIFO and eviction space returned when a record's decision performs (c943af6). Both levels are laid out again from that RTL (runs slice-13 and top-51). A clean-checkout `make signoff` of commit c8145f5 (run mend-1) ends in SIGNOFF PASS at both levels, and 3 of 33 project steps fail, each listed in `signoff/pending`: `crosstalk` as before, and `workload-windows` and `port-activity`, which hold the workload's stimulus to release 1.2's and which the faster slices fail, because the workload's closed loop on `wr_ready` ends 240 cycles sooner. Main's bench on release 1.4's RTL still passes both (run stim-1), so the bench's draws are unchanged. The top's `clk` insertion at SS now reads 520.7 ps, within the 539 ps bound. The global route still leaves 1 track over in 1 gcell, as in release 1.4.
+**Main is not a release.** Since release 1.4, main mends three faults of the RTL, each with a directed test in the bench (`runs/rtl_faults.rst`): a core reset during a register access's acknowledge no longer makes the register port start a request of its own (commit 3e05ce2), a re-arm with the log ring exactly full no longer lets the AXI master write past `RING_RD_PTR` (72b0181), and a slice takes a record every cycle while no record writes a macro, with five record credits a slice, a five-entry record FIFO and eviction space returned when a record's decision performs (c943af6). Both levels are laid out again from that RTL (runs slice-13 and top-51). A clean-checkout `make signoff` of commit c8145f5 (run mend-1) ends in SIGNOFF PASS at both levels, and 3 of 33 project steps fail, each listed in `signoff/pending`: `crosstalk` as before, and `workload-windows` and `port-activity`, which hold the workload's stimulus to release 1.2's and which the faster slices fail, because the workload's closed loop on `wr_ready` ends 240 cycles sooner. Main's bench on release 1.4's RTL still passes both (run stim-1), so the bench's draws are unchanged. The top's `clk` insertion at SS now reads 520.7 ps, within the 539 ps bound. The global route still leaves 1 track over in 1 gcell, as in release 1.4. The bench's `reset_access` test now also sweeps the core reset over every `clk` cycle of a held register access, which catches the register block's `access_done` flop without its core reset, and `make signoff` with it (run sweep-1) gives the same verdicts and figures (`runs/register_reset_sweep.rst`).
 
 **Crosstalk is judged by the project's own check, `make crosstalk`, and not by the sign-off command**, whose help names no crosstalk, coupling or noise check and whose timing reads the couplings of its extraction as ground (specification, section Crosstalk; `signoff/pending`, row `crosstalk`). The check's first figures, on release 1.4 (run xt-1) and release 1.3 (run xt-2), fail at both levels: with neighbours counted, the top's setup reads -416.1 ps, the slice's -35.3 ps and flat -310.5 ps, the top's hold -41.5 ps, and 4,690 of the top's nets and 828 of the slice's are over their glitch margin. The top's flow now reads the sign-off run's extraction in its routed ECO, pads its hold against crosstalk there, and gives its clock-class nets over their glitch margin stronger drivers and a routing rule of double spacing. On release 1.4's RTL that top (run top-49) met hold with neighbours counted at every end of the top and of the flat run (run xt-13). On main's layout (run xt-15) setup with neighbours counted reads -463.5 ps at the top, -33.5 ps in the slice and -322.3 ps flat, hold reads -2.0 ps at one top end in shift and -8.9 ps at FF at eight flat ends (the write record ports into the skid buffer, whose setup leaves no room for more padding), and 4,156 of the top's nets and 842 of the slice's are over their glitch margin. The delay half needs shorter paths than the RTL now has, because the layout tool's crosstalk term roughly doubles cell delays whatever the spacing, and stronger drivers for every data net over its glitch margin did not lower the count (run top-36). Release 1.5, which is to close the design against crosstalk, is therefore not recorded (`runs/crosstalk.rst`).
 
