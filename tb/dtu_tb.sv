@@ -269,7 +269,12 @@ module dtu_tb;
     // the idle pins carry a write to one of FUNC_MASK4 to FUNC_MASK7, so that a request the port makes up is seen
     bit idle_writes = 1'b0;
 
+    // a test that drives the register pins itself also checks reg_ack itself
+    bit reg_pins_direct = 1'b0;
+
     function void reg_step();
+      if (reg_pins_direct)
+        return;
       if (!vif.reg_rst_n) begin
         reg_reset_edges++;
         if (vif.reg_ack && reg_reset_edges >= 3)
@@ -2784,6 +2789,161 @@ module dtu_tb;
       check_counters("after the core resets");
     endtask
 
+    // One access on the register pins, raised at reg_clk edge 0, with reg_rst_n low for low_edges edges after edge
+    // fall_edge. The requester drops reg_req when it sees reg_ack, or else at drop_edge, and from then on the idle
+    // pins carry a write of idle_data to idle_addr, though not before idle_edge unless it saw reg_ack. reg_ack may
+    // rise once, and only up to the first edge after the fall. answered gives the edge where it rose, or -1.
+    task reg_pin_access(bit write, logic [15:0] addr, logic [31:0] data, int fall_edge, int low_edges, int drop_edge,
+                        int idle_edge, logic [15:0] idle_addr, logic [31:0] idle_data, int quiet_edges, string what,
+                        output int answered, output logic [31:0] rdata);
+      int release_edge = fall_edge + low_edges;
+      bit held = 1'b1;
+
+      answered = -1;
+      rdata = '0;
+      while (reg_current != null || reg_queue.size() > 0)
+        @(posedge vif.reg_clk);
+      reg_pins_direct = 1'b1;
+
+      // port idle again after the last access
+      repeat (4) @(posedge vif.reg_clk);
+      vif.reg_req <= 1'b1;
+      vif.reg_we <= write;
+      vif.reg_addr <= addr;
+      vif.reg_wdata <= data;
+
+      for (int n = 0; n < release_edge + quiet_edges; n++) begin
+        if (n == fall_edge) begin
+          #1.1;
+          vif.reg_rst_n = 1'b0;
+        end
+        if (n == release_edge) begin
+          #1.3;
+          vif.reg_rst_n = 1'b1;
+        end
+
+        // reg_ack as it stands from edge n
+        @(negedge vif.reg_clk);
+        if (vif.reg_ack !== 1'b0) begin
+          if (n > release_edge)
+            fail($sformatf("%s: reg_ack %b from edge %0d, %0d edges after the release, with reg_rdata 0x%08h, expected none from edge %0d, the second after the fall",
+                           what, vif.reg_ack, n, n - release_edge, vif.reg_rdata, fall_edge + 2));
+          else if (n > fall_edge + 1)
+            fail($sformatf("%s: reg_ack %b from edge %0d, %0d edges after the fall, with reg_rdata 0x%08h, expected none from edge %0d, the second after the fall",
+                           what, vif.reg_ack, n, n - fall_edge, vif.reg_rdata, fall_edge + 2));
+          if (answered >= 0)
+            fail($sformatf("%s: reg_ack again from edge %0d after edge %0d, expected one pulse", what, n, answered));
+          answered = n;
+          rdata = vif.reg_rdata;
+          reg_acks++;
+        end
+
+        @(posedge vif.reg_clk);
+        if (held && (answered >= 0 || n + 1 == drop_edge)) begin
+          held = 1'b0;
+          vif.reg_req <= 1'b0;
+        end
+        if (!held && (answered >= 0 || n + 1 >= idle_edge)) begin
+          vif.reg_we <= 1'b1;
+          vif.reg_addr <= idle_addr;
+          vif.reg_wdata <= idle_data;
+        end
+      end
+      reg_pins_direct = 1'b0;
+    endtask
+
+    // reg_rst_n falls after each reg_clk edge of one access in turn, from edge 0, where reg_req rises, until the access
+    // is answered before the fall, and is held low for 5 edges. The requester drops reg_req at the first edge after the
+    // fall and keeps the fields until the release, where the idle pins take a write of FUNC_MASK6. A normal access
+    // follows 12 quiet edges after each release.
+    task reg_reset_sweep(bit write);
+      logic [15:0] held_addr = write ? REG_FUNC_MASK0 + 16'h1C : REG_ID;
+      logic [15:0] idle_addr = REG_FUNC_MASK0 + 16'h18;
+      logic [31:0] held_kept = ID_VALUE;
+      logic [31:0] idle_kept;
+      logic [31:0] rdata;
+      logic [31:0] data;
+      string kind = write ? "write" : "read";
+      int before_fall = 0;
+      int after_fall = 0;
+      int abandoned = 0;
+      int answered;
+      int fall_edge = 0;
+
+      reg_read(idle_addr, idle_kept);
+      if (write)
+        reg_read(held_addr, held_kept);
+      do begin
+        string what = $sformatf("%s of %s, reg_rst_n falling after reg_clk edge %0d of the request", kind,
+                                reg_name(held_addr), fall_edge);
+        if (fall_edge > 20)
+          fail($sformatf("%s: the access is still not answered before the fall", what));
+        reg_pin_access(write, held_addr, write ? ~held_kept : 32'd0, fall_edge, 5, fall_edge + 1, fall_edge + 5,
+                       idle_addr, ~idle_kept, 12, what, answered, rdata);
+        if (answered < 0)
+          abandoned++;
+        else if (answered <= fall_edge)
+          before_fall++;
+        else
+          after_fall++;
+
+        if (!write) begin
+          if (answered >= 0 && rdata != ID_VALUE)
+            fail($sformatf("%s: reg_rdata 0x%08h with reg_ack from edge %0d, expected 0x%08h", what, rdata, answered,
+                           ID_VALUE));
+          reg_expect(REG_ID, '1, ID_VALUE, $sformatf("first access after the %s", what));
+        end else begin
+          reg_read(held_addr, data);
+          if (answered >= 0 && data != ~held_kept)
+            fail($sformatf("%s: %s reads 0x%08h after reg_ack from edge %0d, expected 0x%08h", what,
+                           reg_name(held_addr), data, answered, ~held_kept));
+          if (answered < 0 && data != ~held_kept && data != held_kept)
+            fail($sformatf("%s: %s reads 0x%08h after the abandoned write, expected 0x%08h or 0x%08h", what,
+                           reg_name(held_addr), data, held_kept, ~held_kept));
+          if (data != held_kept)
+            reg_write(held_addr, held_kept);
+        end
+        fall_edge++;
+      end while (answered < 0 || answered >= fall_edge);
+
+      reg_expect(idle_addr, '1, idle_kept, $sformatf("after reg_rst_n in each cycle of a %s", kind));
+      reg_expect(held_addr, '1, held_kept, $sformatf("after reg_rst_n in each cycle of a %s", kind));
+      note($sformatf("%s of %s, reg_rst_n after reg_clk edges 0 to %0d of the request: %0d abandoned, %0d answered at the first edge after the fall, %0d before it",
+                     kind, reg_name(held_addr), fall_edge - 1, abandoned, after_fall, before_fall));
+    endtask
+
+    // A write that the requester holds through the second reg_clk edge after reg_rst_n falls, and drops at each later
+    // edge before the release in turn. The idle pins then carry a write of FUNC_MASK6, which the port must not take
+    // up when it leaves reset.
+    task reg_reset_held();
+      logic [15:0] held_addr = REG_FUNC_MASK0 + 16'h1C;
+      logic [15:0] idle_addr = REG_FUNC_MASK0 + 16'h18;
+      logic [31:0] held_kept;
+      logic [31:0] idle_kept;
+      logic [31:0] rdata;
+      logic [31:0] data;
+      int answered;
+
+      reg_read(held_addr, held_kept);
+      reg_read(idle_addr, idle_kept);
+      for (int drop_edge = 3; drop_edge <= 9; drop_edge++) begin
+        string what = $sformatf("write of %s held to reg_clk edge %0d of the request, reg_rst_n falling after edge 1",
+                                reg_name(held_addr), drop_edge);
+        reg_pin_access(1'b1, held_addr, ~held_kept, 1, 8, drop_edge, drop_edge, idle_addr, ~idle_kept, 20, what,
+                       answered, rdata);
+        reg_expect(idle_addr, '1, idle_kept, what);
+      end
+
+      // the abandoned writes may or may not have taken effect
+      reg_read(held_addr, data);
+      if (data != ~held_kept && data != held_kept)
+        fail($sformatf("after the writes held into reg_rst_n: %s reads 0x%08h, expected 0x%08h or 0x%08h",
+                       reg_name(held_addr), data, held_kept, ~held_kept));
+      if (data != held_kept)
+        reg_write(held_addr, held_kept);
+      reg_expect(held_addr, '1, held_kept, "after the writes held into reg_rst_n");
+    endtask
+
     task run_reset_reg();
       logic [31:0] data;
       reg_op pending;
@@ -2845,6 +3005,15 @@ module dtu_tb;
       wait_writes_taken(4000);
       harvest();
       check_counters("after the register resets");
+
+      // reg_rst_n in each cycle of an access, and into a request held through it
+      consumer_on = 1'b0;
+      while (consumer_busy)
+        @(posedge vif.clk);
+      reg_reset_sweep(1'b0);
+      reg_reset_sweep(1'b1);
+      reg_reset_held();
+      consumer_on = 1'b1;
     endtask
 
     // The ring fills until the issue pointer leads RING_RD_PTR by the whole ring with the last bursts outstanding,
