@@ -123,11 +123,11 @@ max = 125.8
 figure = "cell_area_um2"
 max = 8700
 
-# Mutants planted in the RTL that once passed every bench run and that the bench must now catch. The first four are
-# release 1.0's survivors. The last takes the register block's access_done off the core reset, which shows only when
-# the reset takes hold in the one cycle where access_done is high, and which the reset_access test's sweep catches.
-# Release 1.0's slice FIFO busy stuck at 0 is left out, because it feeds only the slice's entry gate, whose other terms
-# hold it open in every state that the bench reaches.
+# Mutants planted in the RTL that the bench must catch. The first four are release 1.0's survivors. The fifth takes
+# the register block's access_done off the core reset, which the reset_access test catches. The last two take the
+# register port's ack_pulse and request_in off reg_rst_n, which the reset_reg test catches. Release 1.0's slice FIFO
+# busy stuck at 0 is left out, because it feeds only the slice's entry gate, whose other terms hold it open in every
+# state that the bench reaches.
 [[fault]]
 patch = "tests/cases/survivors/entry_gate_open.patch"
 fails = "bench"
@@ -146,4 +146,12 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/cases/survivors/access_done_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/survivors/ack_pulse_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/survivors/request_in_reset.patch"
 fails = "bench"
