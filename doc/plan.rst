@@ -424,6 +424,12 @@ The bench's ``reset_access`` test (run ``reset_core+reset_access``) holds a read
 
 The test then sweeps the core reset over every ``clk`` cycle of one held access, first a read of ``ID`` and then a write of ``FUNC_MASK1``. ``rst_n`` falls 1, 2, 3 and more cycles after ``reg_req`` rises, one reset for each delay and each 6 cycles low, until the access is answered before the fall (delay 35 in the testbench, 70 resets in all). At every delay the test counts the ``reg_clk`` edges after the fall up to the edge that samples ``reg_ack``, and an edge at the instant of the fall does not count. The held access must be answered within 4 edges, the exception of Interface, section Clocks and resets, or after ``wr_ready`` has risen at the end of the clear. The read must return ``ID``'s value. The write must read back as 0 when it was answered within 4 edges, because it took effect before the reset, and as the value written when it was answered after the clear. In the testbench delays 1 to 17 are answered after the clear, 18 to 34 within the window (4 edges at delay 18) and 35 before the fall. Delay 14 is the one at which the reset takes hold while the register block's ``access_done`` is high, and the only one at which a missing reset of that flop shows. The idle pins carry their writes to ``FUNC_MASK4`` to ``FUNC_MASK7`` throughout, and those registers must read 0 after the last reset.
 
+The bench's ``reset_reg`` test (run ``reset_reg+rearm_full``) first drops ``reg_rst_n`` alone for 5 ``reg_clk`` edges during a write of ``FUNC_MASK1`` that repeats the value in force, with write traffic flowing, and reads ``ID`` in the first ``reg_clk`` cycle after the release. ``FUNC_MASK1`` must be unchanged, at least 50 writes must have been accepted meanwhile and the next harvest must match. A second reset with the port idle is followed by a write in the first cycle after the release, which must read back.
+
+The test then stops the ring consumer and drives the register pins itself. A read of ``ID``, and then a write of ``FUNC_MASK7`` with a value that it does not hold, is raised at ``reg_clk`` edge 0, and ``reg_rst_n`` falls after edge 0, 1, 2 and so on, one reset for each and each 5 edges low, until the access is answered before the fall. The requester drops ``reg_req`` at the first edge after the fall and keeps the fields until the release, and the idle pins then carry a write to ``FUNC_MASK6``. ``reg_ack``, read between edges, may rise once and no later than the first edge after the fall, with ``ID``'s value or with the write in force, and must stay low from the second edge after the fall through the 12 quiet edges after the release. A normal access then reads ``ID``, or reads ``FUNC_MASK7``, which must hold the written value where the write was answered and either value otherwise, and restores it. In that run, with seed 1, the access is answered at edge 6, so a fall after edges 0 to 4 abandons it, one after edge 5 leaves it answered at the first edge after the fall, and one after edge 6 comes after the answer. Only the fall after edge 4 puts the acknowledge edge at the second edge after the fall, where a missing reset of the port's acknowledge flop shows.
+
+Last, a write of ``FUNC_MASK7`` is raised at edge 0 and ``reg_rst_n`` falls after edge 1 for 8 edges. The requester keeps ``reg_req`` high through edge d and drops it just after, for d from 3, the second edge after the fall, to 9, the last before the release, one reset for each. From the drop the idle pins carry a write to ``FUNC_MASK6`` with a value that it does not hold. No ``reg_ack`` may come in the 20 edges after the release, and ``FUNC_MASK6`` must keep its value. At every drop edge a request flop that keeps its value through the reset fails these checks. ``FUNC_MASK7`` is restored at the end.
+
 ``test_mode`` and ``bist_mode`` change only while ``rst_n`` is asserted. A core reset follows every BIST run, because the summaries then hold test patterns.
 
 Clocks and gating
