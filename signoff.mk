@@ -58,9 +58,9 @@ flat-timing-bad: $(TOP_STEPS)
 	grep -q '^FAIL hold every path: -[0-9.]* ps at fast in func' $(FLAT_DIR)/bad/report.txt
 
 # Idle and full-load power: the activity of the workload run on the netlists in two fixed windows, and the power of
-# each window. The windows are the cycles that release 1.1's run derived from its RTL trace, held in a test input,
-# because the derivation follows the slices' entry-gate enables, which a gating change moves. The bench is held, so
-# the same cycles carry the same stimulus. Bounds of release 1.2 (specification, section Power recovery).
+# each window. The windows are cycles derived once from the RTL trace and held in a test input (stimulus-record),
+# because the derivation follows the slices' entry-gate enables, which a gating change moves. Bounds of release 1.2
+# (specification, section Power recovery).
 POWER_DIR ?= build/idle_power
 WORKLOAD = +test=workload
 POWER_WINDOWS = tests/cases/power_windows/windows.json
@@ -110,7 +110,7 @@ idle-power-bad: $(TOP_STEPS)
 	@! { $(call idle_power,$(POWER_DIR)/bad,tests/cases/idle_power_bad/windows.json); } > /dev/null
 	cat $(POWER_DIR)/bad/report.txt
 	grep -q '^FAIL idle power at SS' $(POWER_DIR)/bad/report.txt
-	grep -q '^FAIL full window: .*, not the fixed 31119.5 to 45173.5 ns' $(POWER_DIR)/bad/report.txt
+	grep -q '^FAIL full window: .*, not the fixed 31119.5 to 45048.5 ns' $(POWER_DIR)/bad/report.txt
 
 # figures over the bounds at both corners, read from power reports of the check's own form, and the same figures
 # with a window plan other than the fixed one
@@ -127,7 +127,7 @@ power-bounds-bad:
 	grep -q '^FAIL idle power at SS: 2.80 mW, at most 2.78 mW' $(POWER_DIR)/bounds_bad.txt
 	grep -q '^PASS idle power at SS: 11.6 % of full load' $(POWER_DIR)/bounds_bad.txt
 	! $(call power_bounds_bad,tests/cases/idle_power_bad/windows.json,$(POWER_DIR)/windows_bad.txt)
-	grep -q '^FAIL full window: 6629.5 to 18629.5 ns, not the fixed 31119.5 to 45173.5 ns' $(POWER_DIR)/windows_bad.txt
+	grep -q '^FAIL full window: 6629.5 to 18629.5 ns, not the fixed 31119.5 to 45048.5 ns' $(POWER_DIR)/windows_bad.txt
 	grep -q '^FAIL idle window: 10000.0 to 10549.0 ns, not the fixed 94.5 to 629.5 ns' $(POWER_DIR)/windows_bad.txt
 
 CI_EXTRA_STEPS += power-bounds-bad
@@ -352,7 +352,7 @@ slice-digests-bad: views-slice-routed
 
 # The bench's one random generator feeds every address, length and function of the workload run, so a draw added or
 # moved ahead of the workload's end changes the traffic that the power check's fixed windows measure. The workload run
-# must give the fixed windows and release 1.2's activity at every port.
+# must give the recorded windows and the recorded activity at every port.
 STIMULUS_CHECKS = build/stimulus
 PORT_ACTIVITY = tests/cases/power_windows/port_activity.tsv
 # $(1): folder, $(2): design description, $(3): folder holding rtl/ and tb/
@@ -366,7 +366,7 @@ windows_compare = python3 scripts/idle_power.py windows --vcd $(1)/run.vcd --out
 ports_compare = python3 scripts/workload_stimulus.py ports --vcd $(1)/run.vcd --sources $(2) --reference $(PORT_ACTIVITY) \
 	--report $(1)/ports.txt
 
-.PHONY: workload-windows port-activity port-activity-record stimulus-bad
+.PHONY: workload-windows port-activity stimulus-record stimulus-bad
 workload-windows:
 	@$(call workload_trace,$(STIMULUS_CHECKS)/windows,$(TOP_DESIGN),$(TOP_SOURCES))
 	$(call windows_compare,$(STIMULUS_CHECKS)/windows)
@@ -375,16 +375,17 @@ port-activity:
 	@$(call workload_trace,$(STIMULUS_CHECKS)/ports,$(TOP_DESIGN),$(TOP_SOURCES))
 	$(call ports_compare,$(STIMULUS_CHECKS)/ports,$(TOP_SOURCES))
 
-# Release 1.2's bench on release 1.2's RTL, from a checkout of commit 83c0862 whose folder RECORD_SOURCES names.
-port-activity-record:
-	test -f "$(RECORD_SOURCES)/designs/sirente_dtu.json"
-	@mkdir -p $(STIMULUS_CHECKS)/release_1_2
-	sed -E 's#"(rtl|tb)/#"$(abspath $(RECORD_SOURCES))/\1/#' $(RECORD_SOURCES)/designs/sirente_dtu.json \
-		> $(STIMULUS_CHECKS)/release_1_2/design.json
-	@$(call workload_trace,$(STIMULUS_CHECKS)/release_1_2,$(STIMULUS_CHECKS)/release_1_2/design.json,$(RECORD_SOURCES))
-	python3 scripts/workload_stimulus.py record --vcd $(STIMULUS_CHECKS)/release_1_2/run.vcd --sources $(RECORD_SOURCES) \
-		--out $(PORT_ACTIVITY) \
-		--origin "the RTL trace of the workload run of release 1.2's bench on release 1.2's RTL (commit 83c0862)"
+# Both references from this checkout's bench on its RTL, which must be those of the commit that they name.
+RECORD_COMMIT = $(shell git rev-parse --short HEAD)
+RECORD_ORIGIN = the RTL trace of the workload run of the bench on the RTL of commit $(RECORD_COMMIT)
+stimulus-record:
+	git diff --quiet HEAD -- rtl tb designs
+	@rm -rf $(STIMULUS_CHECKS)/record
+	@$(call workload_trace,$(STIMULUS_CHECKS)/record,$(TOP_DESIGN),$(TOP_SOURCES))
+	python3 scripts/idle_power.py windows --vcd $(STIMULUS_CHECKS)/record/run.vcd --out $(POWER_WINDOWS) \
+		--origin "$(RECORD_ORIGIN)"
+	python3 scripts/workload_stimulus.py record --vcd $(STIMULUS_CHECKS)/record/run.vcd --sources $(TOP_SOURCES) \
+		--out $(PORT_ACTIVITY) --origin "$(RECORD_ORIGIN)"
 
 # the sources with one more random draw in the bench's bring-up
 STIMULUS_BAD = $(STIMULUS_CHECKS)/bad

@@ -135,6 +135,8 @@ def windows(arguments):
     start, stop = max(idle, key=lambda span: span[1] - span[0])
     quiet = (start + arguments.settle_cycles * period, stop)
     plan = {"period_ps": period, "end_ps": end, "full": full, "idle": quiet}
+    if arguments.origin:
+        plan = {"source": f"derived by scripts/idle_power.py windows from {arguments.origin}", **plan}
     failed = False
     for name, least in (("full", arguments.least_full_cycles), ("idle", arguments.least_idle_cycles)):
         cycles = (plan[name][1] - plan[name][0]) / period
@@ -364,6 +366,7 @@ def main():
     command.add_argument("--settle-cycles", type=int, default=16)
     command.add_argument("--least-full-cycles", type=int, default=2000)
     command.add_argument("--least-idle-cycles", type=int, default=256)
+    command.add_argument("--origin", help="the run that the windows come from, written into them")
 
     command = commands.add_parser("bound")
     command.add_argument("--plan", required=True)
