@@ -981,7 +981,7 @@ The DPU's budget asks for less power than release 1.1 draws. Release 1.1's power
      - 130.92 mW
      - at most 125.8 mW (release 1.1's, less the 5.1 mW that the TT bound takes off the standard cells)
 
-The project's power check judges the three standard-cell figures and the idle share. Its full-load window (31,119.5 to 45,173.5 ns, 14,054 cycles) and idle window (94.5 to 629.5 ns, 535 cycles) are the ones that release 1.1's run derived from its RTL trace, and they are fixed, because the derivation follows the slices' entry-gate enables, which a gating change moves. The bench is held, so the same cycles carry the same stimulus, and the check keeps release 1.1's corners and activity source. The sign-off command's figure is a goal in the top's sign-off configuration.
+The project's power check judges the three standard-cell figures and the idle share. Its full-load window (31,119.5 to 45,048.5 ns, 13,929 cycles) and idle window (94.5 to 629.5 ns, 535 cycles) are derived from the RTL trace of the bench's workload run on the current RTL and recorded with the workload's activity at every top port (``make stimulus-record``). They are then fixed, because the derivation follows the slices' entry-gate enables, which a gating change moves. ``make workload-windows`` and ``make port-activity`` require every later run to give the same windows and the same activity, so the same cycles carry the same stimulus. Releases 1.2 to 1.4 were judged in release 1.1's windows, whose full-load window ended at 45,173.5 ns. The check keeps release 1.1's corners and activity source. The sign-off command's figure is a goal in the top's sign-off configuration.
 
 Three changes carry the recovery. Both clock trees are built of cells sized by load, where they had one ``BUFx12`` on every clock gate's net (Threshold voltages). The slice's synthesis weighs power on the switching of the slice's ports in the workload run, so that registers whose enables move together share a clock gate (56 inferred gates a slice against 341), and the top's synthesis gives clock gates to its registers with a synchronous reset, whose enables it had kept as multiplexers. In the slice, the victim pointers and the sub-bitmap pool of ``u_lookup`` (192 flops) take a clock gate of their own, ``u_state_gate`` on the ungated clock, opened by the registered reset, a page record in the compare stage or a released sub-bitmap. These flops changed on under 0.3 % of the edges that the entry gate gave them. The gate's enable covers every term that writes them, so every register loads exactly when it did and the change is one of gating alone. The equivalence checker proves the placed slice equal to the changed RTL, and the bench passes on it, but a proof against release 1.1's RTL ended without a verdict, so that the two RTL versions are not proved equal.
 
