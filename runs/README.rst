@@ -676,3 +676,23 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0 router
      - as mend-1; coverage 100 %, mutants 100 % top and 29 of 30 slice
      - ``register_reset_sweep.rst``
+   * - stim-2
+     - bench
+     - ``make stimulus-record`` at commit a7bd5e2: the power windows and the workload's port activity recorded from the RTL trace of that commit's bench on its RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - full-load window 31,119.5 to 45,048.5 ns, idle window 94.5 to 629.5 ns, run end 48,308.9 ns; ``make stimulus-bad`` fails both checks
+     - ``register_port_resets.rst``
+   * - sweep-2
+     - both
+     - ``make signoff`` of 104f116 (the ``reset_reg`` sweeps of ``reg_rst_n`` and the references of run stim-2) on sweep-1's build with no layout step redone: SIGNOFF PASS at both levels, 7 of 7 planted faults caught, 1 of 33 steps failed (``crosstalk``)
+     - +19.2 (sign-off), +12.8 flat
+     - 0
+     - +6.2 ps FF (sign-off), +6.2 ps flat
+     - 1 in 1 gcell
+     - 0 router
+     - as mend-1; power 20.40 mW full and 2.45 mW idle at SS in the new windows; coverage 100 %, mutants 100 % top and 29 of 30 slice
+     - ``register_port_resets.rst``

@@ -8,7 +8,7 @@ The picture is the routed top of release 1.4 with its eight slices (run top-34),
 
 **Status: release 1.4 (commit c63a1fc) passes every check but one item, and is not signed off on that item.** Release 1.4 lays the top out again on a plan of its long nets, with release 1.3's function in its RTL and release 1.2's slice (specification, sections Long nets of the top and Release 1.4). From one clean-checkout `make signoff`, the slice (run slice-12) and the top (run top-34) end in SIGNOFF PASS, all 32 project steps pass and `signoff run --release` passes at both levels. The top's repair, planned repeater and hold cells fell from 20,283 to 11,059 (bound 14,000), its cell area from 9,155.9 to 8,289.3 um2 (goal 8,700), and the design's standard-cell power at full load from 21.80 to 20.40 mW at SS. The item open is the top's global route, which leaves 1 track over in 1 gcell (release 1.2 and 1.3: 20 in 19) after three attempts, so `make signoff` and `make handoff` still route with `ALLOW_ROUTE_CONGESTION=1` (`signoff/pending`); the detailed route closes it with no violation. Release 1.3 (commit ae40dfa, tag `v1.3`), 1.2 (83c0862, `v1.2`), 1.1 (2ced867, `v1.1`) and 1.0 (9a96917, `v1.0`) are kept as records (below). The release 1.4 record, with its generated before-and-after table against release 1.3, is `runs/release_1_4.rst`.
 
-**Main is not a release.** Since release 1.4, main mends three faults of the RTL, each with a directed test in the bench (`runs/rtl_faults.rst`): a core reset during a register access's acknowledge no longer makes the register port start a request of its own (commit 3e05ce2), a re-arm with the log ring exactly full no longer lets the AXI master write past `RING_RD_PTR` (72b0181), and a slice takes a record every cycle while no record writes a macro, with five record credits a slice, a five-entry record FIFO and eviction space returned when a record's decision performs (c943af6). Both levels are laid out again from that RTL (runs slice-13 and top-51). A clean-checkout `make signoff` of commit c8145f5 (run mend-1) ends in SIGNOFF PASS at both levels, and 3 of 33 project steps fail, each listed in `signoff/pending`: `crosstalk` as before, and `workload-windows` and `port-activity`, which hold the workload's stimulus to release 1.2's and which the faster slices fail, because the workload's closed loop on `wr_ready` ends 240 cycles sooner. Main's bench on release 1.4's RTL still passes both (run stim-1), so the bench's draws are unchanged. The top's `clk` insertion at SS now reads 520.7 ps, within the 539 ps bound. The global route still leaves 1 track over in 1 gcell, as in release 1.4. The bench's `reset_access` test now also sweeps the core reset over every `clk` cycle of a held register access, which catches the register block's `access_done` flop without its core reset, and `make signoff` with it (run sweep-1) gives the same verdicts and figures (`runs/register_reset_sweep.rst`).
+**Main is not a release.** Since release 1.4, main mends three faults of the RTL, each with a directed test in the bench (`runs/rtl_faults.rst`): a core reset during a register access's acknowledge no longer makes the register port start a request of its own (commit 3e05ce2), a re-arm with the log ring exactly full no longer lets the AXI master write past `RING_RD_PTR` (72b0181), and a slice takes a record every cycle while no record writes a macro, with five record credits a slice, a five-entry record FIFO and eviction space returned when a record's decision performs (c943af6). Both levels are laid out again from that RTL (runs slice-13 and top-51). A clean-checkout `make signoff` of commit c8145f5 (run mend-1) ends in SIGNOFF PASS at both levels. The power check's windows and the workload's activity at the top's ports are recorded from main's bench on main's RTL (commit a7bd5e2, run stim-2), and `make signoff` of commit 104f116 (run sweep-2) ends in SIGNOFF PASS at both levels with 1 of 33 project steps failing, `crosstalk`, listed in `signoff/pending` (`runs/register_port_resets.rst`). The top's `clk` insertion at SS reads 520.7 ps, within the 539 ps bound. The global route still leaves 1 track over in 1 gcell, as in release 1.4.
 
 **Crosstalk is judged by the project's own check, `make crosstalk`, and not by the sign-off command**, whose help names no crosstalk, coupling or noise check and whose timing reads the couplings of its extraction as ground (specification, section Crosstalk; `signoff/pending`, row `crosstalk`). The check's first figures, on release 1.4 (run xt-1) and release 1.3 (run xt-2), fail at both levels: with neighbours counted, the top's setup reads -416.1 ps, the slice's -35.3 ps and flat -310.5 ps, the top's hold -41.5 ps, and 4,690 of the top's nets and 828 of the slice's are over their glitch margin. The top's flow now reads the sign-off run's extraction in its routed ECO, pads its hold against crosstalk there, and gives its clock-class nets over their glitch margin stronger drivers and a routing rule of double spacing. On release 1.4's RTL that top (run top-49) met hold with neighbours counted at every end of the top and of the flat run (run xt-13). On main's layout (run xt-15) setup with neighbours counted reads -463.5 ps at the top, -33.5 ps in the slice and -322.3 ps flat, hold reads -2.0 ps at one top end in shift and -8.9 ps at FF at eight flat ends (the write record ports into the skid buffer, whose setup leaves no room for more padding), and 4,156 of the top's nets and 842 of the slice's are over their glitch margin. The delay half needs shorter paths than the RTL now has, because the layout tool's crosstalk term roughly doubles cell delays whatever the spacing, and stronger drivers for every data net over its glitch margin did not lower the count (run top-36). Release 1.5, which is to close the design against crosstalk, is therefore not recorded (`runs/crosstalk.rst`).
 
@@ -25,8 +25,8 @@ Figures are from the release run of 1.4 (runs slice-12 and top-34) and from the 
 | setup and hold flat across both levels | 0 ps | setup +9.7 ps SS, hold +1.8 ps FF, every boundary and slice clock gate met | setup +12.8 ps, hold +6.2 ps, every boundary and slice clock gate met | `make flat-timing` |
 | the top's repair, planned repeater and hold cells (release 1.4's bound) | 14,000 | 9,352, 26 and 1,681, 11,059 together | 9,239, 26 and 4,084, 13,349 together | `make power-breakdown` |
 | the top's cell area (release 1.4's goal) | 8,700 um2 | 8,289.3 um2 | 8,460.0 um2 | sign-off command |
-| standard-cell power at full load (release 1.2's bound) | 23.9 mW SS, 28.9 mW TT | 20.40 mW SS, 24.90 mW TT | 20.40 mW SS, 24.80 mW TT | `make idle-power` |
-| idle standard-cell power | 2.78 mW SS (release 1.2's bound), 15 % of full load | 2.30 mW, 11.3 % at SS | 2.45 mW, 12.0 % at SS, in release 1.1's fixed windows (pending, row `workload_windows`) | `make idle-power` |
+| standard-cell power at full load (release 1.2's bound) | 23.9 mW SS, 28.9 mW TT | 20.40 mW SS, 24.90 mW TT | 20.40 mW SS, 24.80 mW TT (run sweep-2) | `make idle-power` |
+| idle standard-cell power | 2.78 mW SS (release 1.2's bound), 15 % of full load | 2.30 mW, 11.3 % at SS | 2.45 mW, 12.0 % at SS (run sweep-2) | `make idle-power` |
 | power of the top on the workload at TT, macros included (release 1.2's goal) | 125.8 mW | 123.17 mW | 123.23 mW | sign-off command |
 | top `clk` insertion at SS (release 1.2's bound) | 539 ps | 532.0 ps mean, skew 68.7 ps | 520.7 ps mean, skew 45.9 ps | route step's clock report |
 | slice utilization | 52 % | 52.2 % of the core | 52.7 % | `make check-floorplan` |
@@ -94,7 +94,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 | `check-floorplan-top-placed` | the top's floorplan check on the placed top: pin groups on their edges and in their bands, routing layers in the settings and the DEF, the power grid's layers, the slices and the chains |
 | `check-floorplan-bad`, `check-clock-report-bad`, `check-flow-faults`, `scan-shift-bad`, `reset-sim-bad`, `reset-sim-scan-bad`, `equivalence-top-bad`, `channel-cuts-bad`, `route-overflow-bad`, `power-bounds-bad`, `slvt-share-bad`, `outline-bad`, `power-breakdown-bad`, `rate-envelope-bad`, `release-digests-bad`, `repeater-pitch-bad`, `net-inventory-bad`, `release-table-bad`, `noise-margins-bad`, `crosstalk-bad`, `check-floorplan-top-pins-bad`, `check-floorplan-top-layers-bad`, `doc-tables-bad` | the failure cases of the project's own checks, each of which must see its check fail on a bad input |
 
-`make signoff` rebuilds both levels to GDS from the sources on main, runs the sign-off command on each and runs the project's own checks. Other targets: `make place-slice`, `make views-slice-routed` (the slice to GDS and its views), `make place-top`, `make equivalence-top`, `make cts-top`, `make groute-top`, `make route-top` (which stops before detailed routing while the global route reports overflow, unless `ALLOW_ROUTE_CONGESTION=1` lets it through), `make channel-cuts` (a reported figure), the project's own checks `make flat-timing`, `make idle-power` with `make power-breakdown`, `make rate-envelope`, `make slvt-share`, `make outline`, `make check-floorplan-top` (the top's floorplan check on the routed top), `make scan-shift-slice scan-shift-top` and `make reset-sim-netlist`, `make handoff` with `make handoff-check` (below), `make doc-tables` (the generated tables of the integration manual and the test pin description), `make release-digests` (a release's rebuilt files against its recorded digests), `make slice-digests` (the slice against the recorded slice of run slice-13), `make workload-windows` and `make port-activity` (the workload's stimulus against release 1.2's, which main's RTL fails, `signoff/pending`), the plan's derivations `make net-inventory` (the routed top's nets by class), `make repeater-pitch` (repeated lines at SS) and `make repair-causes` (what each repair buffer answers), `make release-table` and `make congestion-picture` (a run record's before-and-after table and global-route picture), `make crosstalk` (crosstalk of both levels and flat, after the sign-off runs; `make crosstalk-bad` runs it on built victims, which must fail, and `make crosstalk-classes` writes its tables by class), `make noise-margins` (the receivers' noise margins in circuit simulation), `make model` (the protocol models, outside CI), and `python3 tests/latency/run_latency.py`.
+`make signoff` rebuilds both levels to GDS from the sources on main, runs the sign-off command on each and runs the project's own checks. Other targets: `make place-slice`, `make views-slice-routed` (the slice to GDS and its views), `make place-top`, `make equivalence-top`, `make cts-top`, `make groute-top`, `make route-top` (which stops before detailed routing while the global route reports overflow, unless `ALLOW_ROUTE_CONGESTION=1` lets it through), `make channel-cuts` (a reported figure), the project's own checks `make flat-timing`, `make idle-power` with `make power-breakdown`, `make rate-envelope`, `make slvt-share`, `make outline`, `make check-floorplan-top` (the top's floorplan check on the routed top), `make scan-shift-slice scan-shift-top` and `make reset-sim-netlist`, `make handoff` with `make handoff-check` (below), `make doc-tables` (the generated tables of the integration manual and the test pin description), `make release-digests` (a release's rebuilt files against its recorded digests), `make slice-digests` (the slice against the recorded slice of run slice-13), `make workload-windows` and `make port-activity` (the workload run's power windows and port activity against the recorded ones, which `make stimulus-record` writes from a checkout without changes to its RTL or bench), the plan's derivations `make net-inventory` (the routed top's nets by class), `make repeater-pitch` (repeated lines at SS) and `make repair-causes` (what each repair buffer answers), `make release-table` and `make congestion-picture` (a run record's before-and-after table and global-route picture), `make crosstalk` (crosstalk of both levels and flat, after the sign-off runs; `make crosstalk-bad` runs it on built victims, which must fail, and `make crosstalk-classes` writes its tables by class), `make noise-margins` (the receivers' noise margins in circuit simulation), `make model` (the protocol models, outside CI), and `python3 tests/latency/run_latency.py`.
 
 The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform, the ASAP7 kit's cell netlists and transistor models with ngspice for the noise margins, Verilator, Python 3 with NumPy and the synthesis, layout, simulation and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst). Only a `signoff run` that ends in SIGNOFF PASS signs a level off.
 
